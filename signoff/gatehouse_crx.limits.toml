@@ -96,3 +96,8 @@ load_ff = 30.0
 [[goal]]
 figure = "bench_samples_per_140_cycles"
 min = 127.9
+
+# outline fixed at 52% utilization: die 2658.72 by 1685.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 4482300
