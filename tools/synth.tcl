@@ -20,7 +20,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $design {*}$::env(RTL_FILES)
+# bits of unpacked arrays are named as the sign-off's reading of the rtl names them, one index over
+# the whole array, so that its rtl check can pair every register by name
+read_rtl -arrays bits -top $design {*}$::env(RTL_FILES)
 
 # units stay apart so that their cells can be counted and placed by name
 set_keep_hierarchy {*}$synth_units
