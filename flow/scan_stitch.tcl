@@ -191,10 +191,11 @@ foreach group $group_order {
 }
 
 # a chain that ends on a synchronizer's first stage fails the crossing check, so such a tail
-# trades places with the nearest flip-flop before it
+# trades places with the nearest flip-flop before it; a multi-bit synchronizer's stages are named
+# by one index over all its bits, so every stage bit of it is taken as a first stage
 proc first_stage {inst} {
   set name [string map {\\ {}} [$inst getName]]
-  return [regexp {sync[^.]*\.(first|stage\[0\])(\[|\$|$)} $name]
+  return [regexp {sync[^.]*\.(first|stage\[[0-9]+\])(\[|\$|$)} $name]
 }
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [dict get $chains $chain]

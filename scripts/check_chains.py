@@ -17,8 +17,9 @@ LIBERTY = [
     f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib",
 ]
 
-# first stages of crx_sync and crx_reset_sync, whose instances all have sync in their names
-FIRST_STAGE = re.compile(r"sync[^.]*\.(first|stage\[0\])(\[|\$|$)")
+# first stages of crx_sync and crx_reset_sync, whose instances all have sync in their names; the
+# stages of a multi-bit synchronizer are named by one index over all bits, so each of them counts
+FIRST_STAGE = re.compile(r"sync[^.]*\.(first|stage\[\d+\])(\[|\$|$)")
 
 
 def read_liberty(path, cells):

@@ -1,7 +1,7 @@
 include = "signoff/gatehouse_crx.limits.toml"
 design = "design.json"
 
-# the scan groups are one tester clock, staggered 2 ns a group
+# the scan groups are one tester clock, staggered 2.5 ns a group
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [files]
@@ -89,11 +89,6 @@ reason = "the core's reset state, seen by the ring node through its synchronizer
 scheme = "qualified"
 from = ["u_register_ring.u_node.req_write", "u_register_ring.u_node.req_index", "u_register_ring.u_node.req_data", "u_register_ring.u_registers.ack_refused", "u_register_ring.u_registers.ack_data"]
 reason = "held from before the request or acknowledge level rises until after it is seen to fall"
-
-# names that synthesis writes otherwise than the sign-off's reading of the rtl
-[[retimed]]
-registers = ["u_register_ring.u_node.*", "u_capture_framer.in_entry*"]
-reason = "the ring node's slot buffers are two-dimensional arrays, named by two indices in the netlist and by one flat index in the rtl as sign-off reads it, and two bits of the framer's input register that are zero from reset on are dropped; the equivalence check (make equiv) proves the netlist equal to the rtl"
 
 # the kit's extra rule decks run on one core each and at this size take over an hour; five of the six
 # were clean on the layout before the outline was fixed (runs/signoff.rst), and a release leaves
