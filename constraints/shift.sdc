@@ -1,9 +1,10 @@
 # scan clocks
-# the tester staggers its 50 MHz clock over four pins, 2 ns apart, one for each group
+# the tester staggers its 50 MHz clock over four pins, 2.5 ns apart, one for each group, so that the
+# eight edges of a cycle lie evenly 2.5 ns apart
 create_clock -name scan_clk0 -period 20.0 -waveform {0.0 10.0} [get_ports scan_clk0]
-create_clock -name scan_clk1 -period 20.0 -waveform {2.0 12.0} [get_ports scan_clk1]
-create_clock -name scan_clk2 -period 20.0 -waveform {4.0 14.0} [get_ports scan_clk2]
-create_clock -name scan_clk3 -period 20.0 -waveform {6.0 16.0} [get_ports scan_clk3]
+create_clock -name scan_clk1 -period 20.0 -waveform {2.5 12.5} [get_ports scan_clk1]
+create_clock -name scan_clk2 -period 20.0 -waveform {5.0 15.0} [get_ports scan_clk2]
+create_clock -name scan_clk3 -period 20.0 -waveform {7.5 17.5} [get_ports scan_clk3]
 set_clock_uncertainty -setup 0.6 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan and the requirements added cases S1 to S3. The later changes to the architecture (clock gates on the channelizer, the FFT's group split, the synthesis filter's interpolator, the FIFO reset handshake and the BIST comparators) were reviewed in the same way and gave C1 to C4. Every finding changed the plan, and each is covered by the test or run named below.
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan and the requirements added cases S1 to S3. The later changes to the architecture (clock gates on the channelizer, the FFT's group split, the synthesis filter's interpolator, the FIFO reset handshake and the BIST comparators) were reviewed in the same way and gave C1 to C4. The tester's stagger of 2.5 ns in place of 2.0 ns was reviewed in the same way and gave C5 to C8. Every finding changed the plan, and each is covered by the test or run named below.
 
 .. list-table::
    :header-rows: 1
@@ -98,5 +98,25 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The specification states which units are gated and why. The gates on the channelizer save area and the fan-out of slot; the requirements' gates on the lanes and framer remain.
      - The clock tree and shift-mode timing in sign-off.
+   * - C5
+     - The integration notes still gave the tester 2.0 ns steps and a scan_in window of 6 to 14 ns. A tester set up from them changes scan_in 1.5 ns before the scan_clk3 pin's edge, where the block's budget counts from that edge, so a G3 chain head can take the new bit on the same edge.
+     - serious
+     - The integration notes give the 2.5 ns waveform, a scan_in window of 7.5 to 15.5 ns and the spacings of the new layout.
+     - The chain shift simulation with the 2.5 ns waveform; shift-mode port timing in sign-off.
+   * - C6
+     - The plan's 0.31 to 0.38 ns between late and early arrival at one flip-flop does not follow from 5% derates on a 2.4 ns tree (0.24 ns), so its estimate for balanced trees at a 2.0 ns step was not supported.
+     - minor
+     - The plan gives the measured tree lengths and splits the difference into the derates and the rest, and rests the decision on the routed spacings of both syntheses and on a balance that was tried.
+     - The group arrival records (runs).
+   * - C7
+     - The plan said that every group boundary on a chain gains 2.5 ns of hold margin, but the margin at the flip-flops is the group spacing, about 2.0 ns at the slow corner.
+     - minor
+     - The plan and the test chapter give the group spacing, at least 1.6 ns, as the margin.
+     - Shift hold in sign-off; the chain check.
+   * - C8
+     - The step brings the rising edge of G3 and the falling edge of G0 to 2.5 ns apart, and the falling edge of G3 and the next rising edge of G0 too, and no rule measured either pair or any falling edge.
+     - minor
+     - The spacing rule covers the eight edges of a cycle in time order, both polarities, with the wrap from G3 to the next G0.
+     - The project's group spacing check at each corner on the routed design.
 
 The reviewers also checked and found sound the macro area (1.16 mm\ :sup:`2`) and the row stack (1600 um), the pin edges and orientations, the pin counts against the row gaps, the SRAM read path (about 1.2 ns left at the slow corner), the 92-slot BLE path, the context write-back against 16 and 64 cycles of recurrence, the throughput of the FIFO and the framer, the channel grids, the 1.6% IR figure and the uncertainty figures.

@@ -3,7 +3,7 @@ Gatehouse-CRX specification
 
 Gatehouse-CRX is the baseband of a capture receiver that records every Bluetooth Low Energy (BLE) channel and every IEEE 802.15.4 channel of the 2.4 GHz band at once. It takes complex samples at 128 MS/s from an outside 6-bit I/Q ADC, splits the band into 64 channels of 2 MHz with a polyphase filter bank, demodulates the 40 BLE channels and the 16 802.15.4 channels in two time-shared lanes, and writes each detected packet with its channel and timestamp into a capture buffer that the chip drains as a 32-bit valid/ready stream. Configuration, coefficient loading and memory test run over a daisy-chained register ring.
 
-The block is built in IHP SG13G2 as one flat level, ``gatehouse_crx``. At about 34,000 cells a flat layout takes minutes, and a partition would add port budgets, abstracts and a second share of the IR-drop limit without a benefit.
+The block is built in IHP SG13G2 as one flat level, ``gatehouse_crx``. At about 40,500 cells after synthesis a flat layout takes minutes, and a partition would add port budgets, abstracts and a second share of the IR-drop limit without a benefit.
 
 What is seen at the ports and in the registers is specified in the interface specification (doc/interface.rst). Each unit's own specification is included at the end of this document.
 
@@ -103,7 +103,9 @@ All arithmetic is two's complement. Every right shift rounds towards minus infin
    * - Lane inputs
      - 16-bit complex
 
-TAPS may be set from 6 to 9. It was set after the first synthesis to bring the cell count nearest the planned 34,000: TAPS 8 gave 42,190 cells and TAPS 6 gave 40,669, so the design uses 6 taps per branch, a prototype filter of 384 taps. The coefficient word then uses 72 of its 96 bits and the history word 60. The extra cells over the plan lie in the FFT, the synthesis filter and the framer, not in the FIR.
+TAPS runs from 6 to 8 in this design, although the requirements allow 6 to 9. The coefficient word of a branch is 96 bits wide and holds at most 8 taps of 12 bits. Nine taps need 108 bits, which would take a fourth COEF_DATA register in the ring and 12 more wires on the coefficient buses from the FIR to coef0 and coef1, where the macros' one-edge pins already crowd the channel beside them. The two macros could store 128 bits, so the limit is the word and its buses, not the memory. The FIR unit itself takes 9 taps with a wider COEF_BITS, and its unit bench covers that setting, but the top passes 96 bits and elaboration stops at TAPS 9.
+
+TAPS was set after the first synthesis to bring the cell count nearest the first estimate of about 34,000: TAPS 8 gave 42,190 cells and TAPS 6 gave 40,669, so the design uses 6 taps per branch, a prototype filter of 384 taps. The coefficient word then uses 72 of its 96 bits (bits 95 to 72 are stored but not used) and the history word 60. The size by unit is given in section Size.
 
 The FFT is defined exactly as a decimation-in-frequency radix-2\ :sup:`2` transform in the FFT specification below. Its output position p holds bin bitreverse(p), and the six halvings scale the transform by 1/64.
 
@@ -166,7 +168,7 @@ Clocks, resets and modes
      - north
    * - scan_clk0 to scan_clk3
      - scan_clk0 to scan_clk3
-     - 50 MHz, edges at 0, 2, 4 and 6 ns
+     - 50 MHz, edges at 0, 2.5, 5.0 and 7.5 ns
      - 20.0
      - 0.6 / 0.05
      - south
@@ -175,13 +177,15 @@ The three functional clocks are asynchronous to each other. Each has its own act
 
 There are two modes, func and shift. scan_mode selects shift and scan_en enables shifting. In shift every flip-flop is on a scan chain, every domain is clocked from the scan clocks, synchronized resets are held inactive, and every SRAM enable, functional and BIST, is held low, so that the SRAMs' pin checks drop out. Capture-mode timing is not signed off.
 
-The tester drives its 50 MHz clock on four pins, scan_clk0 to scan_clk3, with edges 2.0 ns apart, and each pin clocks one group of flip-flops (G0 to G3). The stagger is made off the die, because a delay-cell chain here would spread from about 1.8 ns a step at the fast corner to 4.2 ns at the slow one and push the G3 chain heads 13 ns behind the scan_in pins. Each group has its own multiplexer between core_clk and its scan clock, the adc_clk registers have one with scan_clk0, and the ring_clk registers one with scan_clk3. The multiplexers sit together at the clock root, fed from the four scan clock pins on the south edge, so their paths match. The edges of neighbouring groups must lie at least 1.5 ns apart at every corner, measured from the latest clock arrival at a G(k) flip-flop to the earliest at a G(k+1) flip-flop. That leaves 0.5 ns of the tester's 2.0 ns step for the spread of the two group trees and their corner-to-corner difference.
+The tester drives its 50 MHz clock on four pins, scan_clk0 to scan_clk3, with edges 2.5 ns apart, and each pin clocks one group of flip-flops (G0 to G3). The stagger is made off the die, because a delay-cell chain here would spread from about 1.8 ns a step at the fast corner to 4.2 ns at the slow one and push the G3 chain heads 13 ns behind the scan_in pins. Each group has its own multiplexer between core_clk and its scan clock, the adc_clk registers have one with scan_clk0, and the ring_clk registers one with scan_clk3. The multiplexers sit together at the clock root, fed from the four scan clock pins on the south edge, so their paths match. Neighbouring edges must lie at least 1.5 ns apart at every corner. The edges are taken in time order over a cycle (the rising edges of G0 to G3, then their falling edges, then the next rising edge of G0), and each spacing is measured from the latest clock arrival at a flip-flop of the earlier edge to the earliest at a flip-flop of the later one. The layout keeps 0.1 ns of margin on that (1.6 ns) for the chip's skew between the four pins.
+
+The step was 2.0 ns until the routed layout was measured at the slow corner. Each group tree is 2.4 to 2.8 ns long from its pin, and the late and the early arrival at one flip-flop differ by about 0.30 ns, of which the 5% derates give 0.24 to 0.28 ns. On top of that the gated trees of a group differ by up to 0.18 ns in their means, the groups' means by up to 0.1 ns once routed, and the largest trees keep 0.03 to 0.1 ns of skew inside. At a 2.0 ns step the closest edges came to 1.50 to 1.59 ns on both syntheses of the frozen RTL, and a balance of the gated trees at placement, tried once, did not hold after routing. A 2.5 ns step gives about 2.0 ns, and it spaces the eight edges of the 20 ns cycle, rising and falling, evenly 2.5 ns apart, which also spreads the current of the falling edges. The measurements are kept in the run records (group arrivals).
 
 The groups are formed from whole units or FFT stages so that each holds 20% to 30% of the flip-flops, because the stagger exists to spread the tester's peak current. From the register counts of the unit specifications the shares are G0 24% (FIFO, FIR, the FFT's input and first butterfly), G1 21% (the rest of the FFT and the dispatch), G2 28% (the synthesis filter) and G3 27% (both lanes, the framer, the ring and the BIST). The GFSK lane is placed in the west and middle of band S but clocked in G3, since a group is a clock and not a region.
 
 The kit has no flip-flop with an enable, so a register that loads on a condition costs a multiplexer. The FIR, FFT, dispatch and synthesis filter, whose registers advance only in slots, therefore clock them through clock gates enabled by slot, and the synthesis filter has a gate for each bin-buffer entry as well. With the lanes' and the framer's own gates this makes the design's clock gates crx_clock_gate instances on sg13g2_slgcp_1, each with scan_en on its test enable, so that every gated register shifts in shift mode. Gating cut the FFT from 16,200 to 11,100 cells and the FIR from 8,000 to 6,800, and slot now drives a few gate pins instead of several thousand multiplexers.
 
-A scan chain may pass from one group to the same or an earlier-clocked group, never to a later one, because a flip-flop clocked after its predecessor would capture the bit that was just shifted in. Static timing times such a link as an ordinary same-cycle path and does not see the fault, so the chain ordering script and the shift simulation must catch it. Every chain therefore starts in G3 and ends in G0, and every group boundary on a chain gains 2 ns of hold margin without a lockup latch. A synchronizer takes the group of its clock multiplexer, and no chain ends on a synchronizer's first stage.
+A scan chain may pass from one group to the same or an earlier-clocked group, never to a later one, because a flip-flop clocked after its predecessor would capture the bit that was just shifted in. Static timing times such a link as an ordinary same-cycle path and does not see the fault, so the chain ordering script and the shift simulation must catch it. Every chain therefore starts in G3 and ends in G0, and every group boundary on a chain gains the group spacing, at least 1.6 ns, as hold margin without a lockup latch. A synchronizer takes the group of its clock multiplexer, and no chain ends on a synchronizer's first stage.
 
 The IHP scan flip-flops check D whatever SCE holds, and the clock gates check GATE whatever SCE holds. The shift constraints therefore remove the timing checks at the scan flip-flops' D pins and the clock gates' GATE pins. Without that exception every functional path from an earlier group to a later one would need two or more nanoseconds of hold padding that functional setup cannot spare. The layout flow times core_clk with scan_mode held at 0 and scan_en left free, so hold repair covers the chain links too.
 
@@ -219,6 +223,98 @@ Memories
 Every macro sits behind a wrapper (crx_sram_2p256x32, crx_sram_1p64x64) that ties A_DLY and B_DLY high, writes full words, blocks every enable while the BIST unit switches BIST_EN or while the tester shifts, and holds a sticky comparator for the BIST read data. The comparator keeps one fail bit per four data bits. The BIST unit never reads in the cycle between a read and its comparison, so the path from the data pins to a comparator flip-flop is timed over two cycles, and an assertion in each wrapper checks that rule. The macros hold their read data until the next read, and a read issued in one slot is taken from the pins by a register in the next slot.
 
 The datasheet allows no access in the cycle before or after BIST_EN changes, so the BIST unit holds every functional and BIST enable low for one cycle on each side of its start and its end. BIST runs March C- over 256 addresses at core_clk; the coefficient macros take part at addresses 0 to 63 only.
+
+Size
+----
+
+The first estimate, made from the unit plans before any RTL, was about 34,000 cells (34,300 by unit). The size of the design is the measured one below, of the frozen RTL at TAPS 6, synthesized at the slow corner with every register kept. The first synthesis at TAPS 6 gave 40,669 cells. Two later changes (the O-QPSK lane's symbol insertion and the BIST comparators' two-cycle timing) and the naming of array bits that the sign-off's RTL check pairs by name bring the frozen RTL to 40,636. Synthesis names each cell with its unit's instance name as a prefix, so the counts are taken per prefix. The 13 macros are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - First estimate
+     - Cells
+     - Flip-flops
+   * - Input FIFO
+     - u_input_fifo
+     - 600
+     - 1,038
+     - 261
+   * - Polyphase FIR
+     - u_pfb_fir
+     - 6,500 (8 taps)
+     - 5,052
+     - 728
+   * - FFT
+     - u_fft64
+     - 9,000
+     - 11,661
+     - 2,928
+   * - Bin dispatch
+     - u_bin_dispatch
+     - 4,000 (with the synthesis filter)
+     - 340
+     - 227
+   * - Synthesis filter
+     - u_synthesis_filter
+     -
+     - 7,843
+     - 2,645
+   * - GFSK lane
+     - u_gfsk_lane
+     - 4,500
+     - 4,097
+     - 711
+   * - O-QPSK lane
+     - u_oqpsk_lane
+     - 4,500
+     - 4,795
+     - 788
+   * - Capture framer
+     - u_capture_framer
+     - 1,500
+     - 2,190
+     - 494
+   * - Register ring
+     - u_register_ring
+     - 2,000
+     - 2,115
+     - 584
+   * - Memory BIST
+     - u_mbist
+     - 1,500
+     - 244
+     - 51
+   * - Clocks and resets
+     - u_clock_reset
+     - 200
+     - 26
+     - 12
+   * - Memory wrappers (13)
+     - u_hist0 to u_cap1
+     - 0
+     - 120
+     - 120
+   * - Top (glue and the wrappers' comparator logic)
+     - none
+     - 0
+     - 1,115
+     - 0
+   * - Total
+     -
+     - 34,300
+     - 40,636
+     - 9,549
+
+The design is 6,336 cells over the first estimate. The excess lies in three units:
+
+* The synthesis filter and the dispatch together take 4,183 cells more than estimated. The filter holds 2,645 flip-flops against the 1,300 planned for both units: the bin buffer, which keeps a frame's bins until every channel has read them, takes 1,408, the interpolator's partial sums 608 and the sample 1 delay line 512.
+* The FFT takes 2,661 more. Its flip-flops are close to the estimate (2,928 against 2,800), so the excess is in the butterflies and the twiddle multipliers.
+* The capture framer takes 690 more.
+
+The input FIFO adds 438. The FIR at six taps is 1,448 under its estimate for eight. The BIST unit, the wrappers and the top together come to 1,479 against the 1,500 planned for the BIST, because the comparators moved into the wrappers. The routed design of the final sign-off run holds 52,377 cells, with the clock trees and the port, repair and hold buffers.
 
 Floorplan
 ---------

@@ -25,19 +25,19 @@ A flip-flop belongs to the group of the scan clock that reaches it in shift. Its
      - 2151
    * - G1
      - scan_clk1
-     - 2 ns
+     - 2.5 ns
      - u_mux_g1
      - rest of the FFT, bin dispatch
      - 2055
    * - G2
      - scan_clk2
-     - 4 ns
+     - 5.0 ns
      - u_mux_g2
      - synthesis filter
      - 2647
    * - G3
      - scan_clk3
-     - 6 ns
+     - 7.5 ns
      - u_mux_g3, u_mux_ring
      - GFSK and O-QPSK lanes, capture framer, register ring, memory BIST
      - 2696
@@ -47,10 +47,10 @@ The comparator flip-flops of each SRAM wrapper and each reset synchronizer sit i
 Chains
 ------
 
-A chain link may go from one group to the same group or to an earlier-clocked one, never to a later-clocked one. A flip-flop clocked 2 ns after its predecessor would take the bit that the predecessor has just captured, and the chain would lose a bit. Static timing times such a link as an ordinary path and does not show the fault. The chains follow these rules:
+A chain link may go from one group to the same group or to an earlier-clocked one, never to a later-clocked one. A flip-flop clocked 2.5 ns after its predecessor would take the bit that the predecessor has just captured, and the chain would lose a bit. Static timing times such a link as an ordinary path and does not show the fault. The chains follow these rules:
 
 * There are 16 chains, and chain k runs from scan_in[k] to scan_out[k].
-* Every chain starts in G3 and runs through G2 and G1 to G0, so each group boundary gains 2 ns of hold margin and no lockup latch is needed.
+* Every chain starts in G3 and runs through G2 and G1 to G0, so each group boundary gains the group spacing, at least 1.6 ns, as hold margin and no lockup latch is needed.
 * Each chain holds an equal share of every group. A group of N flip-flops gives each chain N/16 of them, rounded down or up, so the chain lengths differ by at most four.
 * The spread of the chain lengths, and of each group's shares, is at most 5%, taken as (longest - shortest) / longest.
 * Inside a group the flip-flops follow their placement, so a chain takes a short path through the group's region.
@@ -151,11 +151,11 @@ The testbench (tests/scan/scan_shift_tb.sv) drives the netlist's ports as the te
 
    * - Time in the cycle
      - Event
-   * - 0, 2, 4 and 6 ns
+   * - 0, 2.5, 5.0 and 7.5 ns
      - scan_clk0, scan_clk1, scan_clk2 and scan_clk3 rise
-   * - 8 ns
+   * - 9 ns
      - scan_in changes
-   * - 10, 12, 14 and 16 ns
+   * - 10, 12.5, 15.0 and 17.5 ns
      - scan_clk0 to scan_clk3 fall
    * - 19 ns
      - scan_out is strobed

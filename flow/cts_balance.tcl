@@ -94,9 +94,9 @@ proc add_pad {mux name} {
 # multiplexers by group and scan clock edge
 set groups {
   0 0.0 {u_mux_g0 u_mux_adc}
-  1 2.0 {u_mux_g1}
-  2 4.0 {u_mux_g2}
-  3 6.0 {u_mux_g3 u_mux_ring}
+  1 2.5 {u_mux_g1}
+  2 5.0 {u_mux_g2}
+  3 7.5 {u_mux_g3 u_mux_ring}
 }
 set muxes [dict create]
 foreach {group edge names} $groups {
@@ -152,7 +152,7 @@ foreach {group edge names} $groups {
 # moved away from the functional balance
 # the margin covers the change of the G0 to G1 edge from these readings to extraction (0.03 ns);
 # the edges on either side of G2 moved by up to 0.11 ns with the routed length of the G2 trunk
-set least_spacing 1.5
+set least_spacing 1.6
 set spacing_margin 0.05
 set edges [list]
 foreach {group edge names} [lrange $groups 0 end-3] {next_group next_edge next_names} [lrange $groups 3 end] {

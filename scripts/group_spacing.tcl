@@ -8,7 +8,8 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 
-# latest and earliest clock arrival at the flip-flops of each group, clock edge and derates in
+# latest and earliest clock arrival at the flip-flops of each group, for both clock edges, with
+# the tester's edge and the derates in
 set group_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 set latest [dict create]
 set earliest [dict create]
@@ -25,38 +26,48 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend unclocked "[$inst getName] ($clocks)"
     continue
   }
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  if {![dict exists $latest $group] || $late > [lindex [dict get $latest $group] 0]} {
-    dict set latest $group [list $late [$inst getName]]
-  }
-  if {![dict exists $earliest $group] || $early < [lindex [dict get $earliest $group] 0]} {
-    dict set earliest $group [list $early [$inst getName]]
+  foreach edge {rise fall} {
+    set late [get_property $pin arrival_max_$edge]
+    set early [get_property $pin arrival_min_$edge]
+    if {![dict exists $latest $group.$edge] || $late > [lindex [dict get $latest $group.$edge] 0]} {
+      dict set latest $group.$edge [list $late [$inst getName]]
+    }
+    if {![dict exists $earliest $group.$edge] || $early < [lindex [dict get $earliest $group.$edge] 0]} {
+      dict set earliest $group.$edge [list $early [$inst getName]]
+    }
   }
 }
 
-set least_spacing 1.5
+# the eight edges of a tester cycle in time order, and the first edge of the next cycle
+# the specification's 1.5 ns and 0.1 ns of margin for the chip's own skew between the four scan clock pins
+set least_spacing 1.6
+set period 20.0
+set edges {0.rise 1.rise 2.rise 3.rise 0.fall 1.fall 2.fall 3.fall}
 set failures 0
 if {[llength $unclocked] > 0} {
   puts "FAIL  $corner  [llength $unclocked] flip-flops on no single scan clock, such as [lindex $unclocked 0]"
   incr failures
 }
-for {set group 0} {$group < 3} {incr group} {
-  set next [expr {$group + 1}]
-  if {![dict exists $latest $group] || ![dict exists $earliest $next]} {
-    puts "FAIL  $corner  G$group or G$next has no flip-flops"
+foreach edge $edges next [concat [lrange $edges 1 end] [lindex $edges 0]] {
+  if {![dict exists $latest $edge] || ![dict exists $earliest $next]} {
+    puts "FAIL  $corner  no flip-flops for G$edge or G$next"
     incr failures
     continue
   }
-  lassign [dict get $latest $group] late late_flop
+  lassign [dict get $latest $edge] late late_flop
   lassign [dict get $earliest $next] early early_flop
+  if {$next eq [lindex $edges 0]} {
+    set early [expr {$early + $period}]
+  }
   set spacing [expr {$early - $late}]
   set verdict [expr {$spacing >= $least_spacing ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     incr failures
   }
-  puts [format "%s  %-4s  G%d to G%d  %.3f ns  (latest G%d %.3f ns at %s, earliest G%d %.3f ns at %s)" \
-    $verdict $corner $group $next $spacing $group $late $late_flop $next $early $early_flop]
+  lassign [split $edge .] group sense
+  lassign [split $next .] next_group next_sense
+  puts [format "%s  %-4s  G%d %s to G%d %s  %.3f ns  (latest %.3f ns at %s, earliest %.3f ns at %s)" \
+    $verdict $corner $group $sense $next_group $next_sense $spacing $late $late_flop $early $early_flop]
 }
 if {$failures > 0} {
   exit 1

@@ -221,7 +221,7 @@ The benches in tests/unit/control run in the simulator and in Verilator, each fr
    * - Bench
      - Checks
    * - clock_reset_tb
-     - Each clock follows its functional source, and in shift its test clock with the tester's 2 ns stagger. Each reset is asserted at once and released on the second rising edge of its clock, and shift holds every reset inactive.
+     - Each clock follows its functional source, and in shift its test clock with the tester's 2.5 ns stagger. Each reset is asserted at once and released on the second rising edge of its clock, and shift holds every reset inactive.
    * - ring_tb
      - Two nodes in a chain, each with its own core side and a coefficient memory model. Delay of every byte. Reads and writes at hop counts 0, 1 and 2, reset values, address errors, SAMPLE_COUNT, the sticky status and its clear, the bist_start pulse and the clearing of rx_enable, the refusal of a commit during BIST, three coefficient commits across the wrap of COEF_INDEX, bursts of back-to-back frames to both nodes, accesses during and just after a core reset, a core reset across a burst of reads, a ring reset during a write, frames during and just after a ring reset, and a frame cut short.
    * - framer_tb

@@ -69,19 +69,19 @@ module scan_shift_tb;
   int listed_position;
   int unsigned seed;
 
-  // one 20 ns tester cycle: the groups' clocks rise 2 ns apart from G0 to G3, scan_in changes
+  // one 20 ns tester cycle: the groups' clocks rise 2.5 ns apart from G0 to G3, scan_in changes
   // after the G3 edge, and the caller strobes scan_out at the end of the cycle
   task automatic shift_cycle(input logic [CHAINS-1:0] next_in);
     scan_clk[0] = 1'b1;
-    #2 scan_clk[1] = 1'b1;
-    #2 scan_clk[2] = 1'b1;
-    #2 scan_clk[3] = 1'b1;
-    #2 scan_in = next_in;
-    #2 scan_clk[0] = 1'b0;
-    #2 scan_clk[1] = 1'b0;
-    #2 scan_clk[2] = 1'b0;
-    #2 scan_clk[3] = 1'b0;
-    #3;
+    #2.5 scan_clk[1] = 1'b1;
+    #2.5 scan_clk[2] = 1'b1;
+    #2.5 scan_clk[3] = 1'b1;
+    #1.5 scan_in = next_in;
+    #1 scan_clk[0] = 1'b0;
+    #2.5 scan_clk[1] = 1'b0;
+    #2.5 scan_clk[2] = 1'b0;
+    #2.5 scan_clk[3] = 1'b0;
+    #1.5;
   endtask
 
   initial begin

@@ -17,20 +17,14 @@ module clock_reset_tb;
   always #3.906 adc_clk = ~adc_clk;
   always #20.0 ring_clk = ~ring_clk;
 
-  // staggered test clocks, 2 ns apart
+  // staggered test clocks, 2.5 ns apart
   initial begin
     #1.0;
     forever begin
-      for (int g = 0; g < 4; g++) begin
-        scan_clk[g] <= 1'b1;
-        #2.0;
+      for (int g = 0; g < 8; g++) begin
+        scan_clk[g % 4] <= g < 4;
+        #2.5;
       end
-      #2.0;
-      for (int g = 0; g < 4; g++) begin
-        scan_clk[g] <= 1'b0;
-        #2.0;
-      end
-      #2.0;
     end
   end
 
