@@ -34,8 +34,8 @@ Each run was `signoff run ... --only rtl` on the routed layout named.
      - element naming (commit 74f8593)
      - none
      - fail: 121 registers differ, 83 RTL and 79 netlist registers without a partner
-     - 9,410 of 9,531
-     - 526 and the 121
+     - 121 of 9,531 differ
+     - 526
    * - after
      - whole-array naming (commit b9b4bc5)
      - none
