@@ -68,4 +68,4 @@ On the same layout the latest and earliest flip-flops of each shift group lie in
 Result
 ------
 
-The channels carry neither congestion nor detours beyond the forced ones, and they do not set the spread of the group trees, so the slots stay as they are. The east strip of 170 um stays empty of macros and holds logic of band S and the framer.
+The channels carry neither congestion nor detours beyond the forced ones, and they do not set the spread of the group trees, so the slots stay as they are.
