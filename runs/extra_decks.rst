@@ -1,0 +1,52 @@
+Extra DRC decks on the final layout
+===================================
+
+The sign-off configuration leaves the kit's extra DRC rules out (`[decks] extra_rules = false`), as the release bars do for a block of over 10,000 cells, and on the layout before the outline was fixed one of them had not finished after 75 minutes. They were run once on the layout of commit a8ff0a2, the one this closure signs off, from a copy of the committed configuration with `extra_rules = true` and `patience = 6`, pointed at copies of that commit's DEF, GDS and synthesized netlist. The run was `signoff run ... --only drc -j 8` with its own output folder, in the background. It stays out of `make signoff`.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1726 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 862 KLayout rules; markers in .../decks_run/drc
+           note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   figures: drc_violations=0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Markers
+     - Run time (s)
+   * - main, front end (three parts)
+     - the kit's main rules
+     - 0
+     - 190, 207 and 159
+   * - extra 0
+     - 194 (fill and active-area rules: AFil, Act and others)
+     - 0
+     - 1563
+   * - extra 1
+     - LU.a
+     - 0
+     - 282
+   * - extra 2
+     - LU.d
+     - 0
+     - 454
+   * - extra 3
+     - LU.d1
+     - 0
+     - 428
+   * - extra 4
+     - LU.c, LU.c1
+     - 0
+     - 935
+   * - extra 5
+     - 93 (metal enclosure, fill, via and slot rules)
+     - 0
+     - 254
+
+Every deck finished and none left a marker, so nothing needed a fix. Each extra deck runs on one core, and the six ran side by side; extra 0, the one that had not finished before, took 26 minutes. The density rules were not run, as in every sign-off run of the project.
