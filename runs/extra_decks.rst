@@ -20,7 +20,7 @@ The sign-off configuration leaves the kit's extra DRC rules out (`[decks] extra_
      - Rules
      - Markers
      - Run time (s)
-   * - main, front end (three parts)
+   * - main (front end, back end, wells)
      - the kit's main rules
      - 0
      - 190, 207 and 159
