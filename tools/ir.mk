@@ -1,6 +1,6 @@
 IR_DIR ?= build/ir
 IR_DEF ?= $(BUILD)/final.def
-IR_SPEF ?= $(BUILD)/views/$(DESIGN).typ.spef
+IR_SPEF ?= $(BUILD)/views/$(DESIGN)_typ.spef
 IR_CONFIG ?= signoff/$(DESIGN).toml
 IR_ACTIVITY ?= build/signoff/$(DESIGN)/activity/activity.tcl
 
