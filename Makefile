@@ -121,30 +121,109 @@ $(BUILD)/$(DESIGN).gds: $(BUILD)/gds.stamp
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/8_eco.def $@ >$(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@tail -1 $(BUILD)/gds.log
 
-# hand-off views: a timing view and parasitics for each corner, each in a session of its own
+# hand-off views
 VIEWS := $(BUILD)/views
+VIEW_WORK := $(BUILD)/views_work
+VIEW_INPUT ?= $(BUILD)/8_eco.odb
+VIEW_DEF ?= $(BUILD)/final.def
+VIEW_GDS ?= $(BUILD)/$(DESIGN).gds
+VIEW_MODES := func shift
 VIEW_CORNERS := slow typ fast
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(corner).lib $(VIEWS)/$(DESIGN).$(corner).spef) \
-	$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v $(VIEWS)/$(DESIGN).sdc
+VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEW_FILES := $(VIEW_SPEF) $(VIEW_LIBS) $(VIEW_SDC) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+	$(VIEWS)/$(DESIGN).pg.v $(VIEWS)/$(DESIGN).cdl
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+TAP_CONFIG := signoff/$(DESIGN).toml
 
-views: $(VIEW_FILES)
+# the power view takes the activity that the sign-off command records from its workload run
+POWER_ACTIVITY ?= $(IR_ACTIVITY)
+POWER_LOADS := receive shift
+POWER_RUNS := $(foreach load,$(POWER_LOADS),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/power_$(load)_$(corner).txt))
+POWER_VIEW := $(VIEWS)/$(DESIGN)_power.txt
 
-$(BUILD)/views.stamp: $(BUILD)/8_eco.odb FORCE
-	@scripts/stamp $@ $< flow/views.tcl flow/abstract.tcl flow/corners.tcl $(SETTINGS) $(FUNC_SDC) -- $(TOOL_VERSIONS)
+.PHONY: check-views
 
-$(VIEW_FILES) &: $(BUILD)/views.stamp
-	mkdir -p $(VIEWS)
-	for corner in $(VIEW_CORNERS); do \
-		CORNERS=$$corner VIEW_DIR=$(VIEWS) STAGE_INPUT=$(BUILD)/8_eco.odb \
-			$(call run_layout,flow/views.tcl,$(VIEWS)/$$corner.log); \
-	done
-	CORNERS=slow VIEW_DIR=$(VIEWS) STAGE_INPUT=$(BUILD)/8_eco.odb \
-		$(call run_layout,flow/abstract.tcl,$(VIEWS)/abstract.log)
+views: $(VIEW_FILES) $(POWER_VIEW)
+
+$(VIEW_WORK)/views.stamp: $(VIEW_INPUT) $(VIEW_DEF) FORCE
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	@scripts/stamp $@ $(VIEW_INPUT) $(VIEW_DEF) flow/parasitics.tcl flow/views.tcl flow/views_sdc.tcl \
+		flow/routed_design.tcl flow/abstract.tcl flow/supply_taps.tcl flow/corners.tcl $(SETTINGS) $(FUNC_SDC) \
+		$(SHIFT_SDC) $(TAP_CONFIG) -- $(TOOL_VERSIONS)
+
+# one extraction serves every corner, with the rules that the layout flow reads
+$(VIEW_SPEF) &: $(VIEW_WORK)/views.stamp
+	CORNERS="$(VIEW_CORNERS)" VIEW_DIR=$(VIEWS) STAGE_INPUT=$(VIEW_INPUT) \
+		$(call run_layout,flow/parasitics.tcl,$(VIEW_WORK)/parasitics.log)
+
+# one session for each mode and corner, since a fast model written with the slow corner loaded can
+# take the slow delays
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SPEF)
+	CORNERS=$(lastword $(subst _, ,$*)) VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_DIR=$(VIEWS) \
+		VIEW_WORK=$(VIEW_WORK) STAGE_INPUT=$(VIEW_INPUT) $(call run_layout,flow/views.tcl,$(VIEW_WORK)/$*.log)
+
+# the constraints are written where sign-off times them, so that each port budget names the same
+# reference register
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_SPEF)
+	CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$* VIEW_DIR=$(VIEWS) VIEW_DEF=$(VIEW_DEF) \
+		$(OPENROAD) flow/views_sdc.tcl >$(VIEW_WORK)/$*_sdc.log 2>&1 || { tail -20 $(VIEW_WORK)/$*_sdc.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v &: $(VIEW_WORK)/views.stamp
+	TAP_CONFIG=$(TAP_CONFIG) VIEW_DIR=$(VIEWS) STAGE_INPUT=$(VIEW_INPUT) \
+		$(call run_layout,flow/abstract.tcl,$(VIEW_WORK)/abstract.log)
+
+$(VIEWS)/$(DESIGN).cdl: $(VIEWS)/$(DESIGN).pg.v scripts/write_cdl.py
+	$(PYTHON_EXE) scripts/write_cdl.py $< $@ >$(VIEW_WORK)/cdl.log 2>&1 || { cat $(VIEW_WORK)/cdl.log; exit 1; }
+	@head -1 $(VIEW_WORK)/cdl.log
+
+$(POWER_ACTIVITY):
+	@echo "FAIL  no workload activity at $@: run make signoff first, or name the activity in POWER_ACTIVITY"
+	@exit 1
+
+# power and the tap currents of each load and corner
+$(VIEW_WORK)/power_%.txt: $(VIEW_SPEF) $(POWER_ACTIVITY) flow/power_view.tcl
+	CORNERS=$(lastword $(subst _, ,$*)) POWER_LOAD=$(firstword $(subst _, ,$*)) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+		TAP_CONFIG=$(TAP_CONFIG) VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_DEF=$(VIEW_DEF) \
+		$(OPENROAD) flow/power_view.tcl >$(VIEW_WORK)/power_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/power_$*.log; exit 1; }
+
+$(POWER_VIEW): $(POWER_RUNS) scripts/power_table.py
+	$(PYTHON_EXE) scripts/power_table.py --layout $(VIEW_DEF) --activity $(POWER_ACTIVITY) --output $@ $(POWER_RUNS)
+
+# the views read back as the chip reads them: each mode's constraints and timing models at the slow
+# and fast corners in the timer, against the flat netlist with its parasitics, the abstract in the
+# layout tool and in KLayout against the GDS, and the LVS netlist in netgen
+STA = sta -no_init -no_splash -threads $(THREADS) -exit
+VIEW_CHECKS := $(VIEW_WORK)/check
+VIEW_TOLERANCE ?= 0.02
+
+check-views: $(VIEW_FILES) $(VIEW_GDS)
+	mkdir -p $(VIEW_CHECKS)
+	for mode in $(VIEW_MODES); do for corner in slow fast; do \
+		for form in flat:as_written flat:ports model:ports; do \
+			name=$${form%%:*}_$${form##*:}_$${mode}_$$corner; \
+			VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_CHECKS) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+				VIEW_FORM=$${form%%:*} VIEW_SDC=$${form##*:} VIEW_REPORT=$(VIEW_CHECKS)/$$name.txt \
+				VIEW_FLAT_REPORT=$(VIEW_CHECKS)/flat_ports_$${mode}_$$corner.txt VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+				$(STA) scripts/view_timing.tcl >$(VIEW_CHECKS)/$$name.log 2>&1 || { tail -5 $(VIEW_CHECKS)/$$name.log; exit 1; }; \
+			grep -h -E '^(PASS|FAIL|worst)' $(VIEW_CHECKS)/$$name.log | sed "s/^worst/$$name: worst/"; \
+		done; \
+	done; done
+	ABSTRACT_LEF=$(VIEWS)/$(DESIGN).lef TAP_CONFIG=$(TAP_CONFIG) STAGE_INPUT=$(VIEW_INPUT) \
+		$(call run_layout,scripts/read_abstract.tcl,$(VIEW_CHECKS)/read_abstract.log)
+	@grep -h -E '^(PASS|FAIL)' $(VIEW_CHECKS)/read_abstract.log
+	$(PYTHON_EXE) scripts/check_abstract.py $(VIEWS)/$(DESIGN).lef $(VIEW_GDS) >$(VIEW_CHECKS)/check_abstract.log 2>&1 || \
+		{ cat $(VIEW_CHECKS)/check_abstract.log; exit 1; }
+	@grep -h -E '^(PASS|FAIL)' $(VIEW_CHECKS)/check_abstract.log
+	$(PYTHON_EXE) scripts/check_cdl.py $(VIEWS)/$(DESIGN).cdl --def $(VIEW_DEF) --log $(VIEW_CHECKS)/netgen.log \
+		>$(VIEW_CHECKS)/check_cdl.log 2>&1 || { cat $(VIEW_CHECKS)/check_cdl.log; exit 1; }
+	@grep -h -E '^(PASS|FAIL)' $(VIEW_CHECKS)/check_cdl.log
 
 # group edge spacing in shift at every corner, on the routed design and its parasitics
-check-spacing: $(VIEW_FILES)
+check-spacing: $(VIEW_SPEF)
 	for corner in $(VIEW_CORNERS); do \
-		CORNERS=$$corner SPEF=$(VIEWS)/$(DESIGN).$$corner.spef STAGE_INPUT=$(BUILD)/8_eco.odb \
+		CORNERS=$$corner SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef STAGE_INPUT=$(BUILD)/8_eco.odb \
 			$(call run_layout,scripts/group_spacing.tcl,$(BUILD)/spacing_$$corner.log); \
 	done
 	@grep -h -E '^(PASS|FAIL)' $(foreach corner,$(VIEW_CORNERS),$(BUILD)/spacing_$(corner).log)
