@@ -287,7 +287,7 @@ ci-chains: check-chains
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 FINAL_NETLIST := $(BUILD)/views/$(DESIGN).v
-PROJECT_CHECKS := chains shift bist reset latency context spacing hold-buffers ir-shift layout
+PROJECT_CHECKS := chains shift bist reset latency context spacing hold-buffers ir-shift layout views
 
 .PHONY: $(addprefix signoff-,$(PROJECT_CHECKS))
 
@@ -322,6 +322,11 @@ signoff-ir-shift: check-ir-shift
 signoff-layout:
 	LAYOUT_DEF=$(BUILD)/final.def $(call run_layout,scripts/check_layout.tcl,$(BUILD)/check_layout_final.log)
 	@grep -h -E '^(PASS|FAIL)' $(BUILD)/check_layout_final.log
+
+# the power view takes the workload activity of the sign-off run above, so the views are
+# finished and read back here
+signoff-views:
+	$(MAKE) views check-views
 
 clean:
 	rm -rf $(BUILD)
