@@ -42,6 +42,10 @@ foreach net [$block getNets] {
 # zero keeps hold repair to ends that miss, without padding the narrow ends that meet
 remove_fillers
 global_route -start_incremental
+# a net that detailed routing takes round a macro row can leave its driver over the slew limit,
+# which the global routes did not show, so slew and capacitance are repaired on the extracted wires
+repair_design
+
 set setup_margin 0.05
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 set hold_margin -0.001
