@@ -96,3 +96,13 @@ The receive workload draws 1.28 times the power of shift and sets the worst VDD 
 The check was seen to fail on bad inputs. With the limit set to 0.5% (``IR_LIMIT_PCT=0.5``) both nets fail and make stops. With a copy of the configuration whose ``sources`` entries were removed, the script stops because no feed points are given for VDD. A missing layout file also stops it.
 
 The scaled run is compared with the run at the load's own power, and the script stops unless every drop has grown by 1.25 times, within 1%. In OpenROAD 26Q2, set_pdnsim_inst_power is added to the computed power instead of replacing it, so the drops grow by 2.25 times there and the script stops. Its runs at the loads' own power still serve as a cross-check. They give 93.5 mW for shift and 121.0 mW for the receive workload, with drops of 6.23 mV and 6.30 mV on VDD and 7.05 mV and 6.29 mV on VSS. They show the same order of the loads on each rail, at lower drops than the layout tool's.
+
+Group edge spacing
+------------------
+
+``make check-spacing`` runs ``scripts/group_spacing.tcl`` in the layout tool on the routed database with the hand-off parasitics, once for each of the slow, typical and fast corners, under the shift constraints with propagated clocks and their derates. It takes the latest and the earliest clock arrival, rising and falling, at the flip-flops of each scan group, and the eight edges of a tester cycle in time order: the rising edges of G0 to G3, their falling edges and the next rising edge of G0. Each spacing, from the latest flip-flop of one edge to the earliest of the next, must be at least 1.6 ns, the specification's 1.5 ns and a margin of 0.1 ns for the chip's skew between the four scan clock pins. A flip-flop on no single scan clock, or a group without flip-flops, fails the check. It failed on ``tests/cases/group_spacing/stagger_1p6ns.sdc``, which cuts the tester's step to 1.6 ns. ``scripts/group_arrivals.tcl`` writes every flip-flop's arrival for the histograms of the run records.
+
+Hand-off views
+--------------
+
+``make check-views`` reads the views back in the tools that the chip would use. The timing models of each mode at the slow and fast corners are timed in sta against the constraints views and compared, port by port, with the routed design's own timing of the same ports. The LEF is read in the layout tool and held to the routed database's pins, edges, layers and supply taps, and to the GDS in KLayout. The LVS netlist is read by netgen with the kit's cell netlists. The run record of the views gives the figures and the bad inputs on which each part was seen to fail.
