@@ -82,7 +82,9 @@
       "+test=ring_reset",
       "+test=backpressure",
       "+test=config",
-      "+test=bist"
+      "+test=bist",
+      "+test=shift_mode",
+      "+test=chip_errors"
     ],
     "timescale": "1ns/1ps"
   },

@@ -6,7 +6,7 @@ The top-level testbench (tb/gatehouse_crx_tb.sv, module gatehouse_crx_tb) checks
 Testbench
 ---------
 
-The bench drives core_clk at the period given by +period_ns (7.142 ns), adc_clk at 7.8125 ns and ring_clk at 40 ns, each with its own phase, and holds the scan inputs at 0. The three resets are asserted at time zero and released one after another. Every run then follows the same start-up:
+The bench drives core_clk at the period given by +period_ns (7.142 ns), adc_clk at 7.8125 ns and ring_clk at 40 ns, each with its own phase, and holds the scan inputs at 0 except in the shift_mode run. The three resets are asserted at time zero and released one after another. Every run then follows the same start-up:
 
 1. Read ID and check the reset values of STATUS and SAMPLE_COUNT.
 2. Run BIST, which leaves every memory at zero, so that the design and the model start from the same state whatever the macros held at power-up.
@@ -57,11 +57,19 @@ Runs
    * - +test=bist
      - BIST started while entries are held: a coefficient commit is refused with 0x04, the run waits while cap_ready is low, and after the drain bist_busy is still set 2,275 cycles later and bist_done 2,775 cycles later with no failure. rx_enable is cleared and no sample is taken until the coefficients are reloaded and rx_enable is set, after which the gap is marked and packets are received again.
      - R6, S3
+   * - +test=shift_mode
+     - Four 802.15.4 and two BLE packets. In the middle of the second SFD symbol of channel 46 the bench raises scan_mode with scan_en low and every test clock low, stops adc_clk after the ADC port has taken its sample, and lets core_clk run for 400 cycles. No group may advance in that time, so every entry, the error counts of the START entries included, must match the model as if there had been no pause. With the receiver idle, core_rst_n is then pulsed low in shift. After two edges of each test clock and the fall of scan_mode every register keeps its value, and SAMPLE_COUNT has moved by the two samples that the ADC port took on scan_clk0. After one edge every group is still in reset when scan_mode falls: cap_valid stays low, every register returns to its reset value, and the next segment carries the gap mark.
+     - none
+   * - +test=chip_errors
+     - Three 802.15.4 packets with chip errors, at OQPSK_CONFIG's default limit of 6 errors. Channel 43 has 6 errors in every preamble symbol and must be captured, channel 52 has 7 and must not be. In the first PSDU octet of channel 48 symbol 0 arrives 8 errors from symbol 0 and 8 from symbol 12, and symbol 4 arrives 8 errors from symbol 4 and 9 from symbol 1. The tie goes to the lower symbol and the other decision to the nearer one, so the packet must be captured as sent.
+     - none
 
 Reference model and cases
 -------------------------
 
 model/stimulus.py makes the packets and the ADC samples. BLE packets are GFSK at 1 Mb/s (BT 0.5, 250 kHz deviation) with preamble, access address and random payload. 802.15.4 packets are O-QPSK at 2 Mchip/s with half-sine chips, eight preamble symbols, the SFD, the PHR and a random PSDU. Each packet is mixed to its channel's offset from 2440 MHz, and the sum is given noise of 0.4 LSB, rounded and clipped to the 6-bit ADC at 128 MS/s. The coefficients are a 512-tap windowed sinc (Kaiser window, beta 5.65) with its first zero at 2 MHz, scaled to a peak of 2047 and laid out as h[b][t] = p[64t + 63 - b].
+
+An 802.15.4 packet can be given chip errors by inverting some of its transmitted chips. An inverted chip k gives discriminator errors at chips k and k + 1, and an inverted last chip gives one error in its own symbol and one at chip 0 of the next. The chip_errors case is checked against the model when it is written: it is run again with limits of 5 and 7 errors, and make_cases.py stops unless channel 43 is captured at 6 and not at 5, channel 52 at 7 and not at 6, and channel 48 with its sent payload.
 
 model/crx_model.py runs the FIR, FFT, dispatch, synthesis and lane models one frame at a time from slot 0 and collects the lanes' entries. model/make_cases.py places each run's segments, runs the model over the whole slot timeline (the zeros between segments included) and writes the files below into tests/cases/bench. It is run from the repository root:
 
@@ -79,7 +87,7 @@ model/crx_model.py runs the FIR, FFT, dispatch, synthesis and lane models one fr
    * - NAME_adc.memh
      - the run's ADC samples, one 12-bit {I, Q} word a line
    * - NAME_plan.memh
-     - segment count, access address, BLE_CONFIG and OQPSK_CONFIG, then for each segment its first slot, offset, length and marks
+     - segment count, access address, BLE_CONFIG, OQPSK_CONFIG and the sample of the first segment at which the shift_mode run enters shift (0 in the other runs), then for each segment its first slot, offset, length and marks
    * - NAME_expect.memh
      - entry count, then each entry with its segment number in bits 71 to 64
 
@@ -103,11 +111,13 @@ The bench settles these as follows.
      - Not taken, because the FIFO is still in reset after one cycle (STATUS.fifo_in_reset reads 1).
    * - The lane contexts after a core reset
      - Zero, as the lane specifications state. The model clears them at a core reset and at BIST.
+   * - What a core reset pulsed in shift leaves when scan_mode falls
+     - The group resets are held inactive while scan_mode is high, and each group's synchronizer counts the edges of its own clock, which is its test clock in shift. A group with fewer than two test clock edges after the rise of core_rst_n is therefore in reset once scan_mode falls, and leaves it two core_clk edges later.
 
 Results
 -------
 
-Each run was built and run in Verilator 5.046 on one thread. The earlier version of the bench, before the changes in section Mutants and coverage, was also run in the simulator with the same results. The present version has not been run there.
+The figures below are from the bench check of the run mut_after named in section Mutants and coverage, which builds the bench in Verilator 5.046 and runs each run on one thread. Every run also passed in the simulator, with the kit's cell and SRAM models and -nospecify, and in the sign-off command's gate-level check (``--only gatesim -j 3 --out /var/cache/gatehouse_crx/mut_gatesim``) on the synthesized netlist and the final netlist of the present layout, from three random starts and from all ones (22 of 22 items).
 
 .. list-table::
    :header-rows: 1
@@ -117,76 +127,84 @@ Each run was built and run in Verilator 5.046 on one thread. The earlier version
      - Simulated time
      - Wall time (s)
    * - workload
-     - pass, 127.992 samples per 140 cycles
+     - pass, 127.993 samples per 140 cycles
      - 1.0 ms
-     - 3.3
+     - 1.25
    * - ble
      - pass
      - 0.55 ms
-     - 1.3
+     - 0.69
    * - oqpsk
      - pass
      - 0.94 ms
-     - 2.5
+     - 1.04
    * - core_reset
      - pass
      - 0.69 ms
-     - 2.5
+     - 0.85
    * - adc_reset
      - pass
-     - 0.67 ms
-     - 1.8
+     - 0.68 ms
+     - 0.70
    * - ring_reset
      - pass
      - 0.68 ms
-     - 1.5
+     - 0.67
    * - backpressure
      - pass
      - 1.0 ms
-     - 2.5
+     - 1.02
    * - config
      - pass
      - 0.50 ms
-     - 1.0
+     - 0.62
    * - bist
      - pass
      - 1.0 ms
-     - 2.9
+     - 1.74
+   * - shift_mode
+     - pass
+     - 1.0 ms
+     - 1.31
+   * - chip_errors
+     - pass
+     - 0.53 ms
+     - 0.47
 
-The nine runs take 19.3 s together on a shared machine, against the 40 s that the sign-off command allows. In the core_reset run the read whose header is in the first ring cycle after the reset ends has its crossing start within 4 ring cycles of the rise of core_rst_n, where the interface specification, section Resets, allows either outcome, so the run accepts status 0x01 or 0x03 for it.
+The eleven runs take 10.4 s together on a shared machine, against the 40 s that the sign-off command allows. In the core_reset run the read whose header is in the first ring cycle after the reset ends has its crossing start within 4 ring cycles of the rise of core_rst_n, where the interface specification, section Resets, allows either outcome, so the run accepts status 0x01 or 0x03 for it.
 
-The checks were seen to fail on bad inputs: a payload bit flipped in one expected entry of the ble run, an expected entry removed from the oqpsk run, and, against a stand-in for the design, a dropped capture entry and a corrupted payload bit. Before the ADC port's held sample was accounted for, every segment reached the FIR one slot late, and the workload, oqpsk, adc_reset and config runs failed on timestamps and error counts.
+The checks were seen to fail on bad inputs: a payload bit flipped in one expected entry of the ble run, an expected entry removed from the oqpsk run, and, against a stand-in for the design, a dropped capture entry and a corrupted payload bit. Before the ADC port's held sample was accounted for, every segment reached the FIR one slot late, and the workload, oqpsk, adc_reset and config runs failed on timestamps and error counts. The shift_mode and chip_errors runs fail on the mutants listed in section Mutants and coverage. The first version of the pause in shift_mode stopped adc_clk before entering shift, and the clock's last edge then replaced a sample that the port had not yet taken, so the run failed on one payload bit of BLE channel 0 with no mutant on. The check in make_cases.py stopped as required when channel 43 was given two inverted chips a symbol instead of three.
 
 Mutants and coverage
 --------------------
 
-The sign-off command's coverage and mutant checks run the nine runs on the RTL. The changes to the oqpsk, core_reset and ring_reset runs described in section Runs were made in answer to them, and every run still passes on the unmodified RTL.
+The sign-off command's coverage and mutant checks run every run of the bench on the RTL, with the command's default seed. The figures below come from two runs of the command. The first, with nine runs in the bench, was ``signoff run signoff/gatehouse_crx.toml --only bench,mutants,coverage -j 3 --out /var/cache/gatehouse_crx/mut_before``. The second, with the shift_mode and chip_errors runs added, was ``signoff run signoff/gatehouse_crx.toml --only lock,design,bench,mutants,coverage -j 3 --out /var/cache/gatehouse_crx/mut_after``. The check counts a mutant that a proof shows to change no output as replaced, and one that it cannot decide within about a minute as a survivor.
 
 .. list-table::
    :header-rows: 1
 
    * - Measure
      - Bar
-     - Before
-     - After
+     - Nine runs
+     - Eleven runs
    * - Lines, all runs
      - 90%
-     - 99.84% (1277 of 1279)
-     - 100% (1279 of 1279)
+     - 100% (1281 of 1281)
+     - 100% (1281 of 1281)
    * - Branches, all runs
      - 90%
-     - 99.36% (469 of 472)
-     - 100% (472 of 472)
+     - 100% (474 of 474)
+     - 100% (474 of 474)
    * - Mutants drawn over all modules
      - 26 of 30
-     - 26 of 30
-     - 27 of 30
+     - 26 of 30, one more proved equivalent
+     - 29 of 30, one more proved equivalent
    * - Mutants drawn in control logic
      - 14 of 20
-     - 18 of 20
-     - 20 of 20
+     - 19 of 20
+     - 19 of 20
 
-No coverage exclusion is used. The three branches that were missed all lie in the register ring, and each needed a crossing to meet a reset at a particular point:
+No coverage exclusion is used. An earlier version of the bench missed three branches, all in the register ring, and each needed a crossing to meet a reset at a particular point. The oqpsk, core_reset and ring_reset runs were extended to reach them:
 
 .. list-table::
    :header-rows: 1
@@ -204,28 +222,60 @@ No coverage exclusion is used. The three branches that were missed all lie in th
      - A ring reset a few core cycles after the crossing of a write starts
      - ring_reset, the resets shortly after the edge that starts the crossing
 
-The figures above were first taken with crx_oqpsk_lane kept out of the draw, because the mutant check's netlist wrote the lane's symbol insertion (a part-select at a concatenated base) as a select that Verilator reads as zero, so every 802.15.4 payload kept only its first symbol with no mutant on. The lane now writes that insertion as a loop over nibbles, with the same function, and the check draws from it again. With the lane in the draw the check catches 26 of 30 mutants over all modules (bar 26, one more proved equivalent) and 19 of 20 in control logic (bar 14). These survive, and are open weaknesses of the bench:
+Two hand-made faults in a copy of the RTL showed those checks failing: with the framer's room for a second entry in one cycle tied to 0 the oqpsk run failed on the loss mark and on missing entries of channel 47, and with the ring node's deadline status set to 0x01 the core_reset run failed on the first frame of the burst.
+
+The mutant check's netlist once wrote the O-QPSK lane's symbol insertion (a part-select at a concatenated base) as a select that Verilator reads as zero, so the lane was first kept out of the draw. The lane now writes that insertion as a loop over nibbles, with the same function, and the check draws from it. With the nine runs five mutants survived. Each was answered from the specification:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Why no run catches it
+     - Answer
+     - Result
    * - 16
      - The group G2 clock multiplexer's select stuck at the functional clock
-     - The select changes only in shift, and scan_out is 0 in the RTL because the chains are stitched after placement. The shift simulation on the netlist covers the group clocks.
+     - The pause of the shift_mode run. With G2 on core_clk the synthesis filter runs on alone for 400 cycles. The START entry of channel 49 then reports 5 chip errors and a later frame, the payloads of channels 42 and 49 change, and the packets of channels 46 and 53 are lost.
+     - caught by shift_mode
    * - 19
-     - The first stage of the G3 reset synchronizer not reset, so G3 leaves a core reset one core cycle before G0 to G2
-     - The interface specification lets a ring access that starts within 4 ring cycles of the release complete either way, and no other port shows the core domain's first cycles after a reset.
+     - The first stage of the G3 reset synchronizer not reset
+     - The reset with one test clock edge in the shift_mode run. The first stage of G3 holds 1 through the reset, so G3 leaves reset at that edge, and CONTROL, COEF_DATA0, OQPSK_CONFIG and STATUS keep their values when scan_mode falls.
+     - caught by shift_mode
    * - 25
      - The FFT's span-8 stage sets its valid at its first valid input instead of at position 8
-     - It changes no output: the span-4 stage sets its own valid at its position 4, which falls in the same slot either way.
+     - No test can catch it. The next stage sets its own valid at its position 4, which falls in the same slot either way, and valid feeds no data. The change was proved to leave every output of the FFT as it is, as described below.
+     - proved equivalent, still counted as a survivor
    * - 30
-     - The O-QPSK lane's count of preamble chip errors inverts its first chip
-     - The count moves by one, and every packet of the bench is detected well inside the limit of 6 chip errors. A run with packets at the edge of the error limit would catch it.
+     - The previous chip inverted in the chip 0 term of the O-QPSK lane's despreading
+     - The draw unrolls the loop over symbols, and the change falls in the term of symbols 4 and 12 only. It moves their error count by one, which decides nothing in a packet received with few chip errors. Channel 48 of the chip_errors run has a symbol at a tie between 0 and 12, which the change decides as 12.
+     - caught by chip_errors
    * - 97
-     - One bit of the O-QPSK lane's saved context inverted
-     - Not analysed yet; listed as open.
+     - Bit 82 of the O-QPSK lane's context (sfd_low) inverted where the count stage reads it
+     - No test can catch it, as explained below. A proof was tried and gave no answer.
+     - survivor
 
-Two hand-made faults in a copy of the RTL showed the new checks failing: with the framer's room for a second entry in one cycle tied to 0 the oqpsk run failed on the loss mark and on missing entries of channel 47, and with the ring node's deadline status set to 0x01 the core_reset run failed on the first frame of the burst.
+Every pass of an O-QPSK channel that decides no symbol in sync copies sfd_low from the context it read to the context it writes. With the bit inverted where it is read, each such pass inverts the stored bit. A symbol is decided in sync on every 32nd sample of the locked phase, so 63 passes of the channel lie between two decisions, and between the pass that finds the preamble and the first decision. That number is odd, so every decision sees the true value of sfd_low. Every decision in sync writes the bit anew, search never reads it, and the change from search to sync clears it. In sync and capture the stored bit therefore differs from the original exactly when the context's parity equals its locked phase, and no output changes.
+
+Proofs that a mutant changes no output run with ``scripts/prove_mutant.sh HARNESS.f CHANGE.patch`` from the repository root. The harness (tests/mutants) instantiates the unit as the top does in functional mode, and the patch applies the mutant to a copy of the RTL in build/mutants. The script reads both versions with Yosys, models each clock gate as an enable on its flip-flops, builds a miter in which every flip-flop starts at zero, the reset state of the units, and takes the asynchronous resets at the clock edge. ABC then merges the registers that are equal in both versions and searches the rest for an invariant. It prints PASS for a proof, and FAIL with the frame of the difference or with no answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Harness
+     - Change
+     - Result
+     - Time
+   * - fft_one_clock (the FFT with its two clocks joined and its two resets joined, slot and every data input free)
+     - span8_valid.patch, mutant 25
+     - proved, 102 registers left after merging
+     - 6 to 7 min
+   * - fft_one_clock
+     - span1_valid.patch, the same change in the span-1 stage, whose valid reaches out_valid
+     - a difference at frame 80, as required
+     - 7 min
+   * - oqpsk_context_memory (the O-QPSK lane with 16 contexts held in flip-flops, all inputs free)
+     - sfd_low_inverted.patch, mutant 97
+     - no answer in 15 min of search
+     - 17 min
+
+The equivalence checker was tried first on mutant 25 and gave no answer in 10 minutes (see tools/README.rst). For mutant 97 the merging stops at the registers that follow sfd_low, because the relation between the two versions of the bit depends on the parity and locked phase of each stored context, and the search does not find it.

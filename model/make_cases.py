@@ -23,6 +23,7 @@ FLAG_TRUNCATED = 4
 FLAG_DISCARDED = 8
 
 BLE_BITS_US = 1.0
+OQPSK_SYMBOL_SAMPLES = 32 * stimulus.CHIP_SAMPLES
 SAMPLES_PER_US = 128
 
 # slots from a frame's first pop to its bin at position 0 reaching the gfsk lane
@@ -54,6 +55,7 @@ class Case:
         self.access_address = access_address
         self.ble_config = ble if ble is not None else ble_config()
         self.oqpsk_config = oqpsk if oqpsk is not None else oqpsk_config()
+        self.pause = 0
         self.segments = []
 
     def segment(self, flags=0, event=None, noise=0.4):
@@ -177,7 +179,76 @@ def bist():
     return case
 
 
-CASES = [workload, ble, oqpsk, core_reset, adc_reset, ring_reset, backpressure, config, bist]
+def shift_mode():
+    case = Case("shift_mode", 10, oqpsk=oqpsk_config(6, 48))
+    scene = case.segment()
+    for index, start in ((2, 0), (6, 1500), (9, 600), (13, 2400)):
+        scene.add_oqpsk(index, start, oqpsk_octets(scene, case.oqpsk_config), amplitude=1.5)
+
+    # the bench stops every group in the middle of the second SFD symbol of channel index 6, whose
+    # chip errors the START entry reports
+    case.pause = 1500 + int(9.5 * OQPSK_SYMBOL_SAMPLES)
+    for channel in (0, 29):
+        scene.add_ble(channel, 3000 + 400 * channel, ble_bits(scene, case.ble_config), amplitude=1.5)
+    scene = case.segment(flags=FLAG_GAP, event="core_reset")
+    for channel in (12, 26):
+        scene.add_ble(channel, 80 * channel, ble_bits(scene, case.ble_config), amplitude=2.0)
+    scene.add_oqpsk(7, 500, oqpsk_octets(scene, case.oqpsk_config), amplitude=1.5)
+    return case
+
+
+# chip errors in every preamble symbol, placed by inverting transmitted chips: each inner chip gives
+# two discriminator errors, and a last chip gives one here and one at chip 0 of the next symbol
+PREAMBLE_INNER_FLIPS = [(symbol, chip) for symbol in range(8) for chip in (5, 14, 23)]
+PREAMBLE_LAST_FLIPS = [(symbol, 31) for symbol in (0, 2, 4, 6)]
+LIMIT_AT = 3
+LIMIT_OVER = 12
+
+# The first PSDU octet, 0x40, gives symbols 12 and 13 of the packet, 0 and 4, each after a 0. With these
+# flips symbol 0 arrives 8 errors from 0 and from 12, and symbol 4 arrives 8 errors from 4 and 9 from 1.
+CLOSE_CALL = 8
+CLOSE_CALL_OCTET = 0x40
+CLOSE_CALL_FLIPS = [(12, chip) for chip in (9, 18, 23, 25)] + [(13, chip) for chip in (1, 9, 11, 14)]
+
+
+def chip_errors(max_errors=6):
+    case = Case("chip_errors", 11, oqpsk=oqpsk_config(max_errors, 32))
+    scene = case.segment()
+    scene.add_oqpsk(LIMIT_AT, 1000, oqpsk_octets(scene, case.oqpsk_config), amplitude=3.0,
+                    flips=PREAMBLE_INNER_FLIPS)
+    scene.add_oqpsk(LIMIT_OVER, 1900, oqpsk_octets(scene, case.oqpsk_config), amplitude=3.0,
+                    flips=PREAMBLE_INNER_FLIPS + PREAMBLE_LAST_FLIPS)
+    psdu = [CLOSE_CALL_OCTET] + oqpsk_octets(scene, case.oqpsk_config)[1:]
+    scene.add_oqpsk(CLOSE_CALL, 2800, psdu, amplitude=3.0, flips=CLOSE_CALL_FLIPS)
+    return case
+
+
+def received_channels(result):
+    return set(crx_model.entries_by_channel(result[3]))
+
+
+def check_chip_errors(result):
+    """Checks that the limit packets sit at the configured limit and one over it, and that the close calls
+    are decided as sent."""
+    case = result[0]
+    limit = case.oqpsk_config & 31
+    at = 40 + LIMIT_AT
+    over = 40 + LIMIT_OVER
+    below_limit = received_channels(simulate(chip_errors(limit - 1)))
+    above_limit = received_channels(simulate(chip_errors(limit + 1)))
+    received = received_channels(result)
+    if at not in received or at in below_limit or over in received or over not in above_limit:
+        raise RuntimeError("chip_errors: the packets do not sit at and one over the chip-error limit")
+    packet = next(packet for packet in case.segments[0]["scene"].packets if packet["channel"] == CLOSE_CALL)
+    bits = payload_bits(crx_model.entries_by_channel(result[3]).get(40 + CLOSE_CALL, []))
+    if not bits or bits != packet["bits"][:len(bits)]:
+        raise RuntimeError("chip_errors: the close calls are not decided as sent")
+    return f"chip_errors: channel {at} received at {limit} chip errors and not at {limit - 1}, " \
+           f"channel {over} received at {limit + 1} and not at {limit}, channel {40 + CLOSE_CALL} as sent"
+
+
+CASES = [workload, ble, oqpsk, core_reset, adc_reset, ring_reset, backpressure, config, bist, shift_mode,
+         chip_errors]
 
 
 def watch_lanes(receiver):
@@ -295,7 +366,7 @@ def write_memh(path, words, digits):
 def write_case(folder, result):
     case, adc, plan, expected, _ = result
     base = os.path.join(folder, case.name)
-    plan_words = [len(plan), case.access_address, case.ble_config, case.oqpsk_config, 0, 0, 0, 0]
+    plan_words = [len(plan), case.access_address, case.ble_config, case.oqpsk_config, case.pause, 0, 0, 0]
     for slot, offset, length, flags in plan:
         plan_words.extend([slot, offset, length, flags])
     write_memh(base + "_plan.memh", plan_words, 8)
@@ -319,6 +390,8 @@ def main():
         write_case(arguments.out, result)
         for line in result[4]:
             print(line)
+        if result[0].name == "chip_errors":
+            print(check_chip_errors(result))
 
 
 if __name__ == "__main__":

@@ -100,10 +100,15 @@ def oqpsk_air_symbols(psdu):
     return symbols
 
 
-def oqpsk_waveform(symbols, phase=0.0):
+def oqpsk_waveform(symbols, phase=0.0, flips=()):
     chips = []
     for symbol in symbols:
         chips.extend(oqpsk_chips(symbol))
+
+    # a flipped chip k gives discriminator chip errors at k and k + 1
+    for symbol, chip in flips:
+        chips[32 * symbol + chip] ^= 1
+
     count = len(chips)
     length = (count + 1) * CHIP_SAMPLES
     in_phase = np.zeros(length)
@@ -145,10 +150,10 @@ class Scene:
         self.add(gfsk_waveform(air, phase), ble_offset_hz(rf_channel), start, amplitude)
         self.packets.append({"kind": "ble", "channel": rf_channel, "bits": list(payload_bits)})
 
-    def add_oqpsk(self, index, start, psdu, amplitude=1.5):
+    def add_oqpsk(self, index, start, psdu, amplitude=1.5, flips=()):
         symbols = oqpsk_air_symbols(psdu)
         phase = self.rng.uniform(0.0, 2.0 * np.pi)
-        self.add(oqpsk_waveform(symbols, phase), oqpsk_offset_hz(index), start, amplitude)
+        self.add(oqpsk_waveform(symbols, phase, flips), oqpsk_offset_hz(index), start, amplitude)
         bits = []
         for symbol in symbols[10:]:
             bits.extend(bits_lsb_first(symbol, 4))

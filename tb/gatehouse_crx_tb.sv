@@ -13,6 +13,7 @@ module gatehouse_crx_tb;
   localparam int ADC_HELD = 1;
   localparam realtime ADC_PERIOD = 7.8125;
   localparam realtime RING_PERIOD = 40.0;
+  localparam realtime SCAN_STEP = 2.5;
 
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0004;
@@ -29,6 +30,7 @@ module gatehouse_crx_tb;
   localparam logic [15:0] ADDRESS_SAMPLE_COUNT = 16'h0030;
 
   localparam logic [31:0] ID_VALUE = 32'h43525801;
+  localparam logic [31:0] COEF_DATA0_MARK = 32'h5CA40DA7;
 
   localparam logic [7:0] STATUS_NOT_EXECUTED = 8'h00;
   localparam logic [7:0] STATUS_DONE = 8'h01;
@@ -940,6 +942,110 @@ module gatehouse_crx_tb;
     finish_run(200000);
   endtask
 
+  // test clock edges, each group a tester step after the one before
+  task automatic scan_pulses(input int count);
+    repeat (count) begin
+      scan_clk0 = 1'b1;
+      #(SCAN_STEP);
+      scan_clk1 = 1'b1;
+      #(SCAN_STEP);
+      scan_clk2 = 1'b1;
+      #(SCAN_STEP);
+      scan_clk3 = 1'b1;
+      #(SCAN_STEP);
+      scan_clk0 = 1'b0;
+      #(SCAN_STEP);
+      scan_clk1 = 1'b0;
+      #(SCAN_STEP);
+      scan_clk2 = 1'b0;
+      #(SCAN_STEP);
+      scan_clk3 = 1'b0;
+      #(SCAN_STEP);
+    end
+  endtask
+
+  // Enter shift with core_clk and ring_clk low and adc_clk high, so that the ADC port has taken its sample
+  // and the source stops after driving the next one, which the port takes when shift ends.
+  task automatic shift_pause(input int cycles);
+    ready_hold_low = 1'b1;
+    repeat (2) @(posedge core_clk);
+    @(negedge ring_clk);
+    @(posedge adc_clk);
+    #(0.1);
+    if (core_clk)
+      @(negedge core_clk);
+    scan_mode = 1'b1;
+    adc_enable = 1'b0;
+    wait (adc_stopped);
+    repeat (cycles) @(posedge core_clk);
+    @(negedge ring_clk);
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    adc_enable = 1'b1;
+    ready_hold_low = 1'b0;
+  endtask
+
+  task automatic shift_reset(input int edges);
+    repeat (40) @(posedge core_clk);
+    @(negedge ring_clk);
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    #(5.0);
+    core_rst_n = 1'b0;
+    #(30.0);
+    core_rst_n = 1'b1;
+    #(5.0);
+    scan_pulses(edges);
+    @(negedge ring_clk);
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+  endtask
+
+  task automatic run_shift_mode();
+    logic [31:0] count;
+    start_up();
+
+    // with every test clock low no group advances, although core_clk runs on
+    play_segment(0);
+    wait (play_index > plan_memory[SEGMENT_BASE + 1] + plan_memory[4]);
+    shift_pause(400);
+    wait_played();
+    wait_entries(0, 200000);
+
+    // a core reset in shift is held off the groups, and two test clock edges release it
+    adc_pause();
+    ring_write(ADDRESS_COEF_DATA0, COEF_DATA0_MARK);
+    ring_read(ADDRESS_SAMPLE_COUNT, count);
+    shift_reset(2);
+
+    // the two edges also clock the ADC port, which takes a sample at each
+    count += 2;
+    ring_expect(ADDRESS_CONTROL, 32'hFFFFFFFF, 32'h1, "CONTROL after a reset released in shift");
+    ring_expect(ADDRESS_COEF_DATA0, 32'hFFFFFFFF, COEF_DATA0_MARK, "COEF_DATA0 after a reset released in shift");
+    ring_expect(ADDRESS_OQPSK_CONFIG, 32'hFFFFFFFF, plan_memory[3], "OQPSK_CONFIG after a reset released in shift");
+    ring_expect(ADDRESS_STATUS, 32'h3F, 32'h08, "STATUS after a reset released in shift");
+    ring_expect(ADDRESS_SAMPLE_COUNT, 32'hFFFFFFFF, count, "SAMPLE_COUNT after a reset released in shift");
+
+    // after one edge every group is still in reset when scan_mode falls
+    shift_reset(1);
+    for (int cycle = 0; cycle < 50; cycle++) begin
+      @(posedge core_clk);
+      if (cap_valid !== 1'b0)
+        fail("cap_valid high after a reset left in shift");
+    end
+    ring_expect(ADDRESS_CONTROL, 32'hFFFFFFFF, 32'h0, "CONTROL after a reset left in shift");
+    ring_expect(ADDRESS_COEF_DATA0, 32'hFFFFFFFF, 32'h0, "COEF_DATA0 after a reset left in shift");
+    ring_expect(ADDRESS_OQPSK_CONFIG, 32'hFFFFFFFF, 32'h00800006, "OQPSK_CONFIG after a reset left in shift");
+    ring_expect(ADDRESS_STATUS, 32'hFFFFFFFF, 32'h20, "STATUS after a reset left in shift");
+    ring_expect(ADDRESS_SAMPLE_COUNT, 32'hFFFFFFFF, 32'h0, "SAMPLE_COUNT after a reset left in shift");
+
+    configure();
+    enable_receive();
+    play_segment(1);
+    wait_played();
+    finish_run(200000);
+  endtask
+
   task automatic run_bist_test();
     logic [31:0] first;
     logic [31:0] second;
@@ -1010,6 +1116,7 @@ module gatehouse_crx_tb;
       "backpressure": run_backpressure();
       "config": run_config();
       "bist": run_bist_test();
+      "shift_mode": run_shift_mode();
       default: run_segments();
     endcase
     if (ring_returned_frames.size() != 0)
