@@ -1,14 +1,14 @@
 Hand-off views
 ==============
 
-``make views`` and ``make check-views`` were run with THREADS=3 on a copy of the routed layout of
-the ECO stage (final.def SHA-256 c4d97312..., 8_eco.odb ca4169c1...), with the constraints of
-commit 6b47886 (scan clocks 2.5 ns apart). The views went to a folder of their own through
-BUILD, VIEW_INPUT, VIEW_DEF and VIEW_GDS, and POWER_ACTIVITY named the activity of
-``signoff run signoff/gatehouse_crx.toml --only power``, which took 128 s and gave 113.4 mW on
-``test=workload``. That run leaves the activity in its output folder as activity/activity.tcl, so
-after ``make signoff`` the power view finds it under build/signoff/gatehouse_crx. ``make views``
-took 15 minutes, 12 of them in the six power runs, and ``make check-views`` 4 minutes.
+The views were first written and checked with THREADS=3 on a copy of an earlier routed layout, with
+the constraints of commit 6b47886 (scan clocks 2.5 ns apart); the figures of sections Timing models
+and Power that name that copy come from it. The figures below that name run closure-signoff come
+from ``make signoff`` on a clean checkout of commit db6f393, which builds every view and runs
+``make views check-views`` as its eleventh project check after the sign-off command. The power view
+takes the activity that the sign-off power check leaves in build/signoff/gatehouse_crx/activity.
+There ``make views`` took about 15 minutes, most of it in the six power runs, and
+``make check-views`` about 4.
 
 Views
 -----
@@ -34,8 +34,8 @@ Views
    * - gatehouse_crx.v, gatehouse_crx.pg.v
      - Netlist without and with supplies, fill cells left out.
    * - gatehouse_crx.cdl
-     - LVS netlist, one subcircuit with the 109 signal pins and VDD, VSS, 52,390 instances of 57
-       kit cells and macros, and the kit's cell and SRAM netlists included by their installed paths.
+     - LVS netlist, one subcircuit with the 109 signal pins and VDD, VSS, 52,569 instances of 57
+       kit cells and macros (run closure-signoff), and the kit's cell and SRAM netlists included by their installed paths.
    * - gatehouse_crx_power.txt
      - Power, leakage, macro share, the current of each tap and the static drop at 1.25 times the
        load, for the receive workload and for shift at every corner, marked as estimates.
@@ -62,11 +62,14 @@ chip, and the port drivers are left out, as they were when the models were writt
 =====  ======  ===========  =============================  ========================
 mode   corner  port checks  largest model minus flat (ns)  at
 =====  ======  ===========  =============================  ========================
-func   slow    130          -0.0073                        ring_out[1] setup
-func   fast    130          -0.0011                        cap_data[15] setup
-shift  slow    156          +0.0094                        scan_out[15] hold
-shift  fast    156          +0.0035                        scan_out[2] hold
+func   slow    130          -0.0042                        cap_data[15] setup
+func   fast    130          -0.0022                        cap_data[15] setup
+shift  slow    156          +0.0120                        scan_out[5] hold
+shift  fast    156          +0.0040                        scan_out[1] hold
 =====  ======  ===========  =============================  ========================
+
+That table is from run closure-signoff, against a tolerance of 20 ps. The next one is from the
+first copy.
 
 ===========================  ===========  ===========  ============
 func slow setup slack (ns)   first model  final model  flat netlist
@@ -94,21 +97,25 @@ sign-off timing uses, takes u_pfb_fir.pin_history[8], so the constraint views ar
 The layout stages call at_mean_arrival in the layout tool, and their group 0 budgets in shift count
 from that SRAM clock pin too.
 
-Read as written in sta on the flat netlist with the views' parasitics:
+Read as written in sta on the flat netlist with the views' parasitics (run closure-signoff):
 
 =====  ======  ================  ===============
 mode   corner  worst setup (ns)  worst hold (ns)
 =====  ======  ================  ===============
-func   slow    +0.177            +0.111
-func   fast    +2.540            +0.044
-shift  slow    +0.909            +0.220
-shift  fast    +2.583            +0.075
+func   slow    +0.274            +0.151
+func   fast    +2.352            +0.048
+shift  slow    +0.841            +0.296
+shift  fast    +2.607            +0.088
 =====  ======  ================  ===============
+
+The views' parasitics are nominal, so these come within 0.05 ns of the sign-off command's
+(+0.315 and +0.049 ns in func, +0.833 and +0.101 ns in shift), which scales RC at the slow and fast
+corners.
 
 Power
 -----
 
-The layout tool's report_power gave 98.6 mW for the receive workload at the typical corner, with
+On the first copy the layout tool's report_power gave 98.6 mW for the receive workload at the typical corner, with
 33.6 mW of sequential power, where OpenROAD gave 114.7 mW and 48.7 mW and the sign-off power check
 113.4 mW and 48.8 mW. The power view is computed in OpenROAD. Each tap's current is summed over
 the grid pieces at the node that the grid analysis feeds it at, about 3.2 um inward from the tap's
@@ -117,16 +124,19 @@ point on its strap, and the six taps of each net must carry the load's current w
 =======  ======  ========  ==========  ========  ===================  ===================
 load     corner  power mW  leakage mW  macro mW  VDD drop at 1.25x    VSS drop at 1.25x
 =======  ======  ========  ==========  ========  ===================  ===================
-receive  typ     114.73    0.0148      37.60     7.17 mV (0.598%)     7.77 mV (0.648%)
-receive  fast    143.28    0.0337      47.65     8.12 mV (0.615%)     8.80 mV (0.667%)
-shift    typ     90.22     0.0150      2.42      7.15 mV (0.596%)     7.89 mV (0.657%)
-shift    fast    114.11    0.0339      4.53      8.21 mV (0.622%)     9.04 mV (0.685%)
+receive  typ     120.39    0.0153      37.60     7.62 mV (0.635%)     8.13 mV (0.677%)
+receive  slow    99.75     0.0714      31.64     6.99 mV (0.647%)     7.47 mV (0.691%)
+receive  fast    150.18    0.0347      47.65     8.63 mV (0.654%)     9.20 mV (0.697%)
+shift    typ     93.06     0.0156      2.42      8.38 mV (0.698%)     8.36 mV (0.696%)
+shift    slow    77.63     0.0735      1.94      7.63 mV (0.707%)     7.66 mV (0.709%)
+shift    fast    117.56    0.0349      4.53      9.53 mV (0.722%)     9.57 mV (0.725%)
 =======  ======  ========  ==========  ========  ===================  ===================
 
-The fast corner draws the most current for both loads. At the typical corner the north taps of
-VDD carry 18.8, 18.6 and 14.5 mA and the south taps 15.1, 14.9 and 13.6 mA in receive. Shift loads
-the east taps most (14.4 and 13.8 mA). The slow corner is in the view as well. All figures are
-estimates, because the SRAMs' Liberty gives a fixed energy per access and no leakage.
+The table is from run closure-signoff. The fast corner draws the most current for both loads and
+is the worst corner of the view. At the typical corner the north taps of VDD carry 19.6, 19.5 and
+15.4 mA and the south taps 15.8, 15.7 and 14.3 mA in receive. Shift loads the east taps most (14.4
+and 13.9 mA). All figures are estimates, because the SRAMs' Liberty gives a fixed energy per access
+and no leakage. The leakage is the cells' alone.
 
 Abstract, GDS and LVS netlist
 -----------------------------
@@ -143,8 +153,8 @@ north edge and 38 on the south edge (Metal4). The GDS labels each supply net onc
 VSS the name was matched on the layer rather than inside each strap.
 
 netgen read gatehouse_crx.cdl, which includes the kit's standard-cell netlist and the two SRAM
-netlists. It found 52,390 instances, the deck's count by cell, and 53,256 nets, the layout's
-53,254 and VDD and VSS. The two SRAM netlists define 42 leaf cells each, which netgen renamed
+netlists. In run closure-signoff it found 52,569 instances, the deck's count by cell, and 53,432
+nets, the layout's 53,430 and VDD and VSS. The two SRAM netlists define 42 leaf cells each, which netgen renamed
 with a warning. The deck was not compared with the GDS in an LVS run.
 
 Checks seen to fail
@@ -171,7 +181,5 @@ Not checked
   11% above and below it, which the views do not. The kit's LibreLane rules give 1,097 pF of
   capacitance against 440 pF for the layout flow's and were not used.
 * The typical models were not compared with the flat netlist.
-* ``make views`` was not run into build/gatehouse_crx/views after ``make signoff``, and the views
-  were built from a copy of the layout, not from one signed off.
 * The drop is OpenROAD's. The layout tool's grid analysis, which the shift IR check uses, reads
   about twice as much. Current density in the straps was not judged.

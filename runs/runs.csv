@@ -23,3 +23,7 @@ route-outline,rtl with TAPS 6 and stitched chains,detailed route and views on th
 route-outline-edge-balance,rtl with TAPS 6 and stitched chains,detailed route and views on the 52% outline,52514,9549,2187651,52,-0.004,-0.004,0.014,0.00,0.071,4,0,outline_spacing.rst
 eco-coef-read-buffers,rtl with TAPS 6 and stitched chains,ECO on the routed design and views on the 52% outline,52514,9549,2187680,52,0.068,0.00,,,0.071,,0,eco.rst
 final-signoff,rtl frozen with the BIST comparator change; TAPS 6; 52% outline,sign-off PASS (make signoff from a clean checkout),52377,9549,2180330,51.6,0.198,0.00,,,0.068,1,0,signoff.rst
+array-bits-stagger-2p5,frozen rtl; array bits named over the whole array; scan clocks 2.5 ns apart,detailed route and ECO; rising group edges 2.080/2.010/2.110 ns at slow,,9549,2196257,52,0.271,0.00,,,0.048,5,0,group_arrivals.rst
+gated-tree-balance,as above with buffers ahead of short gated trees,detailed route; G2 to G3 edge 0.1 ns worse; step dropped,,9549,,52,0.262,0.00,,,0.030,,0,group_arrivals.rst
+eco-slew-repair,as array-bits-stagger-2p5,ECO with slew repair on the extracted wires; electrical passes,52556,9549,2196280,52,0.315,0.00,,,0.049,,0,signoff.rst
+closure-signoff,frozen rtl; array bits named over the whole array; TAPS 6; 52% outline; 2.5 ns stagger,sign-off PASS (make signoff from a clean checkout of db6f393),52556,9549,2196280,52.0,0.315,0.00,,,0.049,5,0,signoff.rst

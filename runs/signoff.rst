@@ -108,3 +108,71 @@ runs/signoff.csv:
     SIGNOFF PASS gatehouse_crx: 30 passed; not applicable: frozen, rebuilt, levels, faults
     PASS  chains  shift  bist  reset  latency  context  spacing  hold-buffers  ir-shift  layout
     10 passed, 0 failed
+
+Closure run
+-----------
+
+Run closure-signoff was ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit db6f393
+beside the locked limits, so the lock was compared. It rebuilt every stage from the RTL and gave
+the same DEF, byte for byte, as the working tree. It took 22 minutes on 8 threads. Since the final
+run above the layout changed in four ways: synthesis names array bits as the sign-off reads the
+RTL (runs/rtl_names.rst), the scan clocks are staggered 2.5 ns (runs/group_arrivals.rst), the ECO
+stage repairs slew on the extracted wires, and the bench gained two runs (doc/verification.rst).
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 25 (all): rtl/crx_fft_butterfly.sv:85: 'in_position == 6'(SPAN)' inverted ...
+            note: survivor 97 (control): rtl/crx_oqpsk_lane.sv:235: u_oqpsk_lane.count_context[82] inverted
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 512 of 32752 compare points rest on 20000 random cycles (...)
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    sign-off command: SIGNOFF PASS gatehouse_crx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    11 passed, 0 failed
+
+The eleven project checks were chains, shift, bist, reset, latency, context, spacing, hold-buffers,
+ir-shift, layout and views. The worst path of each mode at the slow and fast corners, read from
+the command's timing reports:
+
+=====  ======  =====  ==========  ============================================  ================================================
+mode   corner  check  slack (ns)  from                                          to
+=====  ======  =====  ==========  ============================================  ================================================
+func   slow    setup  +0.315      u_gctx2.u_macro (read data)                   u_gctx2.nibble_fail[6]
+func   slow    hold   +0.269      u_oqpsk_lane.ctx_wr_data[91]                  u_octx2.u_macro (write data)
+func   fast    setup  +2.451      cap_ready                                     u_capture_framer.u_stream.cap_data[14]
+func   fast    hold   +0.049      u_oqpsk_lane.ctx_wr_data[91]                  u_octx2.u_macro (write data)
+shift  slow    setup  +0.833      core_rst_n (recovery)                         u_clock_reset.u_sync_g0.first
+shift  slow    hold   +0.332      u_register_ring.u_registers.cfg_ble_access_   u_register_ring.u_registers.cfg_ble_capture_bits[7]
+                                  address[27]
+shift  fast    setup  +2.651      core_rst_n (recovery)                         u_clock_reset.u_sync_g0.first
+shift  fast    hold   +0.101      u_register_ring.u_registers.cfg_ble_access_   u_register_ring.u_registers.cfg_ble_capture_bits[7]
+                                  address[27]
+=====  ======  =====  ==========  ============================================  ================================================
+
+==========================================  ==================  =====================
+figure                                      final run           closure-signoff
+==========================================  ==================  =====================
+setup, func slow                            +0.198 ns           +0.315 ns
+hold, func fast                             +0.068 ns           +0.049 ns
+cells after synthesis                       40,510              40,636
+placed cells                                52,377              52,556
+rising group edges at slow                  1.505 to 1.574 ns   2.010 to 2.110 ns
+all eight group edges, least, slow          not measured        1.882 ns
+hold buffers                                2.34%               2.21%
+receive power and IR drop (typical)         113.4 mW, 0.52%     119.4 mW, 0.54%
+IR drop in shift at 1.25 times              0.82 / 0.82%        0.85 / 0.89% (VDD / VSS)
+mutants, all and control                    26 and 19 of 30/20  29 (one more equivalent) and 19
+==========================================  ==================  =====================
+
+The shift setup path is the recovery of core_rst_n at the G0 reset synchronizer, timed against the
+G3 mean arrival plus 8 ns; with the 2.5 ns step that input comes 1.5 ns later in the cycle than
+before, as the review of the stagger change (C5 to C8) computed among the cases it checked. Functional hold at the fast corner has 49 ps
+beyond the 50 ps hold uncertainty on the O-QPSK context write data into octx2; the ECO stage's
+hold margin is kept just under zero so that it pads only ends that miss.
