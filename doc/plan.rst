@@ -314,7 +314,7 @@ The design is 6,336 cells over the first estimate. The excess lies in three unit
 * The FFT takes 2,661 more. Its flip-flops are close to the estimate (2,928 against 2,800), so the excess is in the butterflies and the twiddle multipliers.
 * The capture framer takes 690 more.
 
-The input FIFO adds 438. The FIR at six taps is 1,448 under its estimate for eight. The BIST unit, the wrappers and the top together come to 1,479 against the 1,500 planned for the BIST, because the comparators moved into the wrappers. The routed design of the final sign-off run holds 52,377 cells, with the clock trees and the port, repair and hold buffers.
+The input FIFO adds 438. The FIR at six taps is 1,448 under its estimate for eight. The BIST unit, the wrappers and the top together come to 1,479 against the 1,500 planned for the BIST, because the comparators moved into the wrappers. The routed design of run closure-signoff holds 52,556 cells, with the clock trees and the port, repair and hold buffers.
 
 Floorplan
 ---------

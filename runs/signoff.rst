@@ -76,18 +76,18 @@ reach scan_out through more repair buffers than it followed. The shift simulatio
 netlist passed every chain. The check now follows up to 16 cells and passes on the final DEF; the
 whole run was not repeated after that fix.
 
-=========================================  ==================  =======================
-figure                                     first run           final run
-=========================================  ==================  =======================
-setup, worst of both modes and corners     +0.250 ns           +0.198 ns (func slow)
-hold, worst                                +0.061 ns           +0.068 ns (func fast)
-IR drop at the receive workload            0.52%               0.52% (113.4 mW)
-IR drop in shift at 1.25 times             0.86 / 0.93% [#]_   0.82 / 0.82% (VDD / VSS)
-utilization                                53.6%               51.6%
-DRC markers, main decks                    1546                0
-group edges at slow (G0-G1, G1-G2, G2-G3)  1.743, 1.719, 1.520  1.505, 1.532, 1.574 ns
-hold buffers, share of cell area           2.11%               2.34%
-=========================================  ==================  =======================
+=========================================  ======================  ========================
+figure                                     first run               final run
+=========================================  ======================  ========================
+setup, worst of both modes and corners     +0.250 ns               +0.198 ns (func slow)
+hold, worst                                +0.061 ns               +0.068 ns (func fast)
+IR drop at the receive workload            0.52%                   0.52% (113.4 mW)
+IR drop in shift at 1.25 times             0.86 / 0.93% [#]_       0.82 / 0.82% (VDD / VSS)
+utilization                                53.6%                   51.6%
+DRC markers, main decks                    1546                    0
+group edges at slow (G0-G1, G1-G2, G2-G3)  1.743, 1.719, 1.520 ns  1.505, 1.532, 1.574 ns
+hold buffers, share of cell area           2.11%                   2.34%
+=========================================  ======================  ========================
 
 The group edges pass at every corner, but the slow-corner margin over the 1.5 ns limit is only
 5 ps on G0 to G1, where the latest G0 register is a comparator of coef1.
@@ -141,20 +141,63 @@ The eleven project checks were chains, shift, bist, reset, latency, context, spa
 ir-shift, layout and views. The worst path of each mode at the slow and fast corners, read from
 the command's timing reports:
 
-=====  ======  =====  ==========  ============================================  ================================================
-mode   corner  check  slack (ns)  from                                          to
-=====  ======  =====  ==========  ============================================  ================================================
-func   slow    setup  +0.315      u_gctx2.u_macro (read data)                   u_gctx2.nibble_fail[6]
-func   slow    hold   +0.269      u_oqpsk_lane.ctx_wr_data[91]                  u_octx2.u_macro (write data)
-func   fast    setup  +2.451      cap_ready                                     u_capture_framer.u_stream.cap_data[14]
-func   fast    hold   +0.049      u_oqpsk_lane.ctx_wr_data[91]                  u_octx2.u_macro (write data)
-shift  slow    setup  +0.833      core_rst_n (recovery)                         u_clock_reset.u_sync_g0.first
-shift  slow    hold   +0.332      u_register_ring.u_registers.cfg_ble_access_   u_register_ring.u_registers.cfg_ble_capture_bits[7]
-                                  address[27]
-shift  fast    setup  +2.651      core_rst_n (recovery)                         u_clock_reset.u_sync_g0.first
-shift  fast    hold   +0.101      u_register_ring.u_registers.cfg_ble_access_   u_register_ring.u_registers.cfg_ble_capture_bits[7]
-                                  address[27]
-=====  ======  =====  ==========  ============================================  ================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Slack (ns)
+     - From
+     - To
+   * - func
+     - slow
+     - setup
+     - +0.315
+     - u_gctx2.u_macro (read data)
+     - u_gctx2.nibble_fail[6]
+   * - func
+     - slow
+     - hold
+     - +0.269
+     - u_oqpsk_lane.ctx_wr_data[91]
+     - u_octx2.u_macro (write data)
+   * - func
+     - fast
+     - setup
+     - +2.451
+     - cap_ready
+     - u_capture_framer.u_stream.cap_data[14]
+   * - func
+     - fast
+     - hold
+     - +0.049
+     - u_oqpsk_lane.ctx_wr_data[91]
+     - u_octx2.u_macro (write data)
+   * - shift
+     - slow
+     - setup
+     - +0.833
+     - core_rst_n (recovery)
+     - u_clock_reset.u_sync_g0.first
+   * - shift
+     - slow
+     - hold
+     - +0.332
+     - u_register_ring.u_registers.cfg_ble_access_address[27]
+     - u_register_ring.u_registers.cfg_ble_capture_bits[7]
+   * - shift
+     - fast
+     - setup
+     - +2.651
+     - core_rst_n (recovery)
+     - u_clock_reset.u_sync_g0.first
+   * - shift
+     - fast
+     - hold
+     - +0.101
+     - u_register_ring.u_registers.cfg_ble_access_address[27]
+     - u_register_ring.u_registers.cfg_ble_capture_bits[7]
 
 ==========================================  ==================  =====================
 figure                                      final run           closure-signoff
