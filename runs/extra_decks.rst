@@ -1,14 +1,16 @@
 Extra DRC decks on the final layout
 ===================================
 
-The sign-off configuration leaves the kit's extra DRC rules out (`[decks] extra_rules = false`), as the release bars do for a block of over 10,000 cells, and on the layout before the outline was fixed one of them had not finished after 75 minutes. They were run once on the layout of commit a8ff0a2, the one this closure signs off, from a copy of the committed configuration with `extra_rules = true` and `patience = 6`, pointed at copies of that commit's DEF, GDS and synthesized netlist. The run was `signoff run ... --only drc -j 8` with its own output folder, in the background. It stays out of `make signoff`.
+The sign-off configuration leaves the kit's extra DRC rules out (`[decks] extra_rules = false`), as the release bars do for a block of over 10,000 cells, and on the layout before the outline was fixed one of them had not finished after 75 minutes. They were run on their own, from a copy of the committed configuration with `extra_rules = true` and `patience = 6`, pointed at copies of a build's DEF, GDS and synthesized netlist, as `signoff run ... --only drc -j 8` with its own output folder, in the background. This stays out of `make signoff`.
+
+The first run read the layout of commit a8ff0a2. The ECO stage then gained a slew repair (two buffers and three resized cells), so the decks were run again on the layout of commit db6f393, the one that run closure-signoff signed off, built in that run's clean checkout:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 1726 s
+   PASS  drc          3 of 3 items passed, 1456 s
            pass gds/wires: 0 shapes of the database are missing from the GDS
            pass gds/cells: 0 cells differ between the GDS and the database
-           pass deck: ran 862 KLayout rules; markers in .../decks_run/drc
+           pass deck: ran 862 KLayout rules; markers in .../decks_run2/drc
            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
            note: density was not checked
    figures: drc_violations=0
@@ -18,35 +20,43 @@ The sign-off configuration leaves the kit's extra DRC rules out (`[decks] extra_
 
    * - Deck
      - Rules
-     - Markers
-     - Run time (s)
-   * - main (front end, back end, wells)
+     - Markers (db6f393 / a8ff0a2)
+     - Run time, s (db6f393 / a8ff0a2)
+   * - main, front end
      - the kit's main rules
-     - 0
-     - 190, 207 and 159
+     - 0 / 0
+     - 217 / 190
+   * - main, back end
+     - the kit's main rules
+     - 0 / 0
+     - 189 / 207
+   * - main, wells
+     - the kit's main rules
+     - 0 / 0
+     - 150 / 159
    * - extra 0
      - 194 (fill and active-area rules: AFil, Act and others)
-     - 0
-     - 1563
+     - 0 / 0
+     - 1354 / 1563
    * - extra 1
      - LU.a
-     - 0
-     - 282
+     - 0 / 0
+     - 211 / 282
    * - extra 2
      - LU.d
-     - 0
-     - 454
+     - 0 / 0
+     - 356 / 454
    * - extra 3
      - LU.d1
-     - 0
-     - 428
+     - 0 / 0
+     - 413 / 428
    * - extra 4
      - LU.c, LU.c1
-     - 0
-     - 935
+     - 0 / 0
+     - 860 / 935
    * - extra 5
      - 93 (metal enclosure, fill, via and slot rules)
-     - 0
-     - 254
+     - 0 / 0
+     - 260 / 254
 
-Every deck finished and none left a marker, so nothing needed a fix. Each extra deck runs on one core, and the six ran side by side; extra 0, the one that had not finished before, took 26 minutes. The density rules were not run, as in every sign-off run of the project.
+Every deck finished on both layouts and none left a marker, so nothing needed a fix. Each extra deck runs on one core and the six ran side by side; extra 0, the one that had not finished before, took 23 minutes on the final layout. The whole check took 24 minutes (29 on the first layout). The density rules were not run, as in every sign-off run of the project.

@@ -71,7 +71,21 @@ The project needs the IHP SG13G2 kit (`PDK_ROOT`), the synthesis, layout, simula
 Hand-off
 --------
 
-[doc/integration.rst](doc/integration.rst) is the reference for chip integration: the outline and pin map, the supplies and taps with the block's share of the IR-drop limit, the clocks, port budgets and resets, the scan shift waveform, the BIST procedure, and each hand-off view with the mode and corner it covers and the target that builds it.
+[doc/integration.rst](doc/integration.rst) is the reference for chip integration: the outline and pin map, the supplies and taps with the block's share of the IR-drop limit, the clocks, port budgets and resets, the scan shift waveform, the BIST procedure, and each hand-off view with the mode and corner it covers. Every file below is built from the checkout; `make signoff` builds all of them.
+
+| File (under build/gatehouse_crx) | Content | Built by |
+|---|---|---|
+| gatehouse_crx.gds | the layout, cells and SRAMs merged | `make gds` |
+| views/gatehouse_crx.cdl | LVS netlist, one subcircuit with VDD and VSS, the kit's netlists by their installed paths | `make views` |
+| views/gatehouse_crx.v, views/gatehouse_crx.pg.v | netlists without and with supplies, fill left out | `make views` |
+| views/gatehouse_crx.lef | abstract with pins, the supply pins under the taps, Metal1 to TopMetal1 blocked | `make views` |
+| views/gatehouse_crx_func_slow.lib to views/gatehouse_crx_shift_fast.lib | timing models of func and shift at slow, typical and fast | `make views` |
+| views/gatehouse_crx_func.sdc, views/gatehouse_crx_shift.sdc | constraints of each mode | `make views` |
+| views/gatehouse_crx_slow.spef, _typ.spef, _fast.spef | parasitics | `make views` |
+| views/gatehouse_crx_power.txt | power, leakage, tap currents and drop at 1.25 times, receive and shift, each corner | `make views` after `make signoff` |
+| scan_chains.txt, scan_groups.txt | chain and group lists | `make stitch` |
+
+The BIST description is in doc/integration.rst (section BIST) and doc/interface.rst.
 
 Documents
 ---------
