@@ -27,3 +27,4 @@ array-bits-stagger-2p5,frozen rtl; array bits named over the whole array; scan c
 gated-tree-balance,as above with buffers ahead of short gated trees,detailed route; G2 to G3 edge 0.1 ns worse; step dropped,,9549,,52,0.262,0.00,,,0.030,,0,group_arrivals.rst
 eco-slew-repair,as array-bits-stagger-2p5,ECO with slew repair on the extracted wires; electrical passes,52556,9549,2196280,52,0.315,0.00,,,0.049,,0,signoff.rst
 closure-signoff,frozen rtl; array bits named over the whole array; TAPS 6; 52% outline; 2.5 ns stagger,sign-off PASS (make signoff from a clean checkout of db6f393),52556,9549,2196280,52.0,0.315,0.00,,,0.049,5,0,signoff.rst
+release-1.0,as closure-signoff (commit a654382),sign-off PASS under the release bars (make signoff SIGNOFF_FLAGS=--release from a clean checkout),52556,9549,2196280,52.0,0.315,0.00,,,0.049,5,0,signoff.rst

@@ -219,3 +219,23 @@ G3 mean arrival plus 8 ns; with the 2.5 ns step that input comes 1.5 ns later in
 before, as the review of the stagger change (C5 to C8) computed among the cases it checked. Functional hold at the fast corner has 49 ps
 beyond the 50 ps hold uncertainty on the O-QPSK context write data into octx2; the ECO stage's
 hold margin is kept just under zero so that it pads only ends that miss.
+
+Release run
+-----------
+
+Run release-1.0 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit a654382
+beside the locked limits. A first attempt with ``--release --record`` stopped at once with
+``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``,
+and the views check then failed for want of the workload activity, so the record stays the one
+that run closure-signoff wrote, and the release run compares with it.
+
+::
+
+    PASS  record       17 of 17 items passed
+    PASS  drc          3 of 3 items passed
+    sign-off command: SIGNOFF PASS gatehouse_crx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    11 passed, 0 failed
+
+The run took 19 minutes on 8 threads and built the same DEF as run closure-signoff, byte for byte,
+so every figure of that section holds for it. ``make views`` in the same checkout afterwards found
+every view built. The commit is tagged v1.0.
