@@ -12,6 +12,9 @@ PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
+# a stage that fails, its log checks included, leaves no database behind
+.DELETE_ON_ERROR:
+
 export DESIGN THREADS FUNC_SDC SHIFT_SDC RTL_FILES PDK_ROOT FLOW_HOME
 export REPORT_DIR := $(REPORTS)
 export SYNTH_DIR := $(BUILD)/synth

@@ -74,11 +74,3 @@ set_max_delay -ignore_clock_latency 7.142 -from [get_ports {core_rst_n adc_rst_n
 set_min_delay -ignore_clock_latency 0.5 -from [get_ports {core_rst_n adc_rst_n ring_rst_n}]
 # no hold check on the static scan enable
 set_false_path -hold -from [get_ports scan_en]
-
-# bist comparators
-# the BIST unit never reads in the cycle between a read and its comparison, and each macro holds its read
-# data until its next read, so the comparator flip-flops take read data that has stood for two cycles; the
-# assertion read_held in each SRAM wrapper checks the rule in simulation, and hold stays on the first edge
-set_multicycle_path 2 -setup -from [get_pins {u_*.u_macro/A_DOUT* u_*.u_macro/B_DOUT*}] -to [get_pins {u_*.nibble_fail*/D}]
-# hold of the same paths, kept on the launching edge
-set_multicycle_path 1 -hold -from [get_pins {u_*.u_macro/A_DOUT* u_*.u_macro/B_DOUT*}] -to [get_pins {u_*.nibble_fail*/D}]

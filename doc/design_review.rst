@@ -91,8 +91,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - C3
      - The BIST comparator in each SRAM wrapper puts four gate levels (0.59 ns) between the read data pins and a flip-flop, so the read path at the slow corner has 0.42 ns of slack before wires, against 1.01 ns for a plain read register.
      - minor
-     - The path failed after the outline was fixed (-0.076 ns at the slow corner, gctx1 read data to its comparator), and sizing on the routed design did not close it. The BIST unit now idles where the last March element has no write, so no read ever comes between a read and its comparison, the comparators are timed over two cycles from the read data pins, and an assertion in each wrapper checks the rule; it fires on the old BIST sequence.
-     - Sign-off slow-corner timing; the BIST unit bench and the BIST runs of the testbench and of the netlist with the assertion in.
+     - The path failed after the outline was fixed (-0.076 ns at the slow corner, gctx1 read data to its comparator). The BIST unit was changed to idle where the last March element has no write, so no read comes between a read and its comparison, an assertion in each wrapper checks that rule (it fires on the old BIST sequence), and a two-cycle exception was written for the comparators. That exception named the read data pins, which start no timing path, so the timer dropped it (a warning in every stage log) and the sign-off timed the paths in one cycle. The finding was therefore closed by the layout, which met one cycle at every corner (+0.315 ns at slow in release 1.0, on exactly these paths), not by the exception. The exception is removed, and a layout stage now fails on a constraint that matches nothing. The BIST ordering and its assertion stay.
+     - Sign-off slow-corner timing in one cycle; the layout stages' check of their logs for constraints that match nothing; the BIST unit bench and the BIST runs of the testbench and of the netlist with the assertion in.
    * - C4
      - The requirements name clock gates on the lanes and the framer, and the specification said nothing of the gates on the channelizer or of the gate that all of G1 sits behind.
      - minor

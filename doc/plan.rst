@@ -220,14 +220,14 @@ Memories
      - capture buffer, written on port A and drained on port B
      - 256 x 64
 
-Every macro sits behind a wrapper (crx_sram_2p256x32, crx_sram_1p64x64) that ties A_DLY and B_DLY high, writes full words, blocks every enable while the BIST unit switches BIST_EN or while the tester shifts, and holds a sticky comparator for the BIST read data. The comparator keeps one fail bit per four data bits. The BIST unit never reads in the cycle between a read and its comparison, so the path from the data pins to a comparator flip-flop is timed over two cycles, and an assertion in each wrapper checks that rule. The macros hold their read data until the next read, and a read issued in one slot is taken from the pins by a register in the next slot.
+Every macro sits behind a wrapper (crx_sram_2p256x32, crx_sram_1p64x64) that ties A_DLY and B_DLY high, writes full words, blocks every enable while the BIST unit switches BIST_EN or while the tester shifts, and holds a sticky comparator for the BIST read data. The comparator keeps one fail bit per four data bits. The BIST unit never reads in the cycle between a read and its comparison, and an assertion in each wrapper checks that rule. The path from the data pins to a comparator flip-flop is timed in one cycle like every other read path. Up to release 1.0 the constraints held a two-cycle exception for it, but the exception named the read data pins, which start no timing path, so it never took effect and the paths were always timed and met in one cycle. The macros hold their read data until the next read, and a read issued in one slot is taken from the pins by a register in the next slot.
 
 The datasheet allows no access in the cycle before or after BIST_EN changes, so the BIST unit holds every functional and BIST enable low for one cycle on each side of its start and its end. BIST runs March C- over 256 addresses at core_clk; the coefficient macros take part at addresses 0 to 63 only.
 
 Size
 ----
 
-The first estimate, made from the unit plans before any RTL, was about 34,000 cells (34,300 by unit). The size of the design is the measured one below, of the frozen RTL at TAPS 6, synthesized at the slow corner with every register kept. The first synthesis at TAPS 6 gave 40,669 cells. Two later changes (the O-QPSK lane's symbol insertion and the BIST comparators' two-cycle timing) and the naming of array bits that the sign-off's RTL check pairs by name bring the frozen RTL to 40,636. Synthesis names each cell with its unit's instance name as a prefix, so the counts are taken per prefix. The 13 macros are not counted.
+The first estimate, made from the unit plans before any RTL, was about 34,000 cells (34,300 by unit). The size of the design is the measured one below, of the frozen RTL at TAPS 6, synthesized at the slow corner with every register kept. The first synthesis at TAPS 6 gave 40,669 cells. Two later changes (the O-QPSK lane's symbol insertion and the BIST unit's idle cycle in the last March element) and the naming of array bits that the sign-off's RTL check pairs by name bring the frozen RTL to 40,636. Synthesis names each cell with its unit's instance name as a prefix, so the counts are taken per prefix. The 13 macros are not counted.
 
 .. list-table::
    :header-rows: 1

@@ -62,7 +62,7 @@ module crx_sram_1p64x64 (
 
   assign bist_fail = |nibble_fail;
 
-  // the comparison is timed over two cycles, so no read may come between a read and its check
+  // no read comes between a read and its check, so the read data stand unchanged for two cycles
   read_held: assert property (@(posedge clk) disable iff (!rst_n) bist_check |-> !$past(bist_en ? bist_men & bist_rd_en : men & ~wr));
 
 endmodule

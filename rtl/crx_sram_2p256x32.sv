@@ -85,7 +85,7 @@ module crx_sram_2p256x32 (
 
   assign bist_fail = |nibble_fail;
 
-  // the comparison is timed over two cycles, so no read may come between a read and its check
+  // no read comes between a read and its check, so the read data stand unchanged for two cycles
   read_held: assert property (@(posedge clk) disable iff (!rst_n) bist_check |-> !$past(bist_en ? bist_b_men : b_men));
 
 endmodule

@@ -58,8 +58,8 @@ Final run
 The final run was ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 2ef72c7, so
 every stage from synthesis to the views was rebuilt from committed files (its DEF was byte for byte
 the one of the developers' build). It differs from the first run in the fixed outline (52% of the
-first routed design), the gap between the coefficient macros, the ECO stage, the BIST comparators
-timed over two cycles, the renamed-register entry and the extra DRC decks left out. The command
+first routed design), the gap between the coefficient macros, the ECO stage, a two-cycle exception
+for the BIST comparators, the renamed-register entry and the extra DRC decks left out. The command
 gave:
 
 ::

@@ -172,7 +172,7 @@ crx_mbist runs on clk_g3. A start pulse sets busy, clears done and fail and puls
      - 0
      - hold after the switch, fail taken from the wrappers
 
-The memory operations and comparisons take 2,821 cycles and bist_en is high for 2,822. Counting the first rising edge at which capture_empty is seen high as edge 1, done is set at edge 2,825. The wrappers compare each read against the single bist_pattern bit, which is also the write data. The read of an address and its write need opposite patterns, so a read is compared two cycles later, in the cycle of the next read, and each element ends with one cycle that only compares its last read. The last element has no write, and idles in its place, so that every comparison sees read data that no read has changed for two cycles. The comparators are therefore timed over two cycles from the macros' read data pins, and an assertion in each wrapper (read_held) checks that no read comes between a read and its check. The macros hold their read data until the next read, so nothing is lost. bist_small_wr_en, bist_small_rd_en and bist_small_check follow the full-size signals for addresses 0 to 63 only, and the check of a coefficient macro follows its own last read. The last element reads zero everywhere, so every macro holds zero at the end.
+The memory operations and comparisons take 2,821 cycles and bist_en is high for 2,822. Counting the first rising edge at which capture_empty is seen high as edge 1, done is set at edge 2,825. The wrappers compare each read against the single bist_pattern bit, which is also the write data. The read of an address and its write need opposite patterns, so a read is compared two cycles later, in the cycle of the next read, and each element ends with one cycle that only compares its last read. The last element has no write, and idles in its place, so that every comparison sees read data that no read has changed for two cycles. An assertion in each wrapper (read_held) checks that no read comes between a read and its check. The comparators are timed in one cycle from the macros' read data pins. The macros hold their read data until the next read, so nothing is lost. bist_small_wr_en, bist_small_rd_en and bist_small_check follow the full-size signals for addresses 0 to 63 only, and the check of a coefficient macro follows its own last read. The last element reads zero everywhere, so every macro holds zero at the end.
 
 Synthesis
 ^^^^^^^^^

@@ -10,9 +10,9 @@ The block is one flat level, `gatehouse_crx`, in IHP SG13G2: a 140 MHz core cloc
 Status
 ------
 
-**Release 1.0.** `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit a654382 (run release-1.0, tagged v1.0) gave SIGNOFF PASS under the release bars: 30 checks passed, the record check among them, and frozen, rebuilt, levels and faults had nothing to judge. All eleven of the project's own checks passed, the last of them building every hand-off view and reading it back; `make views` then had nothing left to build. The sign-off command refuses `--release` together with `--record`, so the figures were recorded by the run before it, closure-signoff (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of db6f393), and the release run held its own figures to that record within 2%. Both runs built the same layout byte for byte. The figures below are those of the release run.
+**Release 1.0.** `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit a654382 (run release-1.0) gave SIGNOFF PASS under the release bars: 30 checks passed, the record check among them, and frozen, rebuilt, levels and faults had nothing to judge. All eleven of the project's own checks passed, the last of them building every hand-off view and reading it back; `make views` then had nothing left to build. The sign-off command refuses `--release` together with `--record`, so the figures were recorded by the run before it, closure-signoff (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of db6f393), and the release run held its own figures to that record within 2%. Both runs built the same layout byte for byte. The figures below are those of the release run.
 
-The RTL is frozen (commit "RTL freeze"); one later change, to the BIST comparators' timing, has its reason in the commit and in review finding C3. The outline is fixed at 52% utilization: a core of 2598.24 by 1625.40 um in a die of 2658.72 by 1685.88 um, which the locked limits hold as a goal on die area. The chip feeds each supply net through six taps, at x = W/6, W/2 and 5W/6 on the north and south edges; the block takes them on its TopMetal1 straps at x = 435.24, 1335.24 and 2235.24 um (VDD) and 465.24, 1305.24 and 2205.24 um (VSS), y = 10 and 1676.46 um. The tester staggers the four scan clocks 2.5 ns apart (review findings C5 to C8).
+The RTL is frozen (commit "RTL freeze"); one later change, to the BIST unit's sequence, has its reason in the commit and in review finding C3. The outline is fixed at 52% utilization: a core of 2598.24 by 1625.40 um in a die of 2658.72 by 1685.88 um, which the locked limits hold as a goal on die area. The chip feeds each supply net through six taps, at x = W/6, W/2 and 5W/6 on the north and south edges; the block takes them on its TopMetal1 straps at x = 435.24, 1335.24 and 2235.24 um (VDD) and 465.24, 1305.24 and 2205.24 um (VSS), y = 10 and 1676.46 um. The tester staggers the four scan clocks 2.5 ns apart (review findings C5 to C8).
 
 Targets and results
 -------------------
