@@ -53,14 +53,49 @@ detailed_placement
 set_dont_touch [get_cells {u_clock_reset.u_mux_*.u_cell scan_clock_adc* scan_clock_ring*}]
 set_dont_touch [get_nets {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clock_adc* scan_clock_ring*}]
 
+# clock gates beside their registers
+# the placer leaves each gate near the multiplexer and its enable, up to 1.1 mm from the registers
+# that it clocks, so the gated tree then crosses the die behind the gate; each gate goes instead to
+# the centre of its registers, which keeps its own tree short, and the group tree brings the
+# free-running clock to it
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+  set inst [sta::sta_to_db_inst $gate]
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+}
+detailed_placement
+
 # clock trees
-# the kit's fanout limit of 8 holds on clock nets too, so a leaf drives 8 sinks at most, and the
-# 800 um from the north clock pin to the clock root is buffered
-# skew is bounded, or the tree builder spends it on setup, and the trees behind the group
-# multiplexers must arrive together to keep the scan groups' edges 1.5 ns apart
+# the kit's fanout limit of 8 holds on clock nets too, so a leaf drives 8 sinks at most; a leaf
+# net spans about 60 um, which a sg13g2_buf_2 drives within the slew aim, while buffers on the way
+# stand up to 1 mm apart, as a sg13g2_buf_16 drives a millimetre of clock wire within it
+# skew is bounded, or the tree builder spends it on setup; 0.3 ns leaves the group edges 1.6 ns
+# apart with the 2.5 ns stagger, and no inverters keep every branch on the same edge
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 200 -max_skew 0.15
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_2 -max_sink_slew 0.18 \
+  -distance_between_buffers 1000 -max_skew 0.3 -no_inverters
 set_propagated_clock [all_clocks]
+
+# root buffer at the clock pin
+# the tree builder drives the 800 um down to the multiplexers straight from the pin; a buffer at
+# the pin gives the chip's clock driver one cell input to drive instead of that wire
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_buffer_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set root_buffer_y [expr {[ord::dbu_to_microns [$pin_box yMin]] - 10.0}]
+insert_buffer -net [get_nets core_clk] -buffer_cell sg13g2_buf_16 -location [list $root_buffer_x $root_buffer_y] \
+  -buffer_name clock_root -net_name clock_root
+set_dont_touch [get_cells clock_root*]
+detailed_placement
 report_cts -out_file $::env(REPORT_DIR)/cts.rpt
 
 # one feed for the group multiplexers

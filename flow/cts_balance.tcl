@@ -127,41 +127,50 @@ foreach {group edge names} $groups {
 set pads [dict create]
 unset_dont_touch [get_cells u_clock_reset.u_mux_*.u_cell]
 
-# functional balance
-# every tree, from its scan clock pin to the mean of its registers, is brought to the length of the
-# longest by buffers right behind its multiplexer; the four group multiplexers share one functional
-# feed, so this evens out the functional tree too
-set target [tcl::mathfunc::max {*}[dict values $before]]
+# no functional balance
+# the group trees are built short and alike from one feed, so no group tree is padded up to the
+# longest
 foreach {group edge names} $groups {
   foreach name $names {
-    set mux [dict get $muxes $name]
-    set latency [dict get $before $name]
     dict set pads $name 0
-    while {$target - $latency > 0.06 && [dict get $pads $name] < 24} {
-      add_pad $mux $name
-      set latency [expr {[lindex [tree_arrivals $mux] 0] - $edge}]
-      dict incr pads $name
-    }
+  }
+}
+
+# side trees to their group's mean
+# the adc and ring trees are short, and in shift they share a group with a main tree; each is
+# brought to the mean of that tree, so that the scan ports' registers in it lie near their group's
+# mean and the group's earliest flip-flop is not in it
+foreach {name main} {u_mux_adc u_mux_g0 u_mux_ring u_mux_g3} {
+  set target [lindex [tree_arrivals [dict get $muxes $main]] 0]
+  set side [dict get $muxes $name]
+  while {$target - [lindex [tree_arrivals $side] 0] > 0.06 && [dict get $pads $name] < 24} {
+    add_pad $side $name
+    dict incr pads $name
   }
 }
 
 # group edges
 # each edge is measured as the check measures it, from the latest flip-flop of a group to the
 # earliest of the next at the slow corner with derates; an edge short of the limit and its margin
-# gets a pad on the next group's tree that holds its earliest flip-flop, so that only that tree is
-# moved away from the functional balance
-# the margin covers the change of the G0 to G1 edge from these readings to extraction (0.03 ns);
-# the edges on either side of G2 moved by up to 0.11 ns with the routed length of the G2 trunk
+# gets a pad on the next group's tree that holds its earliest flip-flop, so that only that tree moves
+# the margin covers the change of an edge from these readings to extraction, up to 0.11 ns where a
+# trunk's routed length changed
 set least_spacing 1.6
 set spacing_margin 0.05
 set edges [list]
-foreach {group edge names} [lrange $groups 0 end-3] {next_group next_edge next_names} [lrange $groups 3 end] {
+# the last pair is the wrap from G3 to the falling edge of G0, half a period on
+set pairs [list]
+foreach index {0 3 6 9} next {3 6 9 0} {
+  lappend pairs {*}[lrange $groups $index [expr {$index + 2}]] {*}[lrange $groups $next [expr {$next + 2}]] \
+    [expr {$next == 0 ? 10.0 : 0.0}]
+}
+foreach {group edge names next_group next_edge next_names offset} $pairs {
   set steps 0
   while {1} {
     set latest [tcl::mathfunc::max {*}[lmap name $names {lindex [tree_arrivals [dict get $muxes $name]] 1}]]
     set earliest ""
     foreach name $next_names {
-      set early [lindex [tree_arrivals [dict get $muxes $name]] 2]
+      set early [expr {[lindex [tree_arrivals [dict get $muxes $name]] 2] + $offset}]
       if {$earliest eq "" || $early < $earliest} {
         set earliest $early
         set early_name $name

@@ -37,18 +37,18 @@ foreach net [$block getNets] {
 }
 
 # repair
-# sign-off's extraction read the coefficient read path 8 ps worse than this one, hence the setup
-# margin; the last gasp is left out so that no clock cell changes, and the hold margin just under
-# zero keeps hold repair to ends that miss, without padding the narrow ends that meet
+# the margins hold the slow-corner setup and fast-corner hold of the earlier release (0.315 and
+# 0.049 ns) with room for the sign-off's extraction, which read the coefficient read path 8 ps worse
+# than this one; the last gasp is left out so that no clock cell changes
 remove_fillers
 global_route -start_incremental
 # a net that detailed routing takes round a macro row can leave its driver over the slew limit,
 # which the global routes did not show, so slew and capacitance are repaired on the extracted wires
 repair_design
 
-set setup_margin 0.05
+set setup_margin 0.4
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-set hold_margin -0.001
+set hold_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 
 # legalize with the unchanged cells held
