@@ -183,7 +183,7 @@ The step was 2.0 ns until the routed layout was measured at the slow corner. Eac
 
 The groups are formed from whole units or FFT stages so that each holds 20% to 30% of the flip-flops, because the stagger exists to spread the tester's peak current. From the register counts of the unit specifications the shares are G0 24% (FIFO, FIR, the FFT's input and first butterfly), G1 21% (the rest of the FFT and the dispatch), G2 28% (the synthesis filter) and G3 27% (both lanes, the framer, the ring and the BIST). The GFSK lane is placed in the west and middle of band S but clocked in G3, since a group is a clock and not a region.
 
-The kit has no flip-flop with an enable, so a register that loads on a condition costs a multiplexer. The FIR, FFT, dispatch and synthesis filter, whose registers advance only in slots, therefore clock them through clock gates enabled by slot, and the synthesis filter has a gate for each bin-buffer entry as well. With the lanes' and the framer's own gates this makes the design's clock gates crx_clock_gate instances on sg13g2_slgcp_1, each with scan_en on its test enable, so that every gated register shifts in shift mode. Gating cut the FFT from 16,200 to 11,100 cells and the FIR from 8,000 to 6,800, and slot now drives a few gate pins instead of several thousand multiplexers.
+The kit has no flip-flop with an enable, so a register that loads on a condition costs a multiplexer in front of a flip-flop that is clocked in every cycle. The FIR, FFT, dispatch and synthesis filter, whose registers advance only in slots, therefore clock them through clock gates enabled by slot, and the synthesis filter has a gate for each bin-buffer entry as well. The lanes and the framer each have a gate that closes while they are idle. Registers that the receive workload loads in at most 6% of its cycles have gates of their own, enabled by their load condition, because in release 1.0 their flip-flops took 3.8 mW of the block's 119.4 mW in receive, and their clock leaves up to 1.9 mW more. These are the register file's access, read data, coefficient staging and lane configuration registers (8 gates, 228 bits), the 16 words of the input FIFO, the comparator of each of the 13 memory wrappers, the two frame start registers of each lane, the synthesis filter's frame start, and the BIST unit's fail bits and its address and pattern. A gate serves 8 bits or more, and a smaller register keeps its multiplexer. The ring node stays ungated, because at 25 MHz gating its registers would save only about 0.2 mW. The design holds 99 clock gates, all crx_clock_gate instances on sg13g2_slgcp_1 with scan_en on the test enable, so that every gated register shifts in shift mode. Gating cut the FFT from 16,200 to 11,100 cells and the FIR from 8,000 to 6,800, slot now drives a few gate pins instead of several thousand multiplexers, and the gates on rarely loaded registers removed another 1,448 cells.
 
 A scan chain may pass from one group to the same or an earlier-clocked group, never to a later one, because a flip-flop clocked after its predecessor would capture the bit that was just shifted in. Static timing times such a link as an ordinary same-cycle path and does not see the fault, so the chain ordering script and the shift simulation must catch it. Every chain therefore starts in G3 and ends in G0, and every group boundary on a chain gains the group spacing, at least 1.6 ns, as hold margin without a lockup latch. A synchronizer takes the group of its clock multiplexer, and no chain ends on a synchronizer's first stage.
 

@@ -68,8 +68,6 @@ module crx_gfsk_lane (
       input_im <= '0;
       input_tag <= 1'b0;
       frame_tag <= 1'b0;
-      frame_start_bank[0] <= '0;
-      frame_start_bank[1] <= '0;
     end else begin
       input_valid <= in_valid;
       if (in_valid) begin
@@ -77,11 +75,28 @@ module crx_gfsk_lane (
         input_re <= in_re[15:2];
         input_im <= in_im[15:2];
         input_tag <= frame_tag ^ new_frame;
-        if (new_frame) begin
+        if (new_frame)
           frame_tag <= ~frame_tag;
-          frame_start_bank[~frame_tag] <= in_frame_start;
-        end
       end
+    end
+  end
+
+  // each bank loads once per frame, on the bin that starts it
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic bank_clk;
+
+    crx_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (in_valid & new_frame & (frame_tag != 1'(bank))),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n)
+        frame_start_bank[bank] <= '0;
+      else
+        frame_start_bank[bank] <= in_frame_start;
     end
   end
 

@@ -1,6 +1,7 @@
 module crx_input_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
+  input  logic        scan_en,
   input  logic [5:0]  adc_i,
   input  logic [5:0]  adc_q,
 
@@ -62,14 +63,23 @@ module crx_input_fifo (
     end
   end
 
-  // words
+  // words, each on its own clock gate
   // only the read side looks at the words, so they take its reset: an adc reset must not change a word the core may still be taking
-  always_ff @(posedge wr_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
-      for (int i = 0; i < 16; i++)
-        memory[i] <= '0;
-    end else if (write_grant & write_taken) begin
-      memory[write_count[3:0]] <= write_sample;
+  for (genvar word = 0; word < 16; word++) begin : g_word
+    logic word_clk;
+
+    crx_clock_gate u_word_gate (
+      .clk         (wr_clk),
+      .enable      (write_grant & write_taken & (write_count[3:0] == 4'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n)
+        memory[word] <= '0;
+      else
+        memory[word] <= write_sample;
     end
   end
 

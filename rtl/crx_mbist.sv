@@ -1,6 +1,7 @@
 module crx_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        capture_empty,
   output logic        busy,
@@ -79,7 +80,6 @@ module crx_mbist (
       run_state <= RUN_IDLE;
       busy <= 1'b0;
       done <= 1'b0;
-      fail <= '0;
       mem_hold <= 1'b0;
       bist_en <= 1'b0;
       bist_clear <= 1'b0;
@@ -91,7 +91,6 @@ module crx_mbist (
             run_state <= RUN_DRAIN;
             busy <= 1'b1;
             done <= 1'b0;
-            fail <= '0;
             bist_clear <= 1'b1;
           end
         end
@@ -121,13 +120,36 @@ module crx_mbist (
         end
         default: begin
           run_state <= RUN_IDLE;
-          fail <= macro_fail;
           mem_hold <= 1'b0;
           busy <= 1'b0;
           done <= 1'b1;
         end
       endcase
     end
+  end
+
+  // fail bits, cleared at the start of a run and taken from the wrappers at its end
+  // the gate stays open during reset, so that a simulation that starts with the reset already low
+  // still clears the bits that the ring reads
+  logic fail_load;
+  logic fail_clk;
+
+  assign fail_load = ((run_state == RUN_IDLE) & start) | (run_state == RUN_SWITCH_OUT);
+
+  crx_clock_gate u_fail_gate (
+    .clk         (clk),
+    .enable      (fail_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk or negedge rst_n) begin
+    if (!rst_n)
+      fail <= '0;
+    else if (run_state == RUN_IDLE)
+      fail <= '0;
+    else
+      fail <= macro_fail;
   end
 
   // the sequencer moves while its operation is issued
@@ -185,8 +207,6 @@ module crx_mbist (
     if (!rst_n) begin
       bist_wr_en <= 1'b0;
       bist_rd_en <= 1'b0;
-      bist_addr <= '0;
-      bist_pattern <= 1'b0;
       bist_check <= 1'b0;
       bist_small_wr_en <= 1'b0;
       bist_small_rd_en <= 1'b0;
@@ -194,8 +214,6 @@ module crx_mbist (
     end else if (issue) begin
       bist_wr_en <= is_write;
       bist_rd_en <= is_read;
-      bist_addr <= address;
-      bist_pattern <= is_write ? write_value : expect_value;
       bist_check <= flush | (is_read & ~first);
       bist_small_wr_en <= is_write & small_word;
       bist_small_rd_en <= is_read & small_word;
@@ -207,6 +225,26 @@ module crx_mbist (
       bist_small_wr_en <= 1'b0;
       bist_small_rd_en <= 1'b0;
       bist_small_check <= 1'b0;
+    end
+  end
+
+  // address and pattern change only with an issued operation
+  logic operation_clk;
+
+  crx_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_addr <= '0;
+      bist_pattern <= 1'b0;
+    end else begin
+      bist_addr <= address;
+      bist_pattern <= is_write ? write_value : expect_value;
     end
   end
 

@@ -8,6 +8,7 @@ module crx_register_ring (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] slot_count,
   output logic        cfg_rx_enable,
   output logic [31:0] cfg_ble_access_address,
@@ -58,6 +59,7 @@ module crx_register_ring (
   crx_ring_registers u_registers (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .req                    (req),
     .req_write              (req_write),
     .req_index              (req_index),

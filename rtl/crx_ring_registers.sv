@@ -1,6 +1,7 @@
 module crx_ring_registers (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        req,
   input  logic        req_write,
@@ -88,9 +89,11 @@ module crx_ring_registers (
   logic          access_write;
   logic [3:0]    access_index;
   logic [31:0]   access_data;
+  logic          access_load;
   logic          write_strobe;
   logic          commit;
 
+  assign access_load = (access_state == ACCESS_IDLE) & armed & req_seen;
   assign write_strobe = (access_state == ACCESS_EXECUTE) & access_write;
   assign commit = write_strobe & (access_index == INDEX_COEF_COMMIT);
 
@@ -101,21 +104,15 @@ module crx_ring_registers (
     if (!rst_n) begin
       access_state <= ACCESS_IDLE;
       confirm_count <= '0;
-      access_write <= 1'b0;
-      access_index <= '0;
-      access_data <= '0;
       ack <= 1'b0;
       ack_refused <= 1'b0;
       coef_wr_req <= 1'b0;
     end else begin
       case (access_state)
         ACCESS_IDLE: begin
-          if (armed && req_seen) begin
+          if (access_load) begin
             access_state <= ACCESS_CONFIRM;
             confirm_count <= '0;
-            access_write <= req_write;
-            access_index <= req_index;
-            access_data <= req_data;
           end
         end
         ACCESS_CONFIRM: begin
@@ -154,15 +151,33 @@ module crx_ring_registers (
     end
   end
 
-  // configuration
-  logic        done_before;
-  logic        bist_finished;
-  logic [31:0] coef_data0;
-  logic [31:0] coef_data1;
-  logic [31:0] coef_data2;
+  // access fields
+  logic access_clk;
+
+  crx_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_index <= '0;
+      access_data <= '0;
+    end else begin
+      access_write <= req_write;
+      access_index <= req_index;
+      access_data <= req_data;
+    end
+  end
+
+  // control and coefficient index
+  logic done_before;
+  logic bist_finished;
 
   assign bist_finished = bist_done & ~done_before;
-  assign coef_wr_word = {coef_data2, coef_data1, coef_data0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,14 +185,6 @@ module crx_ring_registers (
       cfg_rx_enable <= 1'b0;
       bist_start <= 1'b0;
       coef_wr_branch <= '0;
-      coef_data0 <= '0;
-      coef_data1 <= '0;
-      coef_data2 <= '0;
-      cfg_ble_access_address <= 32'h8E89_BED6;
-      cfg_ble_max_errors <= 4'd1;
-      cfg_ble_capture_bits <= 11'd128;
-      cfg_oqpsk_max_errors <= 5'd6;
-      cfg_oqpsk_capture_bits <= 11'd128;
     end else begin
       done_before <= bist_done;
       bist_start <= write_strobe & (access_index == INDEX_CONTROL) & access_data[1];
@@ -191,24 +198,123 @@ module crx_ring_registers (
         coef_wr_branch <= access_data[5:0];
       if (access_state == ACCESS_COEF && coef_wr_ack)
         coef_wr_branch <= coef_wr_branch + 6'd1;
+    end
+  end
 
-      if (write_strobe && access_index == INDEX_COEF_DATA0)
-        coef_data0 <= access_data;
-      if (write_strobe && access_index == INDEX_COEF_DATA1)
-        coef_data1 <= access_data;
-      if (write_strobe && access_index == INDEX_COEF_DATA2)
-        coef_data2 <= access_data;
+  // configuration, one clock gate per register
+  // the gates stay open during reset, so that a simulation that starts with the reset already low
+  // still loads the reset values, which the lanes and ring reads see
+  logic        write_coef_data0;
+  logic        write_coef_data1;
+  logic        write_coef_data2;
+  logic        write_ble_access_address;
+  logic        write_ble_config;
+  logic        write_oqpsk_config;
+  logic        coef_data0_clk;
+  logic        coef_data1_clk;
+  logic        coef_data2_clk;
+  logic        ble_access_address_clk;
+  logic        ble_config_clk;
+  logic        oqpsk_config_clk;
+  logic [31:0] coef_data0;
+  logic [31:0] coef_data1;
+  logic [31:0] coef_data2;
 
-      if (write_strobe && access_index == INDEX_BLE_ACCESS_ADDRESS)
-        cfg_ble_access_address <= access_data;
-      if (write_strobe && access_index == INDEX_BLE_CONFIG) begin
-        cfg_ble_max_errors <= access_data[3:0];
-        cfg_ble_capture_bits <= access_data[26:16];
-      end
-      if (write_strobe && access_index == INDEX_OQPSK_CONFIG) begin
-        cfg_oqpsk_max_errors <= access_data[4:0];
-        cfg_oqpsk_capture_bits <= access_data[26:16];
-      end
+  assign write_coef_data0 = write_strobe & (access_index == INDEX_COEF_DATA0);
+  assign write_coef_data1 = write_strobe & (access_index == INDEX_COEF_DATA1);
+  assign write_coef_data2 = write_strobe & (access_index == INDEX_COEF_DATA2);
+  assign write_ble_access_address = write_strobe & (access_index == INDEX_BLE_ACCESS_ADDRESS);
+  assign write_ble_config = write_strobe & (access_index == INDEX_BLE_CONFIG);
+  assign write_oqpsk_config = write_strobe & (access_index == INDEX_OQPSK_CONFIG);
+  assign coef_wr_word = {coef_data2, coef_data1, coef_data0};
+
+  crx_clock_gate u_coef_data0_gate (
+    .clk         (clk),
+    .enable      (write_coef_data0 | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (coef_data0_clk)
+  );
+
+  crx_clock_gate u_coef_data1_gate (
+    .clk         (clk),
+    .enable      (write_coef_data1 | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (coef_data1_clk)
+  );
+
+  crx_clock_gate u_coef_data2_gate (
+    .clk         (clk),
+    .enable      (write_coef_data2 | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (coef_data2_clk)
+  );
+
+  crx_clock_gate u_ble_access_address_gate (
+    .clk         (clk),
+    .enable      (write_ble_access_address | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ble_access_address_clk)
+  );
+
+  crx_clock_gate u_ble_config_gate (
+    .clk         (clk),
+    .enable      (write_ble_config | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ble_config_clk)
+  );
+
+  crx_clock_gate u_oqpsk_config_gate (
+    .clk         (clk),
+    .enable      (write_oqpsk_config | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (oqpsk_config_clk)
+  );
+
+  always_ff @(posedge coef_data0_clk or negedge rst_n) begin
+    if (!rst_n)
+      coef_data0 <= '0;
+    else
+      coef_data0 <= access_data;
+  end
+
+  always_ff @(posedge coef_data1_clk or negedge rst_n) begin
+    if (!rst_n)
+      coef_data1 <= '0;
+    else
+      coef_data1 <= access_data;
+  end
+
+  always_ff @(posedge coef_data2_clk or negedge rst_n) begin
+    if (!rst_n)
+      coef_data2 <= '0;
+    else
+      coef_data2 <= access_data;
+  end
+
+  always_ff @(posedge ble_access_address_clk or negedge rst_n) begin
+    if (!rst_n)
+      cfg_ble_access_address <= 32'h8E89_BED6;
+    else
+      cfg_ble_access_address <= access_data;
+  end
+
+  always_ff @(posedge ble_config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_ble_max_errors <= 4'd1;
+      cfg_ble_capture_bits <= 11'd128;
+    end else begin
+      cfg_ble_max_errors <= access_data[3:0];
+      cfg_ble_capture_bits <= access_data[26:16];
+    end
+  end
+
+  always_ff @(posedge oqpsk_config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_oqpsk_max_errors <= 5'd6;
+      cfg_oqpsk_capture_bits <= 11'd128;
+    end else begin
+      cfg_oqpsk_max_errors <= access_data[4:0];
+      cfg_oqpsk_capture_bits <= access_data[26:16];
     end
   end
 
@@ -251,10 +357,22 @@ module crx_ring_registers (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = (access_state == ACCESS_EXECUTE) & ~access_write;
+
+  crx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n)
       ack_data <= '0;
-    else if (access_state == ACCESS_EXECUTE && !access_write)
+    else
       ack_data <= read_value;
   end
 

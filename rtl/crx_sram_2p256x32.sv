@@ -1,6 +1,7 @@
 module crx_sram_2p256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mem_block,
 
   input  logic        wr_en,
@@ -72,13 +73,21 @@ module crx_sram_2p256x32 (
 
   // read data comparator, sticky per nibble
   logic [7:0] nibble_fail;
+  logic       compare_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  crx_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (bist_clear | bist_check),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk or negedge rst_n) begin
     if (!rst_n)
       nibble_fail <= '0;
     else if (bist_clear)
       nibble_fail <= '0;
-    else if (bist_check)
+    else
       for (int i = 0; i < 8; i++)
         nibble_fail[i] <= nibble_fail[i] | (rd_data[4*i +: 4] != bist_expect[4*i +: 4]);
   end

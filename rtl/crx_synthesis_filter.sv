@@ -67,17 +67,32 @@ module crx_synthesis_filter (
     if (!rst_n) begin
       running <= 1'b0;
       step <= '0;
-      issue_start <= '0;
     end else begin
       if (trigger) begin
         running <= 1'b1;
         step <= '0;
-        issue_start <= bin_frame_start;
       end else if (running) begin
         running <= (step != LAST_STEP);
         step <= step + 6'd1;
       end
     end
+  end
+
+  // frame start, loaded by the trigger alone
+  logic issue_clk;
+
+  crx_clock_gate u_issue_clk (
+    .clk         (clk),
+    .enable      (slot & trigger),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n)
+      issue_start <= '0;
+    else
+      issue_start <= bin_frame_start;
   end
 
   // bin buffer, entry = signed bin + 18

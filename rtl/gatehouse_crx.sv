@@ -113,6 +113,7 @@ module gatehouse_crx (
   crx_input_fifo u_input_fifo (
     .wr_clk        (clk_adc),
     .wr_rst_n      (rst_adc_n),
+    .scan_en       (scan_en),
     .adc_i         (adc_i),
     .adc_q         (adc_q),
     .rd_clk        (clk_g0),
@@ -360,6 +361,7 @@ module gatehouse_crx (
     .ring_out_valid         (ring_out_valid),
     .clk                    (clk_g3),
     .rst_n                  (rst_g3_n),
+    .scan_en                (scan_en),
     .slot_count             (slot_count),
     .cfg_rx_enable          (cfg_rx_enable),
     .cfg_ble_access_address (cfg_ble_access_address),
@@ -386,6 +388,7 @@ module gatehouse_crx (
   crx_mbist u_mbist (
     .clk           (clk_g3),
     .rst_n         (rst_g3_n),
+    .scan_en       (scan_en),
     .start         (bist_start),
     .capture_empty (capture_empty),
     .busy          (bist_busy),
@@ -409,6 +412,7 @@ module gatehouse_crx (
   crx_sram_2p256x32 u_hist0 (
     .clk (clk_g0),
     .rst_n (rst_g0_n),
+    .scan_en (scan_en),
     .mem_block (mem_block),
     .wr_en (hist_wr_en),
     .wr_addr (hist_wr_addr),
@@ -429,6 +433,7 @@ module gatehouse_crx (
   crx_sram_2p256x32 u_hist1 (
     .clk (clk_g0),
     .rst_n (rst_g0_n),
+    .scan_en (scan_en),
     .mem_block (mem_block),
     .wr_en (hist_wr_en),
     .wr_addr (hist_wr_addr),
@@ -449,6 +454,7 @@ module gatehouse_crx (
   crx_sram_2p256x32 u_hist2 (
     .clk (clk_g0),
     .rst_n (rst_g0_n),
+    .scan_en (scan_en),
     .mem_block (mem_block),
     .wr_en (hist_wr_en),
     .wr_addr (hist_wr_addr),
@@ -476,6 +482,7 @@ module gatehouse_crx (
   crx_sram_1p64x64 u_coef0 (
     .clk (clk_g0),
     .rst_n (rst_g0_n),
+    .scan_en (scan_en),
     .mem_block (mem_block),
     .en (coef_en),
     .wr (coef_wr),
@@ -495,6 +502,7 @@ module gatehouse_crx (
   crx_sram_1p64x64 u_coef1 (
     .clk (clk_g0),
     .rst_n (rst_g0_n),
+    .scan_en (scan_en),
     .mem_block (mem_block),
     .en (coef_en),
     .wr (coef_wr),
@@ -515,6 +523,7 @@ module gatehouse_crx (
   crx_sram_2p256x32 u_gctx0 (
     .clk (clk_g3),
     .rst_n (rst_g3_n),
+    .scan_en (scan_en),
     .mem_block (mem_block),
     .wr_en (gctx_wr_en),
     .wr_addr (gctx_wr_addr),
@@ -535,6 +544,7 @@ module gatehouse_crx (
   crx_sram_2p256x32 u_gctx1 (
     .clk (clk_g3),
     .rst_n (rst_g3_n),
+    .scan_en (scan_en),
     .mem_block (mem_block),
     .wr_en (gctx_wr_en),
     .wr_addr (gctx_wr_addr),
@@ -555,6 +565,7 @@ module gatehouse_crx (
   crx_sram_2p256x32 u_gctx2 (
     .clk (clk_g3),
     .rst_n (rst_g3_n),
+    .scan_en (scan_en),
     .mem_block (mem_block),
     .wr_en (gctx_wr_en),
     .wr_addr (gctx_wr_addr),
@@ -576,6 +587,7 @@ module gatehouse_crx (
   crx_sram_2p256x32 u_octx0 (
     .clk (clk_g3),
     .rst_n (rst_g3_n),
+    .scan_en (scan_en),
     .mem_block (mem_block),
     .wr_en (octx_wr_en),
     .wr_addr (octx_wr_addr),
@@ -596,6 +608,7 @@ module gatehouse_crx (
   crx_sram_2p256x32 u_octx1 (
     .clk (clk_g3),
     .rst_n (rst_g3_n),
+    .scan_en (scan_en),
     .mem_block (mem_block),
     .wr_en (octx_wr_en),
     .wr_addr (octx_wr_addr),
@@ -616,6 +629,7 @@ module gatehouse_crx (
   crx_sram_2p256x32 u_octx2 (
     .clk (clk_g3),
     .rst_n (rst_g3_n),
+    .scan_en (scan_en),
     .mem_block (mem_block),
     .wr_en (octx_wr_en),
     .wr_addr (octx_wr_addr),
@@ -637,6 +651,7 @@ module gatehouse_crx (
   crx_sram_2p256x32 u_cap0 (
     .clk (clk_g3),
     .rst_n (rst_g3_n),
+    .scan_en (scan_en),
     .mem_block (mem_block),
     .wr_en (cap_wr_en),
     .wr_addr (cap_wr_addr),
@@ -657,6 +672,7 @@ module gatehouse_crx (
   crx_sram_2p256x32 u_cap1 (
     .clk (clk_g3),
     .rst_n (rst_g3_n),
+    .scan_en (scan_en),
     .mem_block (mem_block),
     .wr_en (cap_wr_en),
     .wr_addr (cap_wr_addr),

@@ -51,6 +51,8 @@ The input end decodes each frame that is to be executed here (done = 0 and hop c
 
 The output end edits each byte as it leaves the line. A header is passed on with its hop count decremented, with the done bit set when it is executed here, or unchanged when done is already set. When an executed header leaves, the slot's result is copied into a response register, or status 0x03 if the slot is not done by then. This is the access deadline, in cycle 15. The data bytes of a read and the status byte of any executed frame are then taken from the response register.
 
+The node has no clock gates. It runs on the 25 MHz ring clock, where a flip-flop's clock costs about a sixth of what it does on core_clk, and 144 of its 333 flip-flops (the delay line and ring_out) load in every cycle. The registers that load only with a frame (the request fields, the response register, the two slots and the address byte, 160 bits under five load conditions) took about 0.2 mW of the receive power of release 1.0, so five gates and their subtrees in the ring clock tree would save too little to justify them.
+
 Crossing
 ^^^^^^^^
 
@@ -89,6 +91,38 @@ Register file
 ^^^^^^^^^^^^^
 
 The registers (crx_ring_registers) sit on clk_g3 and are reset by rst_g3_n only. A write takes effect in the cycle in which the core side acts. A coefficient commit raises coef_wr_req with COEF_INDEX on coef_wr_branch and {COEF_DATA2, COEF_DATA1, COEF_DATA0} on coef_wr_word, holds them until coef_wr_ack, then increments COEF_INDEX and answers the ring. While bist_busy is high a commit is refused (status 0x04) and coef_wr_req stays low. A CONTROL write with bit 1 set gives a one-cycle bist_start pulse. rx_enable is cleared in the cycle after bist_done rises. STATUS.gap is set by fifo_gap and STATUS.loss by capture_loss, and a set wins over a clear in the same cycle. Read data is taken into a register in the cycle the core side acts.
+
+The registers that load only with an access are clocked through clock gates (crx_clock_gate with scan_en as test enable). Each gate is enabled by the load condition of its registers, so they need no multiplexer and get no clock between accesses. They are 228 of the register file's 251 flip-flops, and the receive workload loads them in less than 0.2% of its core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+   * - u_access_gate
+     - access_write, access_index, access_data
+     - 37
+     - request seen in the idle state
+   * - u_read_gate
+     - ack_data
+     - 32
+     - read access in its execute cycle
+   * - u_coef_data0_gate, u_coef_data1_gate, u_coef_data2_gate
+     - COEF_DATA0, COEF_DATA1, COEF_DATA2
+     - 32 each
+     - write to the register
+   * - u_ble_access_address_gate
+     - BLE_ACCESS_ADDRESS
+     - 32
+     - write to the register
+   * - u_ble_config_gate, u_oqpsk_config_gate
+     - BLE_CONFIG, OQPSK_CONFIG
+     - 15, 16
+     - write to the register
+
+The gates of the lane settings and of the coefficient staging registers are also open while rst_g3_n is low, so that their registers see clock edges during reset. A gated register otherwise gets no clock edge while the reset is held, and a two-state simulator that starts with the reset already low would never load its reset value. CONTROL, the STATUS marks, COEF_INDEX (6 bits) and the handshake registers stay on clk_g3.
 
 Capture framer
 ^^^^^^^^^^^^^^
@@ -174,6 +208,8 @@ crx_mbist runs on clk_g3. A start pulse sets busy, clears done and fail and puls
 
 The memory operations and comparisons take 2,821 cycles and bist_en is high for 2,822. Counting the first rising edge at which capture_empty is seen high as edge 1, done is set at edge 2,825. The wrappers compare each read against the single bist_pattern bit, which is also the write data. The read of an address and its write need opposite patterns, so a read is compared two cycles later, in the cycle of the next read, and each element ends with one cycle that only compares its last read. The last element has no write, and idles in its place, so that every comparison sees read data that no read has changed for two cycles. An assertion in each wrapper (read_held) checks that no read comes between a read and its check. The comparators are timed in one cycle from the macros' read data pins. The macros hold their read data until the next read, so nothing is lost. bist_small_wr_en, bist_small_rd_en and bist_small_check follow the full-size signals for addresses 0 to 63 only, and the check of a coefficient macro follows its own last read. The last element reads zero everywhere, so every macro holds zero at the end.
 
+Three groups are clocked through clock gates, because the receive workload loads them in at most 2% of its cycles. Each wrapper's comparator has a gate enabled by bist_clear or its check strobe. The fail bits have a gate enabled when a start is taken, in the last cycle of a run and during reset, and bist_addr and bist_pattern have one enabled while operations are issued.
+
 Synthesis
 ^^^^^^^^^
 
@@ -210,6 +246,8 @@ Each unit was synthesized alone against the slow corner (1.08 V, 125 C) with the
 
 The framer's longest path runs from the buffer pointers through the read decision into the occupancy counter. Built for speed the same logic leaves about 3.3 ns of slack. The BIST unit is small because the comparators sit in the memory wrappers.
 
+The clock gates of the register file and the BIST unit came later. In the synthesis of the whole design they took the register ring from 2,115 to 1,656 cells and the BIST unit from 244 to 215, with the same flip-flops.
+
 Unit benches
 ^^^^^^^^^^^^
 
@@ -227,6 +265,6 @@ The benches in tests/unit/control run in the simulator and in Verilator, each fr
    * - framer_tb
      - Both lanes in the same cycle under random backpressure, the gap mark, stream stability while cap_ready is low, 258 entries kept with the stream stalled and the exact loss count, the rest of a cut packet dropped and the loss mark on the next stored entry, drops under hold with the buffer still draining, and a reset in mid-traffic.
    * - mbist_tb
-     - All 13 wrappers with functional traffic until the memories switch to test and functional reads throughout. No enable at the macro pins in the cycle before or after a BIST_EN change, no switch before capture_empty, the run length, the fail bits, zero in every word afterwards, and a start during a run ignored. Two more runs use a copy of one macro model with a cell stuck at one, written by inject_fault.py (gctx1 at address 37, bit 5, and coef1 at address 63, bit 60), and expect fail bit 6 and fail bit 4 respectively.
+     - All 13 wrappers with functional traffic until the memories switch to test and functional reads throughout. No enable at the macro pins in the cycle before or after a BIST_EN change, no switch before capture_empty, the run length, the fail bits, zero in every word afterwards, and a start during a run ignored. Three more runs use copies of the macro models with a cell stuck at one, written by inject_fault.py: in gctx1 (address 37, bit 5), in coef1 (address 63, bit 60) and in every macro (address 37, bit 5 or 60). They expect fail bit 6, fail bit 4 and all 13 fail bits, so the last run shows that the comparator gate of every wrapper opens.
 
-Every bench passed in both simulators, and the ring and framer benches passed with five more random seeds. Each bench was also run once against a faulty design (the wrong test clock on group G1, a wrong status code in the node, a capacity of 255 in the framer, and the stuck cell without its expected fail bit) and failed.
+Every bench passed in both simulators, and the ring and framer benches passed with five more random seeds. Each bench was also run once against a faulty design (the wrong test clock on group G1, a wrong status code in the node, a capacity of 255 in the framer, the stuck cell without its expected fail bit, and the comparator gate of cap1 held closed in the run with every macro faulty) and failed.

@@ -23,7 +23,7 @@ Ports
    * - scan_en
      - in
      - 1
-     - test enable of the lane's clock gate
+     - test enable of the lane's clock gates
    * - in_valid
      - in
      - 1
@@ -196,7 +196,7 @@ The contents of the macros are unknown after power-up. The lane therefore keeps 
 Clock gating and checks
 -----------------------
 
-The lane's flip-flops run on a clock from ``crx_clock_gate``, enabled while in_valid is high or any stage holds a valid sample, with scan_en as test enable. The context macros run on the ungated clock. Every control output is a register output that falls to 0 before the gate closes.
+The lane's flip-flops run on a clock from ``crx_clock_gate``, enabled while in_valid is high or any stage holds a valid sample, with scan_en as test enable. The two frame start registers have a clock gate each instead, enabled by in_valid when the frame start differs from the current one and the register is the one to be overwritten, because each loads only once in 128 slots. The context macros run on the ungated clock. Every control output is a register output that falls to 0 before the gate closes.
 
 A simulation-only block in the lane, left out of synthesis, reports an error when a context read addresses a channel whose write-back is still pending, and when a write-back comes more than 8 cycles after its read.
 

@@ -17,6 +17,10 @@ Ports
      - in
      - 1
      - clk_adc and rst_adc_n
+   * - scan_en
+     - in
+     - 1
+     - scan shift, opens the clock gates of the words
    * - adc_i, adc_q
      - in
      - 6
@@ -54,6 +58,8 @@ Normal operation
 ^^^^^^^^^^^^^^^^
 
 The write side registers {adc_i, adc_q} at every wr_clk edge and writes the registered sample into the word at the write pointer one cycle later. A sample counts if the write side was running in the cycle in which it stood at the pins. The core side keeps the next word in sample_data and raises sample_valid once the synchronized write pointer shows it, and a pop moves to the next word in the same cycle. A word reaches the core side five to six core cycles after it was written, so the FIFO holds about six words when the core pops in every cycle it can. The FIFO has no full flag: the only cycles without a pop are coefficient writes, at most one in about 60 core cycles, and the depth of 16 covers the words in flight with a margin of seven.
+
+Each word is clocked through a clock gate of its own (crx_clock_gate, with scan_en as test enable), enabled in the cycle in which the write pointer names it and the write side runs. A word is written once in 16 adc_clk cycles, so the gates keep the clock from the 192 word flip-flops in the other 15 and leave no multiplexer in front of them. The words keep the read side's reset, which the gates do not touch.
 
 FIFO reset
 ^^^^^^^^^^

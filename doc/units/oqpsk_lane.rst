@@ -23,7 +23,7 @@ Ports
    * - scan_en
      - in
      - 1
-     - test enable of the lane's clock gate
+     - test enable of the lane's clock gates
    * - in_valid
      - in
      - 1
@@ -226,7 +226,7 @@ Context
      - spare
      - 0
 
-As in the GFSK lane, one flip-flop per channel marks a context written since reset, and a context without it reads as all zeros. The clock gate, the reset of every flip-flop and the simulation-only write-back check are those of the GFSK lane.
+As in the GFSK lane, one flip-flop per channel marks a context written since reset, and a context without it reads as all zeros. The clock gates, the reset of every flip-flop and the simulation-only write-back check are those of the GFSK lane.
 
 Detection
 ---------

@@ -1,7 +1,7 @@
 Synthesis filter
 ~~~~~~~~~~~~~~~~
 
-The synthesis filter (crx_synthesis_filter) rebuilds the 16 IEEE 802.15.4 channels at 4 MS/s from the 2 MHz bins of the filter bank. Channel i (802.15.4 channel 11 + i) is centred F = -35 + 5i MHz from 2440 MHz. Its samples are sums of two or three neighbouring bins of the same frame, each rotated by a power of j, with a two-tap interpolator for the sample that falls between frames. The bins of a frame are held in a bin buffer of flip-flops until every channel has read them. Every register advances only in a slot and has an asynchronous active-low reset, except the out_valid strobe. These slot-enabled registers are clocked through a slot clock gate (crx_clock_gate with enable slot and test enable scan_en) rather than enabled by slot, because the library has no enable flip-flop and an enable would put a multiplexer before every flip-flop, with slot fanning out to all of them. For the same reason each bin-buffer entry, each spare copy, the partial sums and the sample 1 delay line have a clock gate of their own, enabled by slot together with their load condition. With one gate for the whole filter these registers kept their load multiplexers and the filter came to 12,200 cells; with 47 gates it came to 6,700.
+The synthesis filter (crx_synthesis_filter) rebuilds the 16 IEEE 802.15.4 channels at 4 MS/s from the 2 MHz bins of the filter bank. Channel i (802.15.4 channel 11 + i) is centred F = -35 + 5i MHz from 2440 MHz. Its samples are sums of two or three neighbouring bins of the same frame, each rotated by a power of j, with a two-tap interpolator for the sample that falls between frames. The bins of a frame are held in a bin buffer of flip-flops until every channel has read them. Every register advances only in a slot and has an asynchronous active-low reset, except the out_valid strobe. These slot-enabled registers are clocked through a slot clock gate (crx_clock_gate with enable slot and test enable scan_en) rather than enabled by slot, because the library has no enable flip-flop and an enable would put a multiplexer before every flip-flop, with slot fanning out to all of them. For the same reason each bin-buffer entry, each spare copy, the partial sums and the sample 1 delay line have a clock gate of their own, enabled by slot together with their load condition. With one gate for the whole filter these registers kept their load multiplexers and the filter came to 12,200 cells; with 47 gates it came to 6,700. A 48th gate clocks the frame start taken at the start of an issue (out_frame_start), enabled by slot and the trigger, because it loads once in 64 slots.
 
 Ports
 ^^^^^

@@ -66,6 +66,7 @@ module framer_tb;
     crx_sram_2p256x32 u_cap (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (1'b0),
       .mem_block    (1'b0),
       .wr_en        (buf_wr_en),
       .wr_addr      (buf_wr_addr),

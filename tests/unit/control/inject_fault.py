@@ -29,7 +29,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output_folder")
     parser.add_argument("kind", choices=sorted(CORES))
-    parser.add_argument("wrapper_instance")
+    parser.add_argument("wrapper_instances", help="one wrapper instance, or several separated by commas")
     parser.add_argument("address", type=int)
     parser.add_argument("bit", type=int)
     arguments = parser.parse_args()
@@ -41,13 +41,16 @@ def main():
         if text.count(pattern) != 1:
             sys.exit(f"{core['file']}: expected one '{pattern}'")
 
-    # only the instance below the named wrapper gets the fault, found by its path
-    suffix = f".{arguments.wrapper_instance}.u_macro.{core['instance']}"
+    # only the instances below the named wrappers get the fault, found by their paths
+    matches = []
+    for wrapper in arguments.wrapper_instances.split(","):
+        suffix = f".{wrapper}.u_macro.{core['instance']}"
+        matches.append(f"fault_path[{8 * len(suffix)}:1] == \"{suffix}\"")
     fault = (
         f"\nreg [8*400:1] fault_path;\nreg fault_here;\n"
         f"initial begin\n"
         f"  $sformat(fault_path, \"%m\");\n"
-        f"  fault_here = fault_path[{8 * len(suffix)}:1] == \"{suffix}\";\n"
+        f"  fault_here = {' || '.join(matches)};\n"
         f"end\n"
     )
     text = text.replace(core["array"], core["array"] + fault)

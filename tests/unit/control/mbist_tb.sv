@@ -9,8 +9,17 @@ module mbist_tb;
   localparam logic [12:0] EXPECT_FAIL = 13'h0040;
 `elsif FAULT_ONE_PORT
   localparam logic [12:0] EXPECT_FAIL = 13'h0010;
+`elsif FAULT_EVERY_MACRO
+  localparam logic [12:0] EXPECT_FAIL = 13'h1fff;
 `else
   localparam logic [12:0] EXPECT_FAIL = 13'h0000;
+`endif
+
+  // each macro with a stuck cell keeps one word that is not zero
+`ifdef FAULT_EVERY_MACRO
+  localparam int EXPECT_NONZERO = 13;
+`else
+  localparam int EXPECT_NONZERO = 0;
 `endif
 
   int errors = 0;
@@ -42,6 +51,7 @@ module mbist_tb;
   crx_mbist u_mbist (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .start            (start),
     .capture_empty    (capture_empty),
     .busy             (busy),
@@ -92,6 +102,7 @@ module mbist_tb;
   crx_sram_2p256x32 u_hist0 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .mem_block    (mem_hold),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
@@ -112,6 +123,7 @@ module mbist_tb;
   crx_sram_2p256x32 u_hist1 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .mem_block    (mem_hold),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
@@ -132,6 +144,7 @@ module mbist_tb;
   crx_sram_2p256x32 u_hist2 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .mem_block    (mem_hold),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
@@ -152,6 +165,7 @@ module mbist_tb;
   crx_sram_1p64x64 u_coef0 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .mem_block    (mem_hold),
     .en           (coef_en),
     .wr           (coef_wr),
@@ -171,6 +185,7 @@ module mbist_tb;
   crx_sram_1p64x64 u_coef1 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .mem_block    (mem_hold),
     .en           (coef_en),
     .wr           (coef_wr),
@@ -190,6 +205,7 @@ module mbist_tb;
   crx_sram_2p256x32 u_gctx0 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .mem_block    (mem_hold),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
@@ -210,6 +226,7 @@ module mbist_tb;
   crx_sram_2p256x32 u_gctx1 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .mem_block    (mem_hold),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
@@ -230,6 +247,7 @@ module mbist_tb;
   crx_sram_2p256x32 u_gctx2 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .mem_block    (mem_hold),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
@@ -250,6 +268,7 @@ module mbist_tb;
   crx_sram_2p256x32 u_octx0 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .mem_block    (mem_hold),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
@@ -270,6 +289,7 @@ module mbist_tb;
   crx_sram_2p256x32 u_octx1 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .mem_block    (mem_hold),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
@@ -290,6 +310,7 @@ module mbist_tb;
   crx_sram_2p256x32 u_octx2 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .mem_block    (mem_hold),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
@@ -310,6 +331,7 @@ module mbist_tb;
   crx_sram_2p256x32 u_cap0 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .mem_block    (mem_hold),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
@@ -330,6 +352,7 @@ module mbist_tb;
   crx_sram_2p256x32 u_cap1 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .mem_block    (mem_hold),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
@@ -425,8 +448,8 @@ module mbist_tb;
         nonzero++;
 `endif
     end
-    if (nonzero != 0) begin
-      $error("%0d words not zero after BIST", nonzero);
+    if (nonzero != EXPECT_NONZERO) begin
+      $error("%0d words not zero after BIST, expected %0d", nonzero, EXPECT_NONZERO);
       errors++;
     end
   endtask

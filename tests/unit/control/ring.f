@@ -1,3 +1,5 @@
+tests/unit/control/sg13g2_slgcp_1.sv
+rtl/crx_clock_gate.sv
 rtl/crx_sync.sv
 rtl/crx_reset_sync.sv
 rtl/crx_ring_node.sv

@@ -97,6 +97,7 @@ module ring_tb;
       .ring_out_valid         (node_out_valid[n]),
       .clk                    (core_clk),
       .rst_n                  (rst_core_n[n]),
+      .scan_en                (1'b0),
       .slot_count             (slot_count[n]),
       .cfg_rx_enable          (cfg_rx_enable[n]),
       .cfg_ble_access_address (cfg_ble_access_address[n]),

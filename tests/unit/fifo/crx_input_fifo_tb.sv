@@ -73,6 +73,7 @@ module crx_input_fifo_tb;
   crx_input_fifo u_dut (
     .wr_clk        (wr_clk),
     .wr_rst_n      (wr_rst_n),
+    .scan_en       (1'b0),
     .adc_i         (adc_i),
     .adc_q         (adc_q),
     .rd_clk        (rd_clk),

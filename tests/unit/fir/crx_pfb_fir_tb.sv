@@ -87,6 +87,7 @@ module crx_pfb_fir_tb;
     crx_sram_2p256x32 u_hist (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (1'b0),
       .mem_block    (1'b0),
       .wr_en        (hist_wr_en),
       .wr_addr      (hist_wr_addr),
@@ -109,6 +110,7 @@ module crx_pfb_fir_tb;
     crx_sram_1p64x64 u_coef (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (1'b0),
       .mem_block    (1'b0),
       .en           (coef_en),
       .wr           (coef_wr),

@@ -48,6 +48,7 @@ module oqpsk_lane_tb;
     crx_sram_2p256x32 u_context (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (1'b0),
       .mem_block    (1'b0),
       .wr_en        (ctx_wr_en),
       .wr_addr      (ctx_wr_addr),
