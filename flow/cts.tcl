@@ -98,37 +98,4 @@ set_dont_touch [get_cells clock_root*]
 detailed_placement
 report_cts -out_file $::env(REPORT_DIR)/cts.rpt
 
-# one feed for the group multiplexers
-# the tree builder feeds the group multiplexers at different depths and makes up for it below them,
-# which the scan clocks, entering at the multiplexers, would see as skew between the groups, so the
-# multiplexers share their earliest feed and the trees below them are evened out in shift mode
-estimate_parasitics -placement
-set group_muxes [lmap name {u_mux_g0 u_mux_g1 u_mux_g2 u_mux_g3} {$block findInst u_clock_reset.$name.u_cell}]
-set feeds [list]
-foreach mux $group_muxes {
-  lappend feeds [list [get_property [get_pins [$mux getName]/A0] arrival_max_rise] $mux]
-}
-set common_feed [[[lindex [lsort -real -index 0 $feeds] 0 1] findITerm A0] getNet]
-unset_dont_touch [get_cells u_clock_reset.u_mux_g*.u_cell]
-foreach mux $group_muxes {
-  set feed [$mux findITerm A0]
-  set net [$feed getNet]
-  if {$net eq $common_feed} {
-    continue
-  }
-  $feed disconnect
-  $feed connect $common_feed
-
-  # the old feed's buffers up to where the tree branches
-  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-set_dont_touch [get_cells u_clock_reset.u_mux_g*.u_cell]
-detailed_placement
-
 write_db $::env(STAGE_OUTPUT)

@@ -86,8 +86,8 @@ proc tree_arrivals {mux} {
 proc add_pad {mux name} {
   set box [$mux getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  insert_buffer -net [[$mux findITerm X] getNet] -buffer_cell sg13g2_buf_8 -location $location \
-    -buffer_name clock_pad_$name -net_name clock_pad_$name
+  insert_buffer -load_pins [get_pins [$mux getName]/A1] -buffer_cell sg13g2_buf_8 -location $location \
+    -buffer_name scan_pad_$name -net_name scan_pad_$name
   estimate_parasitics -placement
 }
 
@@ -125,27 +125,28 @@ foreach {group edge names} $groups {
   }
 }
 set pads [dict create]
-unset_dont_touch [get_cells u_clock_reset.u_mux_*.u_cell]
-
-# no functional balance
-# the group trees are built short and alike from one feed, so no group tree is padded up to the
-# longest
 foreach {group edge names} $groups {
   foreach name $names {
     dict set pads $name 0
   }
 }
+unset_dont_touch [get_nets {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clock_adc* scan_clock_ring*}]
+unset_dont_touch [get_cells u_clock_reset.u_mux_*.u_cell]
 
-# side trees to their group's mean
-# the adc and ring trees are short, and in shift they share a group with a main tree; each is
-# brought to the mean of that tree, so that the scan ports' registers in it lie near their group's
-# mean and the group's earliest flip-flop is not in it
-foreach {name main} {u_mux_adc u_mux_g0 u_mux_ring u_mux_g3} {
-  set target [lindex [tree_arrivals [dict get $muxes $main]] 0]
-  set side [dict get $muxes $name]
-  while {$target - [lindex [tree_arrivals $side] 0] > 0.06 && [dict get $pads $name] < 24} {
-    add_pad $side $name
-    dict incr pads $name
+# scan clocks evened out
+# the tree builder balances the functional tree by feeding each group multiplexer at its own depth,
+# so below the multiplexers, where the scan clocks enter, the trees differ by the depth of their
+# feeds, and the adc and ring trees are shorter still; each shorter tree gets pads on its scan clock
+# input, which switch only in shift, up to the mean of the longest group tree
+set main_trees {u_mux_g0 u_mux_g1 u_mux_g2 u_mux_g3}
+set target [tcl::mathfunc::max {*}[lmap name $main_trees {dict get $before $name}]]
+foreach {group edge names} $groups {
+  foreach name $names {
+    set mux [dict get $muxes $name]
+    while {$target - ([lindex [tree_arrivals $mux] 0] - $edge) > 0.06 && [dict get $pads $name] < 24} {
+      add_pad $mux $name
+      dict incr pads $name
+    }
   }
 }
 
@@ -200,7 +201,8 @@ puts $report ""
 puts $report [format "%-12s %10s %6s" edge spacing_ns pads]
 puts $report [join $edges "\n"]
 close $report
-set_dont_touch [get_cells {u_clock_reset.u_mux_*.u_cell clock_pad_*}]
+set_dont_touch [get_cells {u_clock_reset.u_mux_*.u_cell scan_pad_*}]
+set_dont_touch [get_nets {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clock_adc* scan_clock_ring* scan_pad_*}]
 detailed_placement
 
 write_db $::env(STAGE_OUTPUT)
