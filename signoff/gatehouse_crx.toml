@@ -90,6 +90,19 @@ scheme = "qualified"
 from = ["u_register_ring.u_node.req_write", "u_register_ring.u_node.req_index", "u_register_ring.u_node.req_data", "u_register_ring.u_registers.ack_refused", "u_register_ring.u_registers.ack_data"]
 reason = "held from before the request or acknowledge level rises until after it is seen to fall"
 
+# release 1.1: receive power 10% under release 1.0's 119.36 mW, and the clock structure's targets
+[[goal]]
+figure = "power_mw"
+max = 107.4
+
+[[goal]]
+figure = "clock_power_mw"
+max = 16.8
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 2.5
+
 # the kit's extra rule decks run on one core each and at this size take over an hour; five of the six
 # were clean on the layout before the outline was fixed (runs/signoff.rst), and a release leaves
 # them out above 10,000 cells
