@@ -359,6 +359,77 @@ Power
 
 The grid uses Metal1 rails, Metal5 straps running east-west over cells and macros, which also cross the macros' Metal4 supply pins, and TopMetal1 straps running north-south. Signals route on Metal1 to TopMetal1. TopMetal2 belongs to the chip, which feeds each supply net through six taps, three on the north edge and three on the south edge at x = W/6, W/2 and 5W/6. With the die 2658.72 um wide the taps lie at x = 443, 1329 and 2216 um, and the block takes them on its TopMetal1 straps nearest those points (VDD at 435.24, 1335.24 and 2235.24 um, VSS at 465.24, 1305.24 and 2205.24 um), at y = 10 and 1676.46 um. The worst drop is therefore on the east-west centre line. The specification's limit of 2% per rail at 1.25 times the heavier load is 1.6% at the workload's own power. Sign-off judges the receive workload, and a project script judges shift with half the scan flip-flops toggling.
 
+Clock distribution
+------------------
+
+core_clk enters on the north edge at x = 869 um, in the gap between hist0 and hist1. A sg13g2_buf_16 10 um inside the pin is the root, so that the chip's clock driver sees one cell input, and it drives the trunk south through band N and the row N2 gap to the multiplexer bank in band C. The bank stands midway between the core_clk pin and the scan clock pins (x = 869 um, y = 812 um) and holds the four group multiplexers and the ring multiplexer side by side. The scan clocks come up from their pins on the south edge together and unbuffered, so that their paths to the bank match. The adc multiplexer stands at the west edge beside the input FIFO, under the ADC pins, and takes scan_clk0 through a buffer at the bank. The ring multiplexer takes scan_clk3 through a buffer of its own.
+
+Most of the design's registers sit behind its 99 clock gates. Each gate is placed at the centre of the registers that it clocks, so that its own tree spans only those registers, and the group tree brings the free-running clock to the gate. The placer leaves a gate near its multiplexer and its enable logic instead, up to 1.1 mm from its registers (the FFT's slot gate), and the gated tree behind it then crosses the die.
+
+Below each multiplexer the tree builder makes the group's tree from the placed gates and registers. Its trunk leaves the bank through buffers up to 1 mm apart and reaches the bands through the row gaps, its branches end at the gates and at clusters of registers, and its leaves are sg13g2_buf_2 cells that each drive at most 8 clock pins over about 60 um. The sizes follow from the clock wire and the limits:
+
+* A leaf carries 8 clock pins of 2.75 fF and about 9 fF of wire, about 31 fF, which a sg13g2_buf_2 drives with a clock slew under 150 ps at the slow corner and under 90 ps at the typical one, where the sign-off's limit is 150 ps. The kit's fanout limit of 8 holds on clock nets, so a leaf drives no more.
+* A millimetre of clock wire is about 145 fF and 2.5 kohm at the platform's clock estimate, so a 1 mm stage of a sg13g2_buf_16 costs about 0.35 ns at the slow corner, 0.18 ns of it in the wire. Release 1.0 placed a buffer every 200 um at most, and its trees took about 0.17 ns a level, 0.85 ns a millimetre. The longest trunk runs about 1.7 mm from the bank to the east end of band N.
+* The skew bound of 0.3 ns leaves each group edge about 2.0 ns apart with the 2.5 ns stagger: the late and the early arrival at one flip-flop differ by 5% of about 2 ns on each side, 0.2 ns, and 0.3 ns is left for the spread of the trees.
+* No inverters are used, so that every branch switches on the same edge and the group edges are measured on one edge kind.
+
+The builder balances the functional tree over all four groups by feeding each group multiplexer at its own depth. Below the multiplexers, where the scan clocks enter, the trees therefore differ in length, and the adc and ring trees are shorter still. Each shorter tree gets pads on its scan clock input, up to the mean of the longest group tree. The pads switch only in shift, so no functional tree is padded. The balance stage then measures the eight edges of a cycle at the slow corner with derates, and pads the scan clock input of the earlier tree where an edge falls below 1.65 ns.
+
+.. list-table:: Clock trees below the multiplexers (release 1.1 layout, slow corner, flow estimates of the balance stage)
+   :header-rows: 1
+
+   * - Multiplexer
+     - Group
+     - Registers
+     - Clock gates
+     - Levels
+     - Mean below the multiplexer (ns)
+     - Scan pads
+   * - u_mux_g0
+     - G0
+     - 1,931 and 5 macros
+     - 8
+     - 8
+     - 1.71
+     - 4
+   * - u_mux_adc
+     - G0
+     - 220
+     - 16
+     - 6
+     - 1.49
+     - 6
+   * - u_mux_g1
+     - G1
+     - 2,055
+     - 2
+     - 8
+     - 1.69
+     - 4
+   * - u_mux_g2
+     - G2
+     - 2,647
+     - 48
+     - 10
+     - 2.15
+     - 0
+   * - u_mux_g3
+     - G3
+     - 2,361 and 8 macros
+     - 25
+     - 10
+     - 2.11
+     - 0
+   * - u_mux_ring
+     - G3
+     - 335
+     - 0
+     - 5
+     - 1.16
+     - 10
+
+The sign-off's clock latency is then about 1.9 ns for core_clk and 1.1 ns for adc_clk and ring_clk at the slow corner, against at most 2.5 ns, and the group edges lie 2.0 to 2.2 ns apart there. The measured figures of each run are in the run records (clock structure).
+
 Timing budget
 -------------
 
