@@ -96,13 +96,14 @@ module crx_oqpsk_lane (
     end
   end
 
-  // each bank loads once per frame, on the bin that starts it
+  // each bank loads once per frame, on the bin that starts it; the gate is also open during
+  // reset, so that a simulation that starts with the reset already low still clears the bank
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic bank_clk;
 
     crx_clock_gate u_bank_gate (
       .clk         (clk),
-      .enable      (in_valid & new_frame & (frame_tag != 1'(bank))),
+      .enable      ((in_valid & new_frame & (frame_tag != 1'(bank))) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (bank_clk)
     );
