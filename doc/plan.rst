@@ -373,7 +373,7 @@ Below each multiplexer the tree builder makes the group's tree from the placed g
 * The skew bound of 0.3 ns leaves each group edge about 2.0 ns apart with the 2.5 ns stagger: the late and the early arrival at one flip-flop differ by 5% of about 2 ns on each side, 0.2 ns, and 0.3 ns is left for the spread of the trees.
 * No inverters are used, so that every branch switches on the same edge and the group edges are measured on one edge kind.
 
-The builder balances the functional tree over all four groups by feeding each group multiplexer at its own depth. Below the multiplexers, where the scan clocks enter, the trees therefore differ in length, and the adc and ring trees are shorter still. Each shorter tree gets pads on its scan clock input, up to the mean of the longest group tree. The pads switch only in shift, so no functional tree is padded. The balance stage then measures the eight edges of a cycle at the slow corner with derates, and pads the scan clock input of the earlier tree where an edge falls below 1.65 ns.
+The builder balances the functional tree over all four groups by feeding each group multiplexer at its own depth. Below the multiplexers, where the scan clocks enter, the trees therefore differ in length, and the adc and ring trees are shorter still. Each shorter tree gets pads on its scan clock input, up to the mean of the longest group tree. The pads switch only in shift, so no functional tree is padded. The balance stage then measures the eight edges of a cycle, rising and falling, at the slow corner with derates. Where an edge falls below 1.8 ns, 1.6 ns and 0.2 ns for the amount by which these estimates have read above the routed design, it pads the scan clock input of the tree that holds the later edge's earliest flip-flop, and it measures every edge again after each pad, because a pad narrows the edge that follows. An edge still short after 8 pads stops the stage.
 
 .. list-table:: Clock trees below the multiplexers (release 1.1 layout, slow corner, flow estimates of the balance stage)
    :header-rows: 1

@@ -59,28 +59,35 @@ proc tree_mean_arrivals {mux} {
 }
 
 # mean late arrival over the registers and macros below a multiplexer, and the latest late and
-# earliest early arrival over its flip-flops, on which the group edges are measured
+# earliest early arrival over its flip-flops of the rising and of the falling clock edge, on which
+# the group edges are measured; a falling arrival counts from the clock's falling edge
 proc tree_arrivals {mux} {
   global routed_excess
   lassign [dict get $routed_excess [$mux getName]] late_excess early_excess
   set total 0.0
-  set latest ""
-  set earliest ""
+  set latest [dict create rise "" fall ""]
+  set earliest [dict create rise "" fall ""]
   set sinks [tree_sinks $mux]
   foreach sink $sinks {
     lassign $sink name pin_name flop
     set pin [get_pins $name/$pin_name]
-    set late [expr {[get_property $pin arrival_max_rise] + $late_excess}]
-    set early [expr {[get_property $pin arrival_min_rise] + $early_excess}]
-    set total [expr {$total + $late}]
-    if {$flop && ($latest eq "" || $late > $latest)} {
-      set latest $late
+    set total [expr {$total + [get_property $pin arrival_max_rise] + $late_excess}]
+    if {!$flop} {
+      continue
     }
-    if {$flop && ($earliest eq "" || $early < $earliest)} {
-      set earliest $early
+    foreach kind {rise fall} {
+      set late [expr {[get_property $pin arrival_max_$kind] + $late_excess}]
+      set early [expr {[get_property $pin arrival_min_$kind] + $early_excess}]
+      if {[dict get $latest $kind] eq "" || $late > [dict get $latest $kind]} {
+        dict set latest $kind $late
+      }
+      if {[dict get $earliest $kind] eq "" || $early < [dict get $earliest $kind]} {
+        dict set earliest $kind $early
+      }
     }
   }
-  return [list [expr {$total / [llength $sinks]}] $latest $earliest]
+  return [list [expr {$total / [llength $sinks]}] [dict get $latest rise] [dict get $earliest rise] \
+    [dict get $latest fall] [dict get $earliest fall]]
 }
 
 proc add_pad {mux name} {
@@ -151,41 +158,68 @@ foreach {group edge names} $groups {
 }
 
 # group edges
-# each edge is measured as the check measures it, from the latest flip-flop of a group to the
-# earliest of the next at the slow corner with derates; an edge short of the limit and its margin
-# gets a pad on the next group's tree that holds its earliest flip-flop, so that only that tree moves
-# the margin covers the change of an edge from these readings to extraction, up to 0.11 ns where a
-# trunk's routed length changed
+# the eight edges of a cycle are measured as the check measures them, from the latest flip-flop of
+# one edge to the earliest of the next at the slow corner with derates; an edge short of the limit
+# and its margin gets a pad on the scan clock input of the tree that holds the later edge's earliest
+# flip-flop, and every edge is measured again after each pad, since a pad narrows the edge that
+# follows; an edge still short after 8 pads stops the stage
+# these readings came out 0.14 to 0.20 ns above the routed design's, hence the margin
 set least_spacing 1.6
-set spacing_margin 0.05
-set edges [list]
-# the last pair is the wrap from G3 to the falling edge of G0, half a period on
-set pairs [list]
-foreach index {0 3 6 9} next {3 6 9 0} {
-  lappend pairs {*}[lrange $groups $index [expr {$index + 2}]] {*}[lrange $groups $next [expr {$next + 2}]] \
-    [expr {$next == 0 ? 10.0 : 0.0}]
+set spacing_margin 0.2
+set names_of [dict create]
+foreach {group edge names} $groups {
+  dict set names_of $group $names
 }
-foreach {group edge names next_group next_edge next_names offset} $pairs {
-  set steps 0
-  while {1} {
-    set latest [tcl::mathfunc::max {*}[lmap name $names {lindex [tree_arrivals [dict get $muxes $name]] 1}]]
+
+# edge, as group and edge kind before and after it, and the time added to the later arrival
+set cycle_edges {
+  0 rise 1 rise 0.0
+  1 rise 2 rise 0.0
+  2 rise 3 rise 0.0
+  3 rise 0 fall 0.0
+  0 fall 1 fall 0.0
+  1 fall 2 fall 0.0
+  2 fall 3 fall 0.0
+  3 fall 0 rise 20.0
+}
+set kind_index {rise {1 2} fall {3 4}}
+
+proc edge_spacings {} {
+  global cycle_edges kind_index names_of muxes
+  set spacings [list]
+  foreach {group kind next_group next_kind offset} $cycle_edges {
+    set late_index [lindex [dict get $kind_index $kind] 0]
+    set early_index [lindex [dict get $kind_index $next_kind] 1]
+    set latest [tcl::mathfunc::max {*}[lmap name [dict get $names_of $group] {
+      lindex [tree_arrivals [dict get $muxes $name]] $late_index
+    }]]
     set earliest ""
-    foreach name $next_names {
-      set early [expr {[lindex [tree_arrivals [dict get $muxes $name]] 2] + $offset}]
+    foreach name [dict get $names_of $next_group] {
+      set early [expr {[lindex [tree_arrivals [dict get $muxes $name]] $early_index] + $offset}]
       if {$earliest eq "" || $early < $earliest} {
         set earliest $early
         set early_name $name
       }
     }
-    set spacing [expr {$earliest - $latest}]
-    if {$spacing >= $least_spacing + $spacing_margin || $steps >= 8} {
-      break
-    }
-    add_pad [dict get $muxes $early_name] $early_name
-    dict incr pads $early_name
-    incr steps
+    lappend spacings [list "G$group $kind to G$next_group $next_kind" [expr {$earliest - $latest}] $early_name]
   }
-  lappend edges [format "G%d to G%d %10.3f %6d" $group $next_group $spacing $steps]
+  return $spacings
+}
+
+set edge_pads 0
+while {1} {
+  set spacings [edge_spacings]
+  set worst [lindex [lsort -real -index 1 $spacings] 0]
+  if {[lindex $worst 1] >= $least_spacing + $spacing_margin} {
+    break
+  }
+  if {$edge_pads >= 8} {
+    error "cts_balance: [lindex $worst 0] is [format %.3f [lindex $worst 1]] ns after 8 pads"
+  }
+  set name [lindex $worst 2]
+  add_pad [dict get $muxes $name] $name
+  dict incr pads $name
+  incr edge_pads
 }
 
 set report [open $::env(REPORT_DIR)/cts_balance.rpt w]
@@ -198,8 +232,11 @@ foreach {group edge names} $groups {
   }
 }
 puts $report ""
-puts $report [format "%-12s %10s %6s" edge spacing_ns pads]
-puts $report [join $edges "\n"]
+puts $report [format "%-24s %10s" edge spacing_ns]
+foreach spacing $spacings {
+  puts $report [format "%-24s %10.3f" [lindex $spacing 0] [lindex $spacing 1]]
+}
+puts $report "pads for the edges: $edge_pads"
 close $report
 set_dont_touch [get_cells {u_clock_reset.u_mux_*.u_cell scan_pad_*}]
 set_dont_touch [get_nets {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clock_adc* scan_clock_ring* scan_pad_*}]
