@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan and the requirements added cases S1 to S3. The later changes to the architecture (clock gates on the channelizer, the FFT's group split, the synthesis filter's interpolator, the FIFO reset handshake and the BIST comparators) were reviewed in the same way and gave C1 to C4. The tester's stagger of 2.5 ns in place of 2.0 ns was reviewed in the same way and gave C5 to C8. Every finding changed the plan, and each is covered by the test or run named below.
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan and the requirements added cases S1 to S3. The later changes to the architecture (clock gates on the channelizer, the FFT's group split, the synthesis filter's interpolator, the FIFO reset handshake and the BIST comparators) were reviewed in the same way and gave C1 to C4. The tester's stagger of 2.5 ns in place of 2.0 ns was reviewed in the same way and gave C5 to C8. The clock distribution of release 1.1 and the clock gates on rarely loaded registers were read by one reviewer against the requirements and the plan, with a four-state simulation of the old and new RTL side by side, and gave C9 to C13. Every finding changed the plan, and each is covered by the test or run named below.
 
 .. list-table::
    :header-rows: 1
@@ -118,5 +118,32 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The spacing rule covers the eight edges of a cycle in time order, both polarities, with the wrap from G3 to the next G0.
      - The project's group spacing check at each corner on the routed design.
+   * - C9
+     - The clock balance stage measured four edges, on rising arrivals only, from placement estimates with one routed offset a tree, and passed an edge at 1.65 ns. On the release 1.1 layout it read the G1 to G2 and G3 to G0 edges 0.14 to 0.20 ns above the routed design's spacing check (2.217 against 2.082 ns, 2.167 against 2.023 ns at slow), so an edge passed at 1.65 ns could end at 1.45 to 1.51 ns, under the specification's 1.5 ns.
+     - minor
+     - The stage measures all eight edges with rising and falling arrivals and keeps 0.2 ns over the 1.6 ns aim.
+     - The balance stage's report and the project's group spacing check at each corner on the routed design.
+   * - C10
+     - The stage took the edge pairs once in order. A pad added for the G3 to G0 edge moves G0 later and narrows the G0 to G1 edge by as much, which was never measured again (1.70 ns becomes 1.60 ns while the report kept 1.70 ns), and after 8 pads the stage went on without an error. The plan also said that the pad goes on the earlier tree, which would narrow the edge.
+     - minor
+     - Every edge is measured again after each pad, an edge still short after 8 pads stops the stage, and the plan names the tree that holds the later edge's earliest flip-flop.
+     - The balance stage's report; the project's group spacing check.
+   * - C11
+     - The lanes' frame start banks are read at the first input sample, but their new clock gates stayed closed during reset. In a four-state simulation of old and new RTL with the reset low from time 0 and no reset edge, every GFSK capture entry from cycle 1,478 to 420,028 had an unknown timestamp, and 27 O-QPSK entries did too. Silicon is not affected, because the reset is asynchronous.
+     - minor
+     - The bank gates are also open during reset, as the configuration, coefficient staging and BIST fail gates are. The same simulation then gave no difference over 375,000 cycles.
+     - A four-state comparison of the old and new RTL with the reset low from time 0, run once for this review and not kept as a test; the sign-off's bench and gate-level runs from random starts.
+   * - C12
+     - A wrapper's comparator gate that never opens leaves that macro's BIST_FAIL bit at 0, so BIST passes a faulty memory. Mutant 103 (cap1's gate enable stuck at 0) survives the top bench, and the netlist BIST check gave a stuck cell to octx2 alone.
+     - minor
+     - The netlist BIST check gains a third run with a stuck cell in every macro, which must fail with a BIST_FAIL naming all 13. With cap1's gate tied closed in a copy of the final netlist, that run reported 12 macros and the check failed.
+     - make check-bist on the final netlist; the BIST unit bench's every-macro run.
+   * - C13
+     - The written reason for the reset crossing into the input FIFO's words said the write side is idle whenever the read side's reset is released. After a 1 ns core reset the write grant can stay high for up to 15.6 ns past that release (23.4 ns with a metastable first stage), so a word's gate can clock as the reset is released, where removal is not timed.
+     - minor
+     - The reason now rests on what holds: a word clocked then is written again, from word 0, before the read side, which restarts at word 0, reaches it. The old RTL had the same window.
+     - The input FIFO's unit bench with short core resets; the sign-off's crossing check with the reason.
 
 The reviewers also checked and found sound the macro area (1.16 mm\ :sup:`2`) and the row stack (1600 um), the pin edges and orientations, the pin counts against the row gaps, the SRAM read path (about 1.2 ns left at the slow corner), the 92-slot BLE path, the context write-back against 16 and 64 cycles of recurrence, the throughput of the FIFO and the framer, the channel grids, the 1.6% IR figure and the uncertainty figures.
+
+The reviewer of C9 to C13 also found sound every one of the 44 new gate enables against its register's old load condition, cycle for cycle over 420,000 core cycles with random core and ADC resets, about 26,000 ring accesses and about 1,000 BIST starts, the scan enable on every new gate, the enable timing (at least 1.56 ns of setup at slow and 0.26 ns of hold at fast), the power of the gated flip-flops (3.81 mW before, 0.57 mW after) and the clock plan's counts, latencies and group edges against the runs.

@@ -218,7 +218,7 @@ The BIST testbench (tests/bist/bist_netlist_tb.sv) uses the ports alone, through
    * - CONTROL
      - reads 0, so rx_enable was cleared
 
-``make check-bist`` (tools/bist.mk) runs the testbench twice. Run 1 takes the kit's models and must pass. Run 2 takes a copy of the two-port core model in which one cell of octx2 is stuck at one (address 200, bit 21), written into build/netsim by tests/unit/control/inject_fault.py. The testbench must fail in run 2 with exactly one error, a BIST_FAIL that names octx2 alone (bit 10), and the target takes that failure as the proof that the check can fail. Each log begins with the number and purpose of its run. BIST_NETLIST names the netlist, the final one by default, and BIST_FAULT_MACRO, BIST_FAULT_KIND, BIST_FAULT_ADDRESS and BIST_FAULT_BIT place the stuck cell.
+``make check-bist`` (tools/bist.mk) runs the testbench three times. Run 1 takes the kit's models and must pass. Run 2 takes a copy of the two-port core model in which one cell of octx2 is stuck at one (address 200, bit 21), written into build/netsim by tests/unit/control/inject_fault.py. The testbench must fail in run 2 with exactly one error, a BIST_FAIL that names octx2 alone (bit 10), and the target takes that failure as the proof that the check can fail. Run 3 gives every macro a stuck cell (address 37, bit 5 in the two-port macros and bit 60 in the coefficient macros) and must fail with a BIST_FAIL that names all 13, so that every wrapper's comparator gate is seen to open on the netlist. With the comparator gate of cap1 tied closed in a copy of the final netlist, run 3 reported 12 macros and the target failed. Each log begins with the number and purpose of its run. BIST_NETLIST names the netlist, the final one by default, and BIST_FAULT_MACRO, BIST_FAULT_KIND, BIST_FAULT_ADDRESS and BIST_FAULT_BIT place the stuck cell.
 
 The results below were taken on a copy of the final netlist (52,494 cells and macros, 9,549 scan flip-flops, SHA-256 beginning e67e410083af424f) and of its chain list. Its 16 chains hold 595 to 598 flip-flops, and its groups G0 to G3 hold 2151, 2055, 2647 and 2696.
 

@@ -73,7 +73,7 @@ reason = "a word is read only after the synchronized write pointer has passed it
 scheme = "other"
 from = ["u_clock_reset.u_sync_g0.second"]
 to = ["u_input_fifo.memory"]
-reason = "the words take the read side's reset, so that an adc reset cannot change a word the core may be taking; the write side is idle, its grant low, whenever that reset is released"
+reason = "the words take the read side's reset, so that an adc reset cannot change a word the core may be taking; after a short core reset the write grant can still be high as that reset is released, and a word clocked then is written again, from word 0, before the read side, which restarts at word 0, reaches it"
 
 [[crossing]]
 scheme = "synchroniser"
