@@ -335,3 +335,44 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# power and clock trees of the routed design, on the sign-off's activity and extraction
+# these run in OpenROAD on the DEF, each clock corner in a session of its own
+ANALYSIS_DIR ?= $(BUILD)/analysis
+ANALYSIS_DEF ?= $(BUILD)/final.def
+ANALYSIS_SIGNOFF ?= $(SIGNOFF_OUT)
+ANALYSIS_ACTIVITY ?= $(ANALYSIS_SIGNOFF)/activity/activity.tcl
+POWER_SPEF ?= $(ANALYSIS_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+POWER_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(wildcard $(ANALYSIS_SIGNOFF)/power/macro*.lib)
+CLOCK_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+SCAN_GROUPS ?= $(SCAN_DIR)/scan_groups.txt
+CLOCK_PICTURE ?= $(ANALYSIS_DIR)/clock_tree.png
+
+.PHONY: power-report clock-report clock-picture
+
+power-report: $(ANALYSIS_DEF) $(POWER_SPEF) $(ANALYSIS_ACTIVITY) $(SCAN_GROUPS)
+	mkdir -p $(ANALYSIS_DIR)
+	POWER_DEF=$(ANALYSIS_DEF) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(ANALYSIS_ACTIVITY) POWER_LIBS="$(POWER_LIBS)" \
+		SCAN_GROUPS=$(SCAN_GROUPS) POWER_REPORT=$(ANALYSIS_DIR)/power_breakdown.txt \
+		ENABLE_FLOPS=$(ANALYSIS_DIR)/enable_flops.tsv \
+		$(OPENROAD) scripts/power_breakdown.tcl >$(ANALYSIS_DIR)/power_breakdown.log 2>&1 || \
+		{ tail -20 $(ANALYSIS_DIR)/power_breakdown.log; exit 1; }
+	@sed -n '/^total_mw/,/^macro_mw/p' $(ANALYSIS_DIR)/power_breakdown.txt
+	@tail -1 $(ANALYSIS_DIR)/power_breakdown.log
+
+clock-report: $(ANALYSIS_DEF) $(SCAN_GROUPS) $(foreach corner,$(CLOCK_CORNERS),$(ANALYSIS_SIGNOFF)/parasitics/$(corner).spef)
+	mkdir -p $(ANALYSIS_DIR)
+	for corner in $(CLOCK_CORNERS); do \
+		name=$${corner%%_*}; \
+		CLOCK_CORNER=$$name CLOCK_DEF=$(ANALYSIS_DEF) CLOCK_SPEF=$(ANALYSIS_SIGNOFF)/parasitics/$$corner.spef \
+			SCAN_GROUPS=$(SCAN_GROUPS) CLOCK_REPORT=$(ANALYSIS_DIR)/clock_tree_$$name.txt \
+			$(OPENROAD) scripts/clock_tree_report.tcl >$(ANALYSIS_DIR)/clock_tree_$$name.log 2>&1 || \
+			{ tail -20 $(ANALYSIS_DIR)/clock_tree_$$name.log; exit 1; }; \
+		sed -n '/^multiplexer/,$$p' $(ANALYSIS_DIR)/clock_tree_$$name.txt; \
+	done
+
+clock-picture: $(ANALYSIS_DEF)
+	mkdir -p $(ANALYSIS_DIR) $(dir $(CLOCK_PICTURE))
+	PICTURE_DEF=$(ANALYSIS_DEF) PICTURE_FILE=$(CLOCK_PICTURE) $(VIEWER) flow/clock_picture.tcl \
+		>$(ANALYSIS_DIR)/clock_picture.log 2>&1 || { tail -20 $(ANALYSIS_DIR)/clock_picture.log; exit 1; }
