@@ -187,22 +187,29 @@ The sign-off command's coverage and mutant checks run every run of the bench on 
      - Bar
      - Nine runs
      - Eleven runs
+     - Eleven runs, release 1.1 RTL
    * - Lines, all runs
      - 90%
      - 100% (1281 of 1281)
      - 100% (1281 of 1281)
+     - 100% (1300 of 1300)
    * - Branches, all runs
      - 90%
      - 100% (474 of 474)
      - 100% (474 of 474)
+     - 100% (483 of 483)
    * - Mutants drawn over all modules
      - 26 of 30
      - 26 of 30, one more proved equivalent
+     - 29 of 30, one more proved equivalent
      - 29 of 30, one more proved equivalent
    * - Mutants drawn in control logic
      - 14 of 20
      - 19 of 20
      - 19 of 20
+     - 18 of 20
+
+The last column is from the sign-off run record-1.1 (runs, sign-off), on the RTL with the clock gates of release 1.1. The draw then held the same survivors 25 and 97 and one new one, mutant 103, the enable of cap1's comparator gate stuck at 0. A gate that never opens leaves that macro's BIST_FAIL bit at 0, and the bench runs BIST only on fault-free memories, whose comparators never fail, so no run of the bench can see it. It is caught by the BIST unit bench's run with a stuck cell in every macro and by the third run of the netlist BIST check, which failed with cap1 missing from BIST_FAIL when the gate was tied closed in a copy of the final netlist. The bench was kept as it stood for release 1.1, so the mutant check still counts 103 as a survivor.
 
 No coverage exclusion is used. An earlier version of the bench missed three branches, all in the register ring, and each needed a crossing to meet a reset at a particular point. The oqpsk, core_reset and ring_reset runs were extended to reach them:
 

@@ -28,3 +28,8 @@ gated-tree-balance,as above with buffers ahead of short gated trees,detailed rou
 eco-slew-repair,as array-bits-stagger-2p5,ECO with slew repair on the extracted wires; electrical passes,52556,9549,2196280,52,0.315,0.00,,,0.049,,0,signoff.rst
 closure-signoff,frozen rtl; array bits named over the whole array; TAPS 6; 52% outline; 2.5 ns stagger,sign-off PASS (make signoff from a clean checkout of db6f393),52556,9549,2196280,52.0,0.315,0.00,,,0.049,5,0,signoff.rst
 release-1.0,as closure-signoff (commit a654382),sign-off PASS under the release bars (make signoff SIGNOFF_FLAGS=--release from a clean checkout),52556,9549,2196280,52.0,0.315,0.00,,,0.049,5,0,signoff.rst
+no-bist-exception,release 1.0 rtl; the BIST comparator exception removed (commit a65f9ec),detailed route and ECO; netlist and DEF byte for byte those of release-1.0,52556,9549,2196280,52.0,0.315,0.00,,,0.049,5,0,bist_exception.rst
+clock-structure,release 1.0 rtl; gates at their registers; 1 mm buffer distance; buf_2 leaves; one feed; ECO margins 0.4 and 0.05 ns (commit c6a85fd),sign-off 29 of 30 (record failed as expected: new figures); power 110.19 mW,52950,9549,2170129,51.4,0.509,0.00,,,0.087,,0,clock_structure.rst
+power-1,as clock-structure with 44 more clock gates on rarely loaded registers (commit 928f128),sign-off 29 of 30 (record); power 105.30 mW; clock skew 0.625 ns,51660,9549,2162674,51.2,0.435,0.00,,,0.073,,0,clock_structure.rst
+scan-side-pads,as power-1; builder's feeds kept; shift pads on the scan clock inputs (commit cbbb86d),sign-off power slack clocks only; power 105.17 mW; skew 0.315 ns,,9549,,,0.446,0.00,,,0.085,,,clock_structure.rst
+record-1.1,as scan-side-pads with review findings C9 to C13 (commit 08a33a6),sign-off PASS with --record (make signoff from a clean checkout); power 105.54 mW,51139,9549,2158553,51.1,0.471,0.00,,,0.054,1,0,signoff.rst
