@@ -16,16 +16,16 @@ Coordinates are in um, with the origin at the south-west corner of the die.
      - Run
    * - Die
      - 2658.72 by 1685.88 um, 4.482 mm\ :sup:`2`
-     - closure-signoff
+     - record-1.1
    * - Core
      - 2598.24 by 1625.40 um at (30.24, 30.24), 430 rows of 3.78 um
-     - closure-signoff
+     - record-1.1
    * - Utilization
-     - 52.0% (cells, taps and macros over the core)
-     - closure-signoff
+     - 51.1% (cells, taps and macros over the core)
+     - record-1.1
    * - Cells
-     - 52,556 placed, and 13 macros
-     - closure-signoff
+     - 51,139 placed, and 13 macros
+     - record-1.1
    * - Signal layers
      - Metal2 to TopMetal1, Metal1 inside the cells
      -
@@ -41,7 +41,7 @@ The block's LEF view is the reference for the outline, the pins and the obstruct
 Pins
 ----
 
-Every signal pin is a rectangle of 0.20 by 0.72 um on the die edge, on Metal4 on the north and south edges and on Metal3 on the west and east edges. Positions are the centres of the pins along their edge (x on the north and south edges, y on the west and east edges) in the routed layout of run closure-signoff. The pin placer chose the order inside each range, and a rebuilt layout gives the same order only from the same netlist, so the LEF view decides.
+Every signal pin is a rectangle of 0.20 by 0.72 um on the die edge, on Metal4 on the north and south edges and on Metal3 on the west and east edges. Positions are the centres of the pins along their edge (x on the north and south edges, y on the west and east edges) in the routed layout of run record-1.1. The pin placer chose the order inside each range, and a rebuilt layout gives the same order only from the same netlist, so the LEF view decides. The netlist of release 1.1 differs from release 1.0's, and its pins moved within their ranges.
 
 .. list-table::
    :header-rows: 1
@@ -53,40 +53,36 @@ Every signal pin is a rectangle of 0.20 by 0.72 um on the die edge, on Metal4 on
      - Order along the edge (west to east, or south to north)
    * - north
      - Metal4
-     - 926.88 to 927.84
+     - 922.08 and 927.84
      - core_clk, core_rst_n
    * - north
      - Metal4
      - 1663.20 to 1681.44, pitch 0.96
-     - ring_clk, ring_out_valid, ring_in[4], ring_in[5], ring_in[3], ring_in[0], ring_in[2], ring_in[1], ring_in[6], ring_in[7], ring_out[5], ring_rst_n, ring_in_valid, ring_out[0], ring_out[2], ring_out[1], ring_out[3], ring_out[7], ring_out[4], ring_out[6]
+     - ring_out_valid, ring_in[4], ring_in[3], ring_in[6], ring_in[5], ring_in[7], ring_in[1], ring_in[2], ring_in[0], ring_clk, ring_out[7], ring_rst_n, ring_in_valid, ring_out[4], ring_out[3], ring_out[6], ring_out[2], ring_out[1], ring_out[5], ring_out[0]
    * - south
      - Metal4
-     - 870.24 to 890.40
-     - scan_out[0], scan_out[10] to scan_out[15], scan_out[1] to scan_out[6], scan_mode (886.56), scan_out[7] to scan_out[9]
+     - 870.24 to 900.96
+     - scan_out[0], scan_out[10] to scan_out[15], scan_out[1] to scan_out[9]
    * - south
      - Metal4
-     - 924.00 to 927.84, pitch 0.96
-     - scan_en, scan_clk0, scan_clk1, scan_clk2, scan_clk3
+     - 923.04 to 927.84, pitch 0.96
+     - scan_mode, scan_en, scan_clk0, scan_clk1, scan_clk2, scan_clk3
    * - south
      - Metal4
      - 1662.24 to 1740.00
      - scan_in[0], scan_in[10] to scan_in[15], scan_in[1] to scan_in[5] (1662.24 to 1672.80, pitch 0.96), then scan_in[6] to scan_in[9] (1737.12 to 1740.00)
    * - west
      - Metal3
-     - 861.42
-     - adc_clk
-   * - west
-     - Metal3
-     - 931.14 to 977.34
-     - adc_rst_n, adc_i[4], adc_i[0], adc_q[0], adc_q[2], adc_q[1], adc_i[2], adc_q[3], adc_q[5], adc_i[3], adc_q[4], adc_i[5], adc_i[1]
+     - 1037.82 to 1048.74
+     - adc_rst_n, adc_q[5] to adc_q[0], adc_i[5], adc_clk (1044.54), adc_i[4] to adc_i[0]
    * - east
      - Metal3
-     - 1229.34 to 1231.02
+     - 1229.34 to 1236.90
      - cap_valid, cap_ready, cap_last
    * - east
      - Metal3
-     - 1234.38 to 1282.26
-     - cap_data bits 10, 26, 30, 27, 31, 29, 18, 22, 6, 8, 16, 5, 17, 24, 9, 23, 3, 21, 12, 19, 28, 25, 14, 11, 4, 0, 1, 15, 20, 2, 7, 13
+     - 1238.58 to 1295.70
+     - cap_data bits 17, 23, 4, 26, 5, 0, 7, 2, 15, 6, 10, 31, 8, 16, 12, 13, 18, 14, 27, 30, 11, 1, 20, 19, 29, 24, 21, 22, 28, 25, 3, 9
 
 The four scan clock pins stand side by side so that their wires to the clock root match. The north and south ranges lie in the gaps between the macros of the outer rows (N1 and S1).
 
@@ -141,23 +137,23 @@ Static drops add across the levels of a hierarchy, the chip's from its supply pa
      - Worst drop
      - Run
    * - Receive workload, sign-off ir, typical corner, at the load's own power
-     - 119.4 mW
-     - 0.54% (6.49 mV)
-     - closure-signoff
+     - 105.5 mW
+     - 0.47% (5.63 mV)
+     - record-1.1
    * - Receive workload, power view, fast corner (the worst), at 1.25 times
-     - 150.2 mW at its own power
-     - VDD 0.65%, VSS 0.70% (9.20 mV)
-     - closure-signoff, views
+     - 132.9 mW at its own power
+     - VDD 0.60%, VSS 0.60% (7.96 mV)
+     - record-1.1, views
    * - Shift with half the scan flip-flops toggling, power view, fast corner, at 1.25 times
-     - 117.6 mW at its own power
-     - VDD 0.72%, VSS 0.73% (9.57 mV)
-     - closure-signoff, views
+     - 111.1 mW at its own power
+     - VDD 0.61%, VSS 0.75% (9.89 mV)
+     - record-1.1, views
    * - Shift, the project's ir-shift check, typical corner, at 1.25 times
      - 
-     - VDD 0.85%, VSS 0.89% (10.73 mV)
-     - closure-signoff, ir-shift check
+     - VDD 0.76%, VSS 0.78% (9.33 mV)
+     - record-1.1, ir-shift check
 
-The power view and the ir-shift check solve the same grid with different tools, and the ir-shift check reads the higher drops, so the share is set above its largest figure (0.89%). The receive workload draws the more power, and shift loads the east taps more. The SRAM power in every figure comes from the macros' Liberty files, so the figures are estimates. The power view (gatehouse_crx_power.txt) gives the current through each of the six taps of each net for both loads at the slow, typical and fast corners. At the typical corner in receive the three north VDD taps carry 19.6, 19.5 and 15.4 mA and the three south ones 15.8, 15.7 and 14.3 mA.
+The power view and the ir-shift check solve the same grid with different tools, and the ir-shift check reads the higher drops, so the share is set above its largest figure (0.78%, and 0.89% in release 1.0). The receive workload draws the more power, and shift loads the east taps more. The SRAM power in every figure comes from the macros' Liberty files, so the figures are estimates. The power view (gatehouse_crx_power.txt) gives the current through each of the six taps of each net for both loads at the slow, typical and fast corners. At the typical corner in receive the three north VDD taps carry 17.4, 17.3 and 13.7 mA and the three south ones 13.7, 13.7 and 12.9 mA.
 
 Clocks
 ------
@@ -197,14 +193,14 @@ Clocks
      - 0.6 / 0.05
      - one clock, each pin 2.5 ns after the one before
 
-The setup uncertainty is 3% of each period. Every clock is constrained with a 50% duty cycle. All crossings between the functional clocks are made inside the block through synchronizers, so the chip needs no phase relation between them. Inside the block each crossing is bounded by one core period (7.142 ns) and has no hold check. The scan clocks are used in shift only, and the functional clocks in functional mode only. The timing views carry the clock insertion delays. In shift the mean insertion delay from each scan clock pin to its group's flip-flops is 2.56 to 2.74 ns at the slow corner on the routed layout (run records, group arrivals).
+The setup uncertainty is 3% of each period. Every clock is constrained with a 50% duty cycle. All crossings between the functional clocks are made inside the block through synchronizers, so the chip needs no phase relation between them. Inside the block each crossing is bounded by one core period (7.142 ns) and has no hold check. The scan clocks are used in shift only, and the functional clocks in functional mode only. The timing views carry the clock insertion delays. In run record-1.1 the mean insertion delay from the core_clk pin to its flip-flops is 1.82 ns at the slow corner and 0.79 ns at the fast one, with 0.30 and 0.20 ns between the earliest and the latest flip-flop. adc_clk and ring_clk reach theirs at 1.09 and 1.01 ns at the slow corner. In shift the mean insertion delay from each scan clock pin to its group's flip-flops is 1.83 to 1.90 ns at the slow corner. core_clk enters a sg13g2_buf_16 10 um inside its pin, so the chip's clock driver sees one cell input and a short wire (specification, section Clock distribution).
 
-The core must run faster than the ADC, because the input FIFO takes one sample in each core cycle that holds one, except the cycle of a coefficient write. At 140 and 128 MHz the design takes 127.99 samples per 140 core cycles (run closure-signoff, workload figure in runs/signoff.csv).
+The core must run faster than the ADC, because the input FIFO takes one sample in each core cycle that holds one, except the cycle of a coefficient write. At 140 and 128 MHz the design takes 127.99 samples per 140 core cycles (run record-1.1, workload figure in runs/signoff.csv).
 
 Port budgets
 ------------
 
-The budgets below are the block's share of each interface path. An input budget of min and max says when the chip's data arrives after the reference edge. An output budget of max is the time that the chip keeps for its wire and its register's setup before the next edge, and a min of 0 is a zero hold requirement at the chip's register. Budgets against a mean arrival count from the mean clock arrival at the block's port registers, which the timing views include. The sign-off clock check, which passed in run closure-signoff, holds the clock arrival at every port register close to that mean.
+The budgets below are the block's share of each interface path. An input budget of min and max says when the chip's data arrives after the reference edge. An output budget of max is the time that the chip keeps for its wire and its register's setup before the next edge, and a min of 0 is a zero hold requirement at the chip's register. Budgets against a mean arrival count from the mean clock arrival at the block's port registers, which the timing views include. The sign-off clock check, which passed in run record-1.1, holds the clock arrival at every port register close to that mean.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +429,7 @@ The order of the clocks must never be reversed, because a flip-flop clocked afte
      - both lanes, capture framer, register ring, memory BIST
      - 2,696
 
-A chain of length L shows on scan_out[k] the bit that entered scan_in[k] L cycles before. The 16 chains hold 595 to 599 flip-flops (run closure-signoff, chain check), so 599 shift cycles fill every chain.
+A chain of length L shows on scan_out[k] the bit that entered scan_in[k] L cycles before. The 16 chains hold 595 to 598 flip-flops (run record-1.1, chain check), so 598 shift cycles fill every chain.
 
 .. list-table::
    :header-rows: 1
@@ -443,39 +439,39 @@ A chain of length L shows on scan_out[k] the bit that entered scan_in[k] L cycle
      - Typical (ns)
      - Fast (ns)
    * - G0 rise to G1 rise
-     - 2.080
-     - 2.231
-     - 2.309
-   * - G1 rise to G2 rise
-     - 2.010
-     - 2.199
-     - 2.304
-   * - G2 rise to G3 rise
-     - 2.110
-     - 2.243
-     - 2.318
-   * - G3 rise to G0 fall
-     - 2.190
+     - 2.127
+     - 2.256
      - 2.333
-     - 2.362
-   * - G0 fall to G1 fall
-     - 1.882
-     - 2.091
+   * - G1 rise to G2 rise
+     - 2.063
+     - 2.234
+     - 2.334
+   * - G2 rise to G3 rise
+     - 2.064
      - 2.217
+     - 2.297
+   * - G3 rise to G0 fall
+     - 2.150
+     - 2.289
+     - 2.320
+   * - G0 fall to G1 fall
+     - 2.093
+     - 2.234
+     - 2.315
    * - G1 fall to G2 fall
-     - 2.030
-     - 2.209
-     - 2.306
+     - 2.091
+     - 2.254
+     - 2.335
    * - G2 fall to G3 fall
-     - 2.075
-     - 2.220
-     - 2.300
+     - 2.049
+     - 2.200
+     - 2.288
    * - G3 fall to G0 rise
-     - 1.917
-     - 2.103
-     - 2.255
+     - 2.022
+     - 2.177
+     - 2.290
 
-These are the spacing check's figures for run closure-signoff, against 1.6 ns at every corner.
+These are the spacing check's figures for run record-1.1, against 1.6 ns at every corner.
 
 Chain and group lists
 ~~~~~~~~~~~~~~~~~~~~~
@@ -600,14 +596,14 @@ Hand-off views
      - 1.32 V, -40 C
      - 1.32 V, -55 C
 
-The kit has no SRAM Liberty at -40 C, so the fast views take the macros at -55 C. The CDL names the kit's netlists by the paths of the installation that built it, so the chip's LVS must read the same kit or have those paths changed. Sign-off's LVS compared the GDS with the routed netlist and passed in run closure-signoff.
+The kit has no SRAM Liberty at -40 C, so the fast views take the macros at -55 C. The CDL names the kit's netlists by the paths of the installation that built it, so the chip's LVS must read the same kit or have those paths changed. Sign-off's LVS compared the GDS with the routed netlist and passed in run record-1.1.
 
 Not checked
 -----------
 
 These were not run or not judged for the hand-off:
 
-* The kit's extra DRC decks are left out of the sign-off run, as at a release of this size. They were run once on their own, all six clean (runs, extra DRC decks).
+* The kit's extra DRC decks are left out of the sign-off run, as at a release of this size. They were run once on their own on the layout of release 1.0, all six clean (runs, extra DRC decks).
 * Capture-mode timing (scan_mode 1, scan_en 0) was not signed off.
 * The chain shift and BIST simulations of the final netlist ran without timing. Timing in shift rests on static timing at the slow, typical and fast corners.
 * The tester's peak current in shift was not simulated. The group edge spacing stands in for it.

@@ -235,78 +235,93 @@ The first estimate, made from the unit plans before any RTL, was about 34,000 ce
    * - Unit
      - Instance
      - First estimate
-     - Cells
+     - Cells, release 1.0
+     - Cells, release 1.1
      - Flip-flops
    * - Input FIFO
      - u_input_fifo
      - 600
      - 1,038
+     - 582
      - 261
    * - Polyphase FIR
      - u_pfb_fir
      - 6,500 (8 taps)
      - 5,052
+     - 5,010
      - 728
    * - FFT
      - u_fft64
      - 9,000
      - 11,661
+     - 11,688
      - 2,928
    * - Bin dispatch
      - u_bin_dispatch
      - 4,000 (with the synthesis filter)
      - 340
+     - 338
      - 227
    * - Synthesis filter
      - u_synthesis_filter
      -
      - 7,843
      - 2,645
+     - 7,773
    * - GFSK lane
      - u_gfsk_lane
      - 4,500
      - 4,097
+     - 3,892
      - 711
    * - O-QPSK lane
      - u_oqpsk_lane
      - 4,500
      - 4,795
+     - 4,699
      - 788
    * - Capture framer
      - u_capture_framer
      - 1,500
      - 2,190
+     - 2,202
      - 494
    * - Register ring
      - u_register_ring
      - 2,000
      - 2,115
+     - 1,658
      - 584
    * - Memory BIST
      - u_mbist
      - 1,500
      - 244
+     - 213
      - 51
    * - Clocks and resets
      - u_clock_reset
      - 200
      - 26
+     - 24
      - 12
    * - Memory wrappers (13)
      - u_hist0 to u_cap1
      - 0
      - 120
+     - 133
      - 120
    * - Top (glue and the wrappers' comparator logic)
      - none
      - 0
      - 1,115
+     - 982
      - 0
    * - Total
      -
      - 34,300
      - 40,636
      - 9,549
+     - 39,194
 
 The design is 6,336 cells over the first estimate. The excess lies in three units:
 
@@ -314,7 +329,7 @@ The design is 6,336 cells over the first estimate. The excess lies in three unit
 * The FFT takes 2,661 more. Its flip-flops are close to the estimate (2,928 against 2,800), so the excess is in the butterflies and the twiddle multipliers.
 * The capture framer takes 690 more.
 
-The input FIFO adds 438. The FIR at six taps is 1,448 under its estimate for eight. The BIST unit, the wrappers and the top together come to 1,479 against the 1,500 planned for the BIST, because the comparators moved into the wrappers. The routed design of run closure-signoff holds 52,556 cells, with the clock trees and the port, repair and hold buffers.
+The input FIFO adds 438. The FIR at six taps is 1,448 under its estimate for eight. The BIST unit, the wrappers and the top together come to 1,479 against the 1,500 planned for the BIST, because the comparators moved into the wrappers. The routed design of run closure-signoff held 52,556 cells, with the clock trees and the port, repair and hold buffers. Release 1.1 put clock gates in front of rarely loaded registers (section Clocks, resets and modes), which took 1,442 cells of enable logic out and brings the design to 39,194 cells after synthesis, in the last column. The routed design of run record-1.1 holds 51,139 cells.
 
 Floorplan
 ---------

@@ -238,4 +238,60 @@ that run closure-signoff wrote, and the release run compares with it.
 
 The run took 19 minutes on 8 threads and built the same DEF as run closure-signoff, byte for byte,
 so every figure of that section holds for it. ``make views`` in the same checkout afterwards found
-every view built. The commit is tagged v1.0.
+every view built. The tag v1.0 that was made on the commit did not reach the repository, so release 1.0 is named by its commit alone.
+
+Release 1.1 record run
+----------------------
+
+Run record-1.1 was ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 08a33a6
+beside the locked limits. It has the new clock structure, the 44 clock gates on rarely loaded
+registers, the review findings C9 to C13 and the goals of release 1.1 (runs, clock structure).
+
+::
+
+    PASS  goals        5 of 5 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       25 of 25 items passed
+    PASS  power        5 of 5 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=105.54 period_ns=7.142 setup_slack_ns=0.47087 hold_slack_ns=0.054136
+    SIGNOFF PASS gatehouse_crx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    11 passed, 0 failed
+
+The run took 32 minutes on 8 threads. The worst path of each check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Slack (ns)
+     - From
+     - To
+   * - func, slow, setup
+     - +0.471
+     - u_mbist.bist_pattern
+     - u_cap1.nibble_fail[1]
+   * - func, fast, hold
+     - +0.054
+     - u_gfsk_lane.ctx_wr_data[52]
+     - u_gctx1.u_macro (write data)
+   * - func, slow, hold
+     - +0.156
+     - u_gfsk_lane.ctx_wr_data[52]
+     - u_gctx1.u_macro (write data)
+   * - shift, slow, setup
+     - +1.461
+     - core_rst_n
+     - a port budget of 8 ns in shift
+   * - shift, fast, hold
+     - +0.101
+     - u_gctx1.nibble_fail[6]
+     - u_gfsk_lane.context_pins[57], a scan chain link
+   * - shift, slow, hold
+     - +0.336
+     - u_synthesis_filter.bin_word[808]
+     - u_synthesis_filter.bin_word[648]
+
+The worst functional setup path now runs from the BIST unit's pattern register to a comparator,
+not from the macros' read data.
