@@ -603,7 +603,7 @@ Not checked
 
 These were not run or not judged for the hand-off:
 
-* The kit's extra DRC decks are left out of the sign-off run, as at a release of this size. They were run once on their own on the layout of release 1.0, all six clean (runs, extra DRC decks).
+* The kit's extra DRC decks are left out of the sign-off run, as at a release of this size. They were run on their own on the layouts of release 1.0 and release 1.1, all six clean each time (runs, extra DRC decks).
 * Capture-mode timing (scan_mode 1, scan_en 0) was not signed off.
 * The chain shift and BIST simulations of the final netlist ran without timing. Timing in shift rests on static timing at the slow, typical and fast corners.
 * The tester's peak current in shift was not simulated. The group edge spacing stands in for it.

@@ -60,3 +60,52 @@ The first run read the layout of commit a8ff0a2. The ECO stage then gained a sle
      - 260 / 254
 
 Every deck finished on both layouts and none left a marker, so nothing needed a fix. Each extra deck runs on one core and the six ran side by side; extra 0, the one that had not finished before, took 23 minutes on the final layout. The whole check took 24 minutes (29 on the first layout). The density rules were not run, as in every sign-off run of the project.
+
+Release 1.1 layout
+------------------
+
+The decks were run again in the same way on the routed layout of run record-1.1 (commit 08a33a6),
+whose DEF equals that of run release-1.1, with ``-j 4`` and beside the record and release runs:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1732 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 862 KLayout rules; markers in .../decks_run11/drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Markers
+     - Run time (s)
+   * - main, front end
+     - 0
+     - 186
+   * - main, back end
+     - 0
+     - 214
+   * - main, wells
+     - 0
+     - 175
+   * - extra 0
+     - 0
+     - 1592
+   * - extra 1
+     - 0
+     - 341
+   * - extra 2
+     - 0
+     - 566
+   * - extra 3
+     - 0
+     - 459
+   * - extra 4
+     - 0
+     - 1094
+   * - extra 5
+     - 0
+     - 300
+
+All nine decks are clean on the release 1.1 layout too. The density rules were not run.

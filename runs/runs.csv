@@ -33,3 +33,4 @@ clock-structure,release 1.0 rtl; gates at their registers; 1 mm buffer distance;
 power-1,as clock-structure with 44 more clock gates on rarely loaded registers (commit 928f128),sign-off 29 of 30 (record); power 105.30 mW; clock skew 0.625 ns,51660,9549,2162674,51.2,0.435,0.00,,,0.073,,0,clock_structure.rst
 scan-side-pads,as power-1; builder's feeds kept; shift pads on the scan clock inputs (commit cbbb86d),sign-off power slack clocks only; power 105.17 mW; skew 0.315 ns,,9549,,,0.446,0.00,,,0.085,,,clock_structure.rst
 record-1.1,as scan-side-pads with review findings C9 to C13 (commit 08a33a6),sign-off PASS with --record (make signoff from a clean checkout); power 105.54 mW,51139,9549,2158553,51.1,0.471,0.00,,,0.054,1,0,signoff.rst
+release-1.1,as record-1.1 (commit 15d6e2b),sign-off PASS under the release bars (make signoff SIGNOFF_FLAGS=--release from a clean checkout); same DEF as record-1.1,51139,9549,2158553,51.1,0.471,0.00,,,0.054,1,0,signoff.rst

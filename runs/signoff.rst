@@ -295,3 +295,19 @@ The run took 32 minutes on 8 threads. The worst path of each check:
 
 The worst functional setup path now runs from the BIST unit's pattern register to a comparator,
 not from the macros' read data.
+
+Release 1.1 run
+---------------
+
+Run release-1.1 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 15d6e2b,
+which holds the record of run record-1.1, beside the locked limits.
+
+::
+
+    PASS  goals        5 of 5 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS gatehouse_crx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    11 passed, 0 failed
+
+It built the same routed DEF as run record-1.1, byte for byte (sha256 8c6ab38f...), so every figure
+of that section holds for it. The two merged GDS files differ only in the time stamps of their library and cell records (1,372 bytes, all in BGNLIB and BGNSTR records).

@@ -3,54 +3,83 @@ Gatehouse-CRX
 
 Gatehouse-CRX is the receiver baseband of a capture chip for protocol analyzers and multi-radio gateways. It takes 6-bit I/Q samples at 128 MS/s from an outside ADC, splits the 2.4 GHz band into 64 channels of 2 MHz with a polyphase filter bank, demodulates all 40 BLE channels and all 16 IEEE 802.15.4 channels in two time-shared lanes, and writes every detected packet, with its channel and timestamp, into a capture buffer that the chip drains as a 32-bit valid/ready stream. A daisy-chained register ring on its own clock configures it, loads the filter coefficients and starts the memory BIST.
 
-The block is one flat level, `gatehouse_crx`, in IHP SG13G2: a 140 MHz core clock, 13 SRAM macros, about 52,600 placed cells and full scan on 16 chains with four staggered shift clocks.
+The block is one flat level, `gatehouse_crx`, in IHP SG13G2: a 140 MHz core clock, 13 SRAM macros, about 51,100 placed cells and full scan on 16 chains with four staggered shift clocks.
 
 ![routed layout](runs/routed.png)
 
 Status
 ------
 
-**Release 1.0.** `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit a654382 (run release-1.0) gave SIGNOFF PASS under the release bars: 30 checks passed, the record check among them, and frozen, rebuilt, levels and faults had nothing to judge. All eleven of the project's own checks passed, the last of them building every hand-off view and reading it back; `make views` then had nothing left to build. The sign-off command refuses `--release` together with `--record`, so the figures were recorded by the run before it, closure-signoff (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of db6f393), and the release run held its own figures to that record within 2%. Both runs built the same layout byte for byte. The figures below are those of the release run.
+**Release 1.1 is the current hand-off: commit 15d6e2b.** `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit (run release-1.1) gave SIGNOFF PASS under the release bars, with the record check among its 30 passed checks, and all eleven of the project's own checks passed. The figures were recorded by the run before it, record-1.1 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 08a33a6), since the sign-off command refuses `--release` together with `--record`. Both runs built the same routed DEF, byte for byte. Release 1.1 gives the block a designed clock structure and clock gates on rarely loaded registers, which take the receive power from 119.4 to 105.5 mW and the clock latency from 3.35 to 1.90 ns (runs/clock_structure.rst, doc/plan.rst section Clock distribution).
 
-The RTL is frozen (commit "RTL freeze"); one later change, to the BIST unit's sequence, has its reason in the commit and in review finding C3. The outline is fixed at 52% utilization: a core of 2598.24 by 1625.40 um in a die of 2658.72 by 1685.88 um, which the locked limits hold as a goal on die area. The chip feeds each supply net through six taps, at x = W/6, W/2 and 5W/6 on the north and south edges; the block takes them on its TopMetal1 straps at x = 435.24, 1335.24 and 2235.24 um (VDD) and 465.24, 1305.24 and 2205.24 um (VSS), y = 10 and 1676.46 um. The tester staggers the four scan clocks 2.5 ns apart (review findings C5 to C8).
+**Release 1.0, commit a654382**, passed the same way (run release-1.0) and is superseded by release 1.1. It is named by its commit alone; no tag marks it.
+
+The RTL was frozen at commit "RTL freeze". Later changes each give their reason in the commit and in the review table: the BIST unit's sequence (finding C3) and, in release 1.1, the clock gates on rarely loaded registers (findings C11 to C13). The outline is fixed at 52% of the first routed design: a core of 2598.24 by 1625.40 um in a die of 2658.72 by 1685.88 um, which the locked limits hold as a goal on die area. The chip feeds each supply net through six taps, at x = W/6, W/2 and 5W/6 on the north and south edges; the block takes them on its TopMetal1 straps at x = 435.24, 1335.24 and 2235.24 um (VDD) and 465.24, 1305.24 and 2205.24 um (VSS), y = 10 and 1676.46 um. The tester staggers the four scan clocks 2.5 ns apart (review findings C5 to C8).
 
 Targets and results
 -------------------
 
-Figures are from run release-1.0, equal to those recorded by run closure-signoff (runs/signoff.rst), unless a row names another run.
+Figures are from run record-1.1, which release-1.1 repeated (runs/signoff.rst), unless a row names another run.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification, or release 1.1) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func and shift, slow 1.08 V 125 C, 5% OCV, extracted | >= 0 | +0.315 ns (func, slow); shift +0.833 ns | sign-off slack |
-| Hold, func and shift, slow and fast | >= 0 | +0.049 ns (func, fast); shift +0.101 ns | sign-off slack |
+| Setup, func and shift, slow 1.08 V 125 C, 5% OCV, extracted | >= 0 | +0.471 ns (func, slow); shift +1.461 ns | sign-off slack |
+| Hold, func and shift, slow and fast | >= 0 | +0.054 ns (func, fast); shift +0.101 ns | sign-off slack |
+| Receive power at typical (release 1.1 goal) | <= 107.4 mW, 10% under release 1.0 | 105.54 mW | sign-off power and goals |
+| Clock power at typical, receive (release 1.1 goal) | <= 16.8 mW | 12.21 mW | sign-off power and goals |
+| Clock latency at slow (release 1.1 goal) | <= 2.5 ns | 1.90 ns (scan_clk1); core_clk 1.82 ns | sign-off clocks and goals |
 | Throughput | 128 samples per 140 core cycles (goal 127.9) | 127.99 | bench, workload run |
 | Latency, a frame's first sample to its first bin at the lanes | <= 96 slots | 92 (BLE); the 802.15.4 path is fixed at 156 to 171 slots by channel | `make check-latency` on the RTL |
 | Context write-back after its read, no bypass | <= 8 cycles | 4 (GFSK), 5 (O-QPSK) | `make check-context` on the RTL |
-| Shift group edges at the flip-flops, every corner | >= 1.5 ns (layout aim 1.6 ns) | rising edges 2.010 to 2.110 ns at slow; all eight edges of a cycle at least 1.882 ns at slow, 2.091 ns at typical and 2.217 ns at fast | `make check-spacing` |
-| Hold buffers | < 10% of cell area | 2.21% (1,799 cells) | `make check-hold-buffers` |
-| Static IR drop per rail at 1.25 x the heavier load | 2% (1.6% at the receive workload's own power) | receive 0.54% at its own 119 mW; shift 0.85% (VDD) and 0.89% (VSS) at 1.25 times | sign-off ir (receive); `make check-ir-shift` (shift) |
-| Scan chains | 16, lengths within 5% | 16 chains of 595 to 599 flip-flops (spread 0.7%), G3 to G0 | `make check-chains` |
-| Chain shift and BIST simulations on the final netlist | pass | both pass; BIST also reports a stuck cell in exactly the faulty macro | `make check-shift`, `make check-bist` |
-| Utilization | 52% | 52.0% (cells, taps and macros over the core) | sign-off placement |
-| Cells (first estimate about 34,000; size by unit in doc/plan.rst) | planned-size bar 68,000 (limits) | 40,636 after synthesis at TAPS 6; 52,556 placed | sign-off size and synth_cells |
-| Placed slow-corner WNS (milestone) | >= -0.36 ns | +0.40 ns, ideal clocks, at placement | build report place_timing |
-| Testbench on the RTL | all runs pass | 11 of 11; coverage 100% of lines and branches; mutants 29 of 30 (one more proved equivalent) and 19 of 20 | sign-off bench, coverage, mutants |
-| Hand-off views read back | models within 20 ps of the routed design's port timing | 130 (func) and 156 (shift) port checks at slow and fast, largest difference 12 ps | `make check-views` |
+| Shift group edges at the flip-flops, every corner | >= 1.5 ns (layout aim 1.6 ns) | all eight edges of a cycle at least 2.022 ns at slow, 2.177 ns at typical and 2.288 ns at fast | `make check-spacing` |
+| Hold buffers | < 10% of cell area | 1.36% (1,180 cells) | `make check-hold-buffers` |
+| Static IR drop per rail at 1.25 x the heavier load | 2% (1.6% at the receive workload's own power) | receive 0.47% at its own 105.5 mW; shift 0.76% (VDD) and 0.78% (VSS) at 1.25 times | sign-off ir (receive); `make check-ir-shift` (shift) |
+| Scan chains | 16, lengths within 5% | 16 chains of 595 to 598 flip-flops (spread 0.5%), G3 to G0 | `make check-chains` |
+| Chain shift and BIST simulations on the final netlist | pass | both pass; BIST also reports a stuck cell in exactly the faulty macro, and in all 13 when every macro has one | `make check-shift`, `make check-bist` |
+| Utilization | 52% at RTL freeze | 51.1% (cells, taps and macros over the fixed core) | sign-off placement |
+| Cells (first estimate about 34,000; size by unit in doc/plan.rst) | planned-size bar 68,000 (limits) | 39,194 after synthesis at TAPS 6; 51,139 placed | sign-off size and synth_cells |
+| Testbench on the RTL | all runs pass | 11 of 11; coverage 100% of lines and branches; mutants 29 of 30 (one more proved equivalent) and 18 of 20 | sign-off bench, coverage, mutants |
+| Hand-off views read back | models within 20 ps of the routed design's port timing | 130 (func) and 156 (shift) port checks at slow and fast, largest difference 9.7 ps | `make check-views` |
 
-TAPS, the FIR's taps per branch, is 6, the setting from 6 to 8 that brings the cell count nearest the first estimate (runs/synthesis.rst). The 96-bit coefficient word holds at most 8 taps. The specification gives the measured size by unit and where it exceeds the first estimate (doc/plan.rst, section Size).
+TAPS, the FIR's taps per branch, is 6, the setting from 6 to 8 that brings the cell count nearest the first estimate (runs/synthesis.rst). The 96-bit coefficient word holds at most 8 taps.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Each figure comes from the sign-off run named in the column head, and the breakdowns from `make power-report` and `make clock-report` on that run's routed design, activity and extraction (runs/power_clock_release_1_0.rst, runs/clock_structure.rst).
+
+| Figure | release-1.0 | record-1.1 |
+|---|---|---|
+| Receive power at typical | 119.36 mW | 105.54 mW |
+| Clock cells and nets | 22.42 mW | 12.21 mW |
+| Registers, of which clock pins | 48.74 mW, 26.70 mW | 45.34 mW, 22.84 mW |
+| Macros (estimate), combinational | 37.71 mW, 10.49 mW | 37.71 mW, 10.28 mW |
+| Clock latency at slow | 3.35 ns (ring_clk); core_clk 3.34 ns | 1.90 ns (scan_clk1); core_clk 1.82 ns |
+| Clock skew at slow (core_clk flip-flops) | 0.216 ns | 0.298 ns |
+| Levels below a multiplexer | 16 to 21 | 3 to 8 |
+| Clock buffers | 2,245, mostly buf_8 (1,284) and buf_4 (680); 48 pads in the functional trees | 2,272, mostly buf_2 (1,846); no pads in the functional trees; 24 buf_8 on the scan clock inputs |
+| Clock gates | 55 | 99 |
+| Least group edge at slow, typical, fast | 1.882, 2.091, 2.217 ns | 2.022, 2.177, 2.288 ns |
+| Setup, func slow and fast | +0.315, +2.452 ns | +0.471, +2.752 ns |
+| Setup, shift slow and fast | +0.833, +2.651 ns | +1.461, +2.896 ns |
+| Hold, func slow and fast | +0.269, +0.049 ns | +0.156, +0.054 ns |
+| Hold, shift slow and fast | +0.332, +0.101 ns | +0.336, +0.101 ns |
+
+The clock skew rose by 0.08 ns, because release 1.0 padded every tree to one length; it stays inside the tree builder's bound of 0.3 ns, and the setup and hold margins grew.
 
 Open items
 ----------
 
 Nothing is open in the sign-off configuration (signoff/pending is empty). These weaknesses are known and written down:
 
-* The kit's extra DRC decks are left out of `make signoff` (`[decks] extra_rules = false`, as a release does above 10,000 cells). All six were run once on their own and found nothing (runs/extra_decks.rst).
-* Mutant 97 (one bit of the O-QPSK lane's saved context inverted) survives: the bit is copied an odd number of times between two decisions, so no run can see it, and its proof gave no answer in 15 minutes (doc/verification.rst). Mutant 25 is proved equivalent by the project's own script, which the mutant check does not read, so the check still lists it.
+* The kit's extra DRC decks are left out of `make signoff` (`[decks] extra_rules = false`, as a release does above 10,000 cells). All six were run on their own on the layouts of release 1.0 and release 1.1 and found nothing (runs/extra_decks.rst).
+* Mutant 97 (one bit of the O-QPSK lane's saved context inverted) survives: the bit is copied an odd number of times between two decisions, so no run can see it, and its proof gave no answer in 15 minutes. Mutant 25 is proved equivalent by the project's own script, which the mutant check does not read. Mutant 103 (cap1's comparator gate never opening) survives the bench, which runs BIST only on fault-free memories; the BIST unit bench and the third run of the netlist BIST check catch it (doc/verification.rst).
 * The synthesis filter's interpolator leaves an image of about -15 dB for tones half a bin off a channel centre (review finding C2).
 * The 802.15.4 path cannot meet 96 slots with a streaming FFT (review finding R5); its latency is fixed per channel instead.
-* Functional hold at the fast corner has 49 ps over the 50 ps hold uncertainty, on the O-QPSK lane's context write data into octx2.
+* Functional hold at the fast corner has 54 ps over the 50 ps hold uncertainty, on the GFSK lane's context write data into gctx1; the ECO keeps a hold margin of 50 ps in its own estimate.
 * The views' three SPEF files are one nominal extraction; the sign-off command scales RC 12% up and down at its slow and fast corners (runs/handoff_views.rst).
 * The layout tool does not take the SRAMs as macros in the constraints' mean-arrival helper, so the layout stages count the shift budgets of the G0 ports from an SRAM clock pin; sign-off and the constraint views count them from a flip-flop (tools/README.rst).
+* The macros' power, a third of the block's, rests on the SRAMs' Liberty energy per access and is an estimate.
 * The block is one flat level, so flat timing across a hierarchy does not apply.
 
 Building
@@ -66,6 +95,7 @@ The project needs the IHP SG13G2 kit (`PDK_ROOT`), the synthesis, layout, simula
 | `make check-views` | Reads the views back: the timing models against the routed design, the LEF in the layout tool and against the GDS, the LVS netlist in netgen. |
 | `make checks` | The project's reset, latency and context checks on the RTL. |
 | `make signoff` | Every stage, the sign-off command and the project's eleven checks, the views included; passes only on SIGNOFF PASS with every project check passing. |
+| `make power-report clock-report clock-picture` | After `make signoff`: receive power by class, unit and scan group, each clock tree's levels, cells, gates and latency at slow and fast, and a picture of the clock nets. |
 | `python3 model/make_cases.py` | Regenerates the testbench cases from the reference model. |
 
 Hand-off
