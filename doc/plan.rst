@@ -390,7 +390,7 @@ Below each multiplexer the tree builder makes the group's tree from the placed g
 
 The builder balances the functional tree over all four groups by feeding each group multiplexer at its own depth. Below the multiplexers, where the scan clocks enter, the trees therefore differ in length, and the adc and ring trees are shorter still. Each shorter tree gets pads on its scan clock input, up to the mean of the longest group tree. The pads switch only in shift, so no functional tree is padded. The balance stage then measures the eight edges of a cycle, rising and falling, at the slow corner with derates. Where an edge falls below 1.8 ns, 1.6 ns and 0.2 ns for the amount by which these estimates have read above the routed design, it pads the scan clock input of the tree that holds the later edge's earliest flip-flop, and it measures every edge again after each pad, because a pad narrows the edge that follows. An edge still short after 8 pads stops the stage.
 
-.. list-table:: Clock trees below the multiplexers (release 1.1 layout, slow corner, flow estimates of the balance stage)
+.. list-table:: Clock trees below the multiplexers (run record-1.1, slow corner; levels from the clock report, means in shift as the balance stage estimates them before its pads)
    :header-rows: 1
 
    * - Multiplexer
@@ -398,49 +398,49 @@ The builder balances the functional tree over all four groups by feeding each gr
      - Registers
      - Clock gates
      - Levels
-     - Mean below the multiplexer (ns)
+     - Mean from the scan clock pin (ns)
      - Scan pads
    * - u_mux_g0
      - G0
      - 1,931 and 5 macros
      - 8
-     - 8
-     - 1.71
+     - 6 to 8
+     - 1.65
      - 4
    * - u_mux_adc
      - G0
      - 220
      - 16
-     - 6
-     - 1.49
-     - 6
+     - 5
+     - 1.48
+     - 5
    * - u_mux_g1
      - G1
      - 2,055
      - 2
-     - 8
-     - 1.69
-     - 4
+     - 7
+     - 1.73
+     - 3
    * - u_mux_g2
      - G2
      - 2,647
      - 48
-     - 10
-     - 2.15
-     - 0
+     - 7 to 8
+     - 1.85
+     - 2
    * - u_mux_g3
      - G3
      - 2,361 and 8 macros
      - 25
-     - 10
-     - 2.11
+     - 6 to 8
+     - 2.04
      - 0
    * - u_mux_ring
      - G3
      - 335
      - 0
-     - 5
-     - 1.16
+     - 3
+     - 1.06
      - 10
 
 The sign-off's clock latency is then about 1.9 ns for core_clk and 1.1 ns for adc_clk and ring_clk at the slow corner, against at most 2.5 ns, and the group edges lie 2.0 to 2.2 ns apart there. The measured figures of each run are in the run records (clock structure).
