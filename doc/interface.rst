@@ -3,6 +3,8 @@ Gatehouse-CRX interface specification
 
 Gatehouse-CRX takes 6-bit complex samples from an ADC on adc_clk, is configured over a register ring on ring_clk, and sends capture entries for every detected BLE and IEEE 802.15.4 packet as a 32-bit valid/ready stream on core_clk. This document gives everything that can be seen at the ports and in the registers. Internal timing is given only where the ports depend on it.
 
+Two revisions are specified. Revision 0x43525801 is release 1.1. Revision 0x43525802 (release 1.2) adds a capture mask with one bit per channel, in the registers CHANNEL_MASK0 and CHANNEL_MASK1, and changes nothing else. With the mask at its reset value of all ones, revision 0x43525802 gives the same stream as revision 0x43525801 for the same input, so software written for revision 0x43525801 sees no difference except the ID value. Where this document gives a rule for revision 0x43525802 alone, it says so.
+
 Ports
 -----
 
@@ -218,8 +220,8 @@ Addresses are byte addresses of 32-bit registers. Unlisted bits read as 0 and ar
      - ID
      - read
      - 31:0
-     - 0x43525801
-     - identification
+     - 0x43525802
+     - revision: 0x43525801 in release 1.1, 0x43525802 in release 1.2
    * - 0x04
      - CONTROL
      - read, write
@@ -292,8 +294,22 @@ Addresses are byte addresses of 32-bit registers. Unlisted bits read as 0 and ar
      - 31:0
      - 0
      - samples taken since the end of the core reset (slot_count)
+   * - 0x34
+     - CHANNEL_MASK0
+     - read, write
+     - 31:0
+     - 0xFFFFFFFF
+     - revision 0x43525802 only: bit c enables capture of channel c (c = 0 to 31)
+   * - 0x38
+     - CHANNEL_MASK1
+     - read, write
+     - 23:0
+     - 0x00FFFFFF
+     - revision 0x43525802 only: bit i enables capture of channel 32 + i (i = 0 to 23), so bits 8 to 23 are IEEE 802.15.4 channels 11 to 26
 
 The coefficient word of branch b holds tap t (t = 0 to 7) in bits 12t + 11 to 12t as a 12-bit two's complement value. Coefficient memory is not cleared by a reset, but BIST leaves it at zero.
+
+In revision 0x43525801 addresses 0x34 and 0x38 are not mapped, and an access to them completes with status 0x02.
 
 The BIST_FAIL bits follow the macros in this order: 0 hist0, 1 hist1, 2 hist2, 3 coef0, 4 coef1, 5 gctx0, 6 gctx1, 7 gctx2, 8 octx0, 9 octx1, 10 octx2, 11 cap0, 12 cap1.
 
@@ -382,6 +398,17 @@ Capture buffer
 
 The receiver keeps up to 258 entries that have not yet been sent (256 in the capture buffer and two in the stream stage). It stores at most one entry per core cycle, and an entry that arrives while two others wait to be stored is treated as if the buffer were full. An entry that arrives when 258 are held is dropped whole, and every later entry of the same packet (the same channel, up to and including its END) is dropped too. STATUS.loss is set, and the next entry stored carries the loss mark. A stored entry is never overwritten. A START entry always starts a new packet, so a packet whose START is stored after a drop is kept in full if space allows.
 
+Capture mask
+~~~~~~~~~~~~
+
+This section applies to revision 0x43525802. Channel c (c = 0 to 55, numbered as in the capture entries) is enabled while bit c of the 56-bit mask {CHANNEL_MASK1[23:0], CHANNEL_MASK0[31:0]} is 1.
+
+Each entry reaches the capture framer in one core cycle, the cycle in which it is judged. A START entry is judged by the mask as it stands in that cycle. A packet whose START finds its channel disabled is dropped whole, without a trace: none of its entries is stored, it takes no buffer space, it does not set STATUS.loss, and it puts no loss mark on any entry. A packet whose START finds its channel enabled is handled as in the capture buffer rules above, whatever the mask does before its END. A change of the mask therefore takes effect at the next START of each channel. A masked packet does not start a drop under those rules, and a gap mark that is waiting goes on the next entry that is stored.
+
+A write to CHANNEL_MASK0 or CHANNEL_MASK1 takes effect at a core_clk rising edge, and is said to be executed in the core cycle that ends at that edge. Counting the ring_clk rising edge that takes the frame's header from ring_in as edge 0, the crossing of the write starts at ring_clk edge 8 when no earlier access is crossing, and the register holds the new value from the seventh core_clk rising edge after that ring_clk edge. A synchronizer may add one core cycle in silicon, when a core_clk edge falls within its resolution time of the ring_clk edge.
+
+When the receiver holds no entry and the stream stage is idle, a START that is stored is presented on cap_data, with cap_valid high, from the fifth core_clk rising edge after the edge that ends the cycle in which it was judged.
+
 Resets
 ------
 
@@ -399,7 +426,7 @@ Each reset port is asserted asynchronously and released inside the block through
      - Samples are discarded while the input FIFO is in reset, which lasts until rx_enable is set again.
      - Frames pass as usual. An access to any register but ID completes with status 0x03 and no effect.
      - cap_valid is low. Entries held are lost. cap_ready is ignored.
-     - All but ID return to their reset values. SAMPLE_COUNT restarts at 0.
+     - All but ID return to their reset values, so the capture mask enables every channel again. SAMPLE_COUNT restarts at 0.
    * - adc_rst_n
      - Samples are discarded until the reset has ended on both sides of the FIFO.
      - Frames are executed as usual.
@@ -443,3 +470,9 @@ Meeting requests
      - rx_enable is 0 after the run, whatever the write held. bist_start = 1 in that write starts a new run if it reaches the core after the run has ended, and is ignored otherwise.
    * - A STATUS clear in the same cycle as a new gap or loss event
      - The bit stays set.
+   * - A mask write executed in the cycle in which a START of that channel is judged (revision 0x43525802)
+     - The START is judged by the value before the write. The new value applies from the next cycle.
+   * - A START of a masked channel while the capture buffer is full or BIST is running (revision 0x43525802)
+     - The packet is dropped without a trace, as any masked packet. STATUS.loss is not set and no loss mark follows.
+   * - A mask change while a packet of that channel is being received (revision 0x43525802)
+     - The packet is kept or dropped whole, as its START was judged.
