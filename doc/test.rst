@@ -249,3 +249,5 @@ The results below were taken on a copy of the final netlist (52,494 cells and ma
    * - BIST run 2 with the stuck cell placed in a model that octx2 does not use
      - passes, so the target fails
      - 2 s
+
+The top-level testbench covers the same fault in its bist run, on the RTL and on netlists. After a clean BIST at start-up and a second one while entries are held, that run gives cap1 a cell stuck at one (address 200, bit 21) through the testbench's own model of the two-port macro and runs BIST a third time. It passes only when STATUS shows bist_done and bist_fail and BIST_FAIL reads 0x00001000, cap1 alone, so a comparator gate of cap1 that never opens fails it. In the sign-off command's gate-level check (``--only gatesim -j 4 --out build/tbfault/gatesim``) the run passed on the netlist build/gatehouse_crx/1_synth.v and on the final netlist, from three random starts and from all ones. The model and the way the fault is planted are described in Verification, section Memory model.

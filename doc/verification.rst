@@ -21,6 +21,65 @@ The capture monitor takes words on core_clk edges with cap_valid and cap_ready b
 
 A run passes when it ends with every expected entry received, no entry left unexpected and no error, and prints BENCH PASS as its last line. It prints BENCH FAIL otherwise, and a watchdog ends it with BENCH FAIL after 4 ms of simulated time.
 
+Memory model
+------------
+
+The eleven two-port macros run on the bench's own model of RM_IHPSG13_2P_256x32_c2_bm_bist (tb/sram_2p256x32_model.sv), which the sign-off configuration names as the macro's model. The coefficient macros keep the kit's functional model. The model behaves as the kit's functional model, with both ports, their BIST inputs and the bit masks, and it can give one macro a stuck cell. The bench plants that fault through the variables of package sram_fault in the model's file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Content
+   * - wrapper
+     - instance name of the SRAM wrapper whose macro is faulty (u_cap1), empty for none
+   * - address
+     - word of the stuck cell
+   * - data_bit
+     - bit of the stuck cell
+   * - value
+     - level at which the cell is stuck
+
+A read of that word returns the stuck level in that bit, on either port and also when the word is written in the same cycle. Writes store their data unchanged, so the macro is sound again as soon as wrapper is cleared. The model compares wrapper with the end of the name of the scope above it. In the RTL that scope is u_cap1, and in the flattened netlists of the gate-level check it is u_u_cap1, so one setting serves the RTL and both netlists. The bench reaches no signal inside the design to do this.
+
+tests/unit/sram/run.sh checks the model against the kit's. It builds the kit's wrapper, renamed in a copy under build/sram_model, beside two instances of the model, in Verilator with FUNCTIONAL defined, and drives all three with the same random traffic on every input. Each clock pin pulses or not at random, each port switches between its functional and BIST inputs at random, and seven addresses in ten fall in words 0 to 7 so that reads meet recent writes. After every word has been written once, both outputs of both models must equal the kit's in each of 40,000 cycles. Two writes to one word at one edge are left out, because the order in which they land is not defined. In 8,000 more cycles one instance gets a stuck cell (word 5, bit 17, at one). Its outputs may then differ from the kit's only in that bit, which must read 1, and must differ at least once, while the other instance must still agree with the kit in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Cycles compared
+     - Reads on port A, port B
+     - Reads through BIST inputs
+     - Cycles that show the stuck cell
+     - Result
+   * - 1
+     - 48,000
+     - 13,734, 13,854
+     - 13,475
+     - 673
+     - pass
+   * - 2
+     - 48,000
+     - 13,637, 13,665
+     - 13,413
+     - 667
+     - pass
+   * - 3
+     - 48,000
+     - 13,581, 13,705
+     - 13,248
+     - 715
+     - pass
+   * - 4
+     - 48,000
+     - 13,642, 13,733
+     - 13,419
+     - 764
+     - pass
+
+The unit bench was seen to fail on two altered copies of the model: with port B clocked from B_CLK alone, and with a read that is written in the same cycle returning the old word.
+
 Runs
 ----
 
@@ -55,7 +114,7 @@ Runs
      - Reset values, status 0x02 for unmapped addresses and read-only registers, frames for later nodes and finished frames passed on, unlisted bits, read-back of every writable register and the wrap of COEF_INDEX. Packets are then received with another access address, no access-address errors allowed, 40 BLE and 20 802.15.4 captured bits, and a packet with the default address must not be captured.
      - none
    * - +test=bist
-     - BIST started while entries are held: a coefficient commit is refused with 0x04, the run waits while cap_ready is low, and after the drain bist_busy is still set 2,275 cycles later and bist_done 2,775 cycles later with no failure. rx_enable is cleared and no sample is taken until the coefficients are reloaded and rx_enable is set, after which the gap is marked and packets are received again.
+     - BIST started while entries are held: a coefficient commit is refused with 0x04, the run waits while cap_ready is low, and after the drain bist_busy is still set 2,275 cycles later and bist_done 2,775 cycles later with no failure. rx_enable is cleared and no sample is taken until the coefficients are reloaded and rx_enable is set, after which the gap is marked and packets are received again. Once the last packet has drained, BIST runs a third time with a cell of cap1 stuck at one (address 200, bit 21). STATUS must then show bist_done and bist_fail, and BIST_FAIL must read 0x00001000, which names cap1 alone.
      - R6, S3
    * - +test=shift_mode
      - Four 802.15.4 and two BLE packets. In the middle of the second SFD symbol of channel 46 the bench raises scan_mode with scan_en low and every test clock low, stops adc_clk after the ADC port has taken its sample, and lets core_clk run for 400 cycles. No group may advance in that time, so every entry, the error counts of the START entries included, must match the model as if there had been no pause. With the receiver idle, core_rst_n is then pulsed low in shift. After two edges of each test clock and the fall of scan_mode every register keeps its value, and SAMPLE_COUNT has moved by the two samples that the ADC port took on scan_clk0. After one edge every group is still in reset when scan_mode falls: cap_valid stays low, every register returns to its reset value, and the next segment carries the gap mark.
@@ -171,7 +230,7 @@ The figures below are from the bench check of the run mut_after named in section
      - 0.53 ms
      - 0.47
 
-The eleven runs take 10.4 s together on a shared machine, against the 40 s that the sign-off command allows. In the core_reset run the read whose header is in the first ring cycle after the reset ends has its crossing start within 4 ring cycles of the rise of core_rst_n, where the interface specification, section Resets, allows either outcome, so the run accepts status 0x01 or 0x03 for it.
+The eleven runs take 10.4 s together on a shared machine, against the 40 s that the sign-off command allows. With the stuck cell of cap1 added to the bist run, ``signoff run signoff/gatehouse_crx.toml --only design,bench -j 4 --out build/tbfault/bench`` passed every run, in 9.2 s of simulation together and 1.30 s for the bist run. ``--only gatesim -j 4 --out build/tbfault/gatesim`` then passed 22 of 22 items on the synthesized and final netlists, and every run passed in the simulator on the RTL with the bench's two-port model. With the fault placed in cap0 instead, as a change that was not kept, the bist run failed in Verilator and in the simulator on BIST_FAIL reading 0x00000800. In the core_reset run the read whose header is in the first ring cycle after the reset ends has its crossing start within 4 ring cycles of the rise of core_rst_n, where the interface specification, section Resets, allows either outcome, so the run accepts status 0x01 or 0x03 for it.
 
 The checks were seen to fail on bad inputs: a payload bit flipped in one expected entry of the ble run, an expected entry removed from the oqpsk run, and, against a stand-in for the design, a dropped capture entry and a corrupted payload bit. Before the ADC port's held sample was accounted for, every segment reached the FIR one slot late, and the workload, oqpsk, adc_reset and config runs failed on timestamps and error counts. The shift_mode and chip_errors runs fail on the mutants listed in section Mutants and coverage. The first version of the pause in shift_mode stopped adc_clk before entering shift, and the clock's last edge then replaced a sample that the port had not yet taken, so the run failed on one payload bit of BLE channel 0 with no mutant on. The check in make_cases.py stopped as required when channel 43 was given two inverted chips a symbol instead of three.
 
@@ -188,19 +247,23 @@ The sign-off command's coverage and mutant checks run every run of the bench on 
      - Nine runs
      - Eleven runs
      - Eleven runs, release 1.1 RTL
+     - Stuck cell in cap1
    * - Lines, all runs
      - 90%
      - 100% (1281 of 1281)
      - 100% (1281 of 1281)
+     - 100% (1300 of 1300)
      - 100% (1300 of 1300)
    * - Branches, all runs
      - 90%
      - 100% (474 of 474)
      - 100% (474 of 474)
      - 100% (483 of 483)
+     - 100% (483 of 483)
    * - Mutants drawn over all modules
      - 26 of 30
      - 26 of 30, one more proved equivalent
+     - 29 of 30, one more proved equivalent
      - 29 of 30, one more proved equivalent
      - 29 of 30, one more proved equivalent
    * - Mutants drawn in control logic
@@ -208,8 +271,11 @@ The sign-off command's coverage and mutant checks run every run of the bench on 
      - 19 of 20
      - 19 of 20
      - 18 of 20
+     - 19 of 20
 
-The last column is from the sign-off run record-1.1 (runs, sign-off), on the RTL with the clock gates of release 1.1. The draw then held the same survivors 25 and 97 and one new one, mutant 103, the enable of cap1's comparator gate stuck at 0. A gate that never opens leaves that macro's BIST_FAIL bit at 0, and the bench runs BIST only on fault-free memories, whose comparators never fail, so no run of the bench can see it. It is caught by the BIST unit bench's run with a stuck cell in every macro and by the third run of the netlist BIST check, which failed with cap1 missing from BIST_FAIL when the gate was tied closed in a copy of the final netlist. The bench was kept as it stood for release 1.1, so the mutant check still counts 103 as a survivor.
+The release 1.1 column is from the sign-off run record-1.1 (runs, sign-off), on the RTL with the clock gates of release 1.1. The draw then held the same survivors 25 and 97 and one new one, mutant 103, the enable of cap1's comparator gate stuck at 0. A gate that never opens leaves that macro's BIST_FAIL bit at 0, and the bench ran BIST only on fault-free memories, whose comparators never fail. The BIST unit bench's run with a stuck cell in every macro and the third run of the netlist BIST check caught it, but the mutant check runs the top-level bench alone and counted it as a survivor.
+
+The bist run now ends with a BIST in which one cell of cap1 is stuck at one (section Memory model), and mutant 103 is caught by that run, which reads BIST_FAIL as 0 instead of 0x00001000. The last column comes from ``signoff run signoff/gatehouse_crx.toml --only mutants -j 4 --out build/tbfault/mutants`` and ``--only coverage -j 4 --out build/tbfault/coverage`` on the release 1.1 RTL, with the same draw. Mutants 25 and 97 still survive, for the reasons given below.
 
 No coverage exclusion is used. An earlier version of the bench missed three branches, all in the register ring, and each needed a crossing to meet a reset at a particular point. The oqpsk, core_reset and ring_reset runs were extended to reach them:
 

@@ -578,15 +578,15 @@ module gatehouse_crx_tb;
     wait (pad_left == 0 && play_left == 0);
   endtask
 
-  task automatic run_bist();
+  task automatic run_bist(input logic [31:0] expected_fail = 32'h0);
     logic [31:0] data;
     ring_write(ADDRESS_CONTROL, 32'h2);
     data = 0;
     for (int poll = 0; poll < 200 && !data[STATUS_BIST_DONE]; poll++)
       ring_read(ADDRESS_STATUS, data);
-    if (!data[STATUS_BIST_DONE] || data[STATUS_BIST_BUSY] || data[STATUS_BIST_FAIL])
+    if (!data[STATUS_BIST_DONE] || data[STATUS_BIST_BUSY] || data[STATUS_BIST_FAIL] != (expected_fail != 0))
       fail($sformatf("BIST ended with status %08h", data));
-    ring_expect(ADDRESS_BIST_FAIL, 32'hFFFFFFFF, 32'h0, "BIST_FAIL after BIST");
+    ring_expect(ADDRESS_BIST_FAIL, 32'hFFFFFFFF, expected_fail, "BIST_FAIL after BIST");
   endtask
 
   task automatic configure();
@@ -1085,6 +1085,14 @@ module gatehouse_crx_tb;
     play_segment(1);
     wait_played();
     finish_run(200000);
+
+    // a cell of cap1 stuck at one must show in BIST_FAIL as cap1 alone
+    sram_fault::wrapper = "u_cap1";
+    sram_fault::address = 200;
+    sram_fault::data_bit = 21;
+    sram_fault::value = 1'b1;
+    run_bist(32'h1000);
+    sram_fault::wrapper = "";
   endtask
 
   initial begin
