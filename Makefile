@@ -223,17 +223,21 @@ check-views: $(VIEW_FILES) $(VIEW_GDS)
 		>$(VIEW_CHECKS)/check_cdl.log 2>&1 || { cat $(VIEW_CHECKS)/check_cdl.log; exit 1; }
 	@grep -h -E '^(PASS|FAIL)' $(VIEW_CHECKS)/check_cdl.log
 
+# the checks of the routed design read these; an ECO names its own
+FINAL_ODB ?= $(BUILD)/8_eco.odb
+CHECK_LOGS ?= $(BUILD)
+
 # group edge spacing in shift at every corner, on the routed design and its parasitics
 check-spacing: $(VIEW_SPEF)
 	for corner in $(VIEW_CORNERS); do \
-		CORNERS=$$corner SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef STAGE_INPUT=$(BUILD)/8_eco.odb \
-			$(call run_layout,scripts/group_spacing.tcl,$(BUILD)/spacing_$$corner.log); \
+		CORNERS=$$corner SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef STAGE_INPUT=$(FINAL_ODB) \
+			$(call run_layout,scripts/group_spacing.tcl,$(CHECK_LOGS)/spacing_$$corner.log); \
 	done
-	@grep -h -E '^(PASS|FAIL)' $(foreach corner,$(VIEW_CORNERS),$(BUILD)/spacing_$(corner).log)
+	@grep -h -E '^(PASS|FAIL)' $(foreach corner,$(VIEW_CORNERS),$(CHECK_LOGS)/spacing_$(corner).log)
 
-check-hold-buffers: $(BUILD)/8_eco.odb
-	CORNERS=slow STAGE_INPUT=$< $(call run_layout,scripts/hold_buffers.tcl,$(BUILD)/hold_buffers.log)
-	@grep -h -E '^(PASS|FAIL)' $(BUILD)/hold_buffers.log
+check-hold-buffers: $(FINAL_ODB)
+	CORNERS=slow STAGE_INPUT=$< $(call run_layout,scripts/hold_buffers.tcl,$(CHECK_LOGS)/hold_buffers.log)
+	@grep -h -E '^(PASS|FAIL)' $(CHECK_LOGS)/hold_buffers.log
 
 $(BUILD)/routed_picture.stamp: $(BUILD)/8_eco.def FORCE
 	@scripts/stamp $@ $< flow/picture.tcl flow/settings.tcl
@@ -294,7 +298,16 @@ PROJECT_CHECKS := chains shift bist reset latency context spacing hold-buffers i
 
 .PHONY: $(addprefix signoff-,$(PROJECT_CHECKS))
 
-signoff: $(BUILD)/final.def $(BUILD)/$(DESIGN).gds $(VIEW_FILES)
+# release 1.1 and the ECO of revision 0x43525802 on it, each whole even when the other fails
+.PHONY: signoff-base
+
+signoff:
+	@status=0; \
+	echo "== release 1.1"; $(MAKE) --no-print-directory signoff-base || status=1; \
+	echo "== revision 0x43525802 (ECO)"; $(MAKE) --no-print-directory signoff-mask || status=1; \
+	exit $$status
+
+signoff-base: $(BUILD)/final.def $(BUILD)/$(DESIGN).gds $(VIEW_FILES)
 	@passed=0; failed=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) >$(BUILD)/signoff.log 2>&1; \
 	grep -E '^(PASS|OPEN|FAIL|N/A) ' $(BUILD)/signoff.log; \
@@ -332,7 +345,7 @@ signoff-views:
 	$(MAKE) views check-views
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(MASK)
 
 FORCE:
 
@@ -376,3 +389,5 @@ clock-picture: $(ANALYSIS_DEF)
 	mkdir -p $(ANALYSIS_DIR) $(dir $(CLOCK_PICTURE))
 	PICTURE_DEF=$(ANALYSIS_DEF) PICTURE_FILE=$(CLOCK_PICTURE) $(VIEWER) flow/clock_picture.tcl \
 		>$(ANALYSIS_DIR)/clock_picture.log 2>&1 || { tail -20 $(ANALYSIS_DIR)/clock_picture.log; exit 1; }
+
+include eco/mask.mk

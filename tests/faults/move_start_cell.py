@@ -1,0 +1,13 @@
+#!/usr/bin/env python3
+"""Deliberate fault: one cell of release 1.1 moved by a site in the ECO's routed DEF."""
+import re
+
+path = 'build/gatehouse_crx_mask/final.def'
+text = open(path).read()
+match = re.search(r'^    - (u_fft64\S+) (sg13g2_\S+) \+ PLACED \( (\d+) (\d+) \)', text, re.M)
+if not match:
+    raise SystemExit('fault: no placed cell of u_fft64 in the DEF')
+name, master, x, y = match.groups()
+moved = match.group(0).replace(f'( {x} {y} )', f'( {int(x) + 480} {y} )')
+open(path, 'w').write(text.replace(match.group(0), moved, 1))
+print(f'fault: {name} moved from x = {x} to {int(x) + 480}')
