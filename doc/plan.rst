@@ -445,6 +445,78 @@ The builder balances the functional tree over all four groups by feeding each gr
 
 The sign-off's clock latency is then about 1.9 ns for core_clk and 1.1 ns for adc_clk and ring_clk at the slow corner, against at most 2.5 ns, and the group edges lie 2.0 to 2.2 ns apart there. The measured figures of each run are in the run records (clock structure).
 
+ECO of revision 0x43525802
+--------------------------
+
+Revision 0x43525802 adds the capture mask (interface specification, section Capture mask) as an ECO on the routed and repaired database of release 1.1. The release's RTL, constraints and flow stay as they are, so make still builds the release's database, and the ECO builds on it. The RTL, model, case and bench changes are patches in eco/, which make applies to a copy of the sources under build/.
+
+The patched RTL is synthesized with the release's script and settings. It gives 39,793 cells, 599 more than release 1.1's 39,194. The two netlists are then compared sink by sink, where a sink is an input of a register, clock gate or macro, or an output port. Registers, gates, macros and ports keep their names, but synthesis renames and restructures the logic between them, even in units that the patch does not touch. A sink counts as changed when its fan-in cone differs in structure and holds logic of a patched unit (the capture framer or the register ring), and a solver finds values at which the two cones differ. A cone that differs in structure outside those units has the same function, because their RTL is unchanged. The equivalence check of the final netlist against the patched synthesis proves the result as a whole.
+
+.. list-table:: Change list (patched synthesis against release 1.1's)
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+   * - Same structure
+     - 20,006
+   * - Restructured outside the patched units, kept
+     - 2,653
+   * - Restructured inside them and proved equal, kept
+     - 338
+   * - Changed: framer queue, drop state, occupancy and marks; ring read data; the node's decode, status and ID
+     - 254
+   * - Inputs of the 114 new registers and clock gates
+     - 228
+
+The new logic is the cones of the changed and new sinks, copied from the patched netlist down to the registers, ports and macros, and to any net whose structure the layout already has. The old cells that fed only changed sinks are left dead and are removed.
+
+Placement
+~~~~~~~~~
+
+Each new cell starts at the mean place of the cells it connects to. The placer then spreads the new cells among the start cells, which are held locked, at a density of 0.6 with routability on, and they are legalized with every start cell locked. The framer's new logic falls between its queue and its input registers, around x = 1.67 mm and y = 0.92 mm, and the register ring's beside the configuration registers, around x = 0.92 mm and y = 0.92 mm. The first trial started from the mean places alone, and legalization moved 352 cells more than 12 rows from them, up to 166 um. The framer's corner of the die then overflowed in global routing, and detailed routing left 93 violations there after 11 minutes.
+
+Clock and chains
+~~~~~~~~~~~~~~~~
+
+The 112 new flip-flops are in group G3, like the rest of the framer and the register ring. The 56 mask bits sit behind two new clock gates, one for each register, which are opened by a write or during reset like the other configuration gates. Each new gate takes its clock from the group 3 leaf that feeds the neighbouring configuration gate with room for one more pin, and drives its flip-flops through a sg13g2_buf_4 trunk and sg13g2_buf_2 leaves of at most 8 pins, as the tree builder did for those gates. The 56 bits of the framer's masked-packet state join the leaves of the framer's gate that have room within 60 um, or new sg13g2_buf_2 leaves hung where the nearest leaf hangs.
+
+Every new flip-flop is a scan flip-flop. Its shift enable comes from a new buffer, one for each group of 8, on the nearest shift enable net. Each chain takes 7 of the new flip-flops into its G3 run, each at the link where it adds the least wire, so the chains grow from 595 to 598 flip-flops to 602 to 605, within 1%.
+
+Repair and route
+~~~~~~~~~~~~~~~~
+
+Timing is repaired on the global routes with the start cells locked and untouched, so that only buffers on their nets and sizes of new cells change. The margins are those of the release's repair stage, 0.4 ns for setup and 0.05 ns for hold. The nets whose pins changed lose their wires, global routing is redone for them incrementally, and detailed routing routes them. No start cell is moved or resized, so the frozen table keeps ports, pins, pin order, outline, placement and clock tree, with the removed cells, the new sinks, the new gates and the new clock buffers listed as exceptions.
+
+.. list-table:: Cells added by the ECO (estimate)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Basis
+   * - Logic of the changed cones
+     - 1,964
+     - change list of the patched synthesis
+   * - Flip-flops
+     - 112
+     - 32 and 24 mask bits, 56 masked-packet bits
+   * - Clock gates
+     - 2
+     - one for each mask register
+   * - Clock buffers
+     - 16
+     - a trunk and 4 and 3 leaves behind the new gates, and up to 7 leaves for the framer's new bits
+   * - Shift enable buffers
+     - 14
+     - one for each 8 new flip-flops
+   * - Repair buffers
+     - 350
+     - fanout, slew and hold buffers on the new cones' nets; the trial placement added 354
+   * - Total
+     - 2,458
+     - the sign-off goal for cells_added
+
+The dead cones hold about 1,370 cells of the synthesized netlist, and the layout about 1,300 with its buffers. No start cell is moved, so the goal for cells_moved is 0.
+
 Timing budget
 -------------
 

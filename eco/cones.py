@@ -469,6 +469,7 @@ def main():
 
     changed = []
     structural = []
+    added_keys = [key for key in patched_sinks if key[0] in added_cuts]
     for key, net in sorted(patched_sinks.items()):
         if key[0] in added_cuts:
             changed.append(key)
@@ -626,6 +627,8 @@ def main():
     for cell in cells_out:
         counts[cell['master']] += 1
     with open(args.report, 'w') as report:
+        report.write(f'sinks of the patched netlist: {len(patched_sinks)}, with the same structure: '
+                     f'{len(patched_sinks) - len(structural) - len(added_keys)}\n')
         report.write(f'changed sinks on old cells: {len(sinks_out)}\n')
         for sink in sinks_out:
             report.write(f'  {sink["inst"]}/{sink["pin"]}\n')
