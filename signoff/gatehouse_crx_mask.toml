@@ -106,7 +106,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2700
+max = 2458
 
 [[goal]]
 figure = "power_mw"
