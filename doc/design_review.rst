@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan and the requirements added cases S1 to S3. The later changes to the architecture (clock gates on the channelizer, the FFT's group split, the synthesis filter's interpolator, the FIFO reset handshake and the BIST comparators) were reviewed in the same way and gave C1 to C4. The tester's stagger of 2.5 ns in place of 2.0 ns was reviewed in the same way and gave C5 to C8. The clock distribution of release 1.1 and the clock gates on rarely loaded registers were read by one reviewer against the requirements and the plan, with a four-state simulation of the old and new RTL side by side, and gave C9 to C13. Every finding changed the plan, and each is covered by the test or run named below.
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan and the requirements added cases S1 to S3. The later changes to the architecture (clock gates on the channelizer, the FFT's group split, the synthesis filter's interpolator, the FIFO reset handshake and the BIST comparators) were reviewed in the same way and gave C1 to C4. The tester's stagger of 2.5 ns in place of 2.0 ns was reviewed in the same way and gave C5 to C8. The clock distribution of release 1.1 and the clock gates on rarely loaded registers were read by one reviewer against the requirements and the plan, with a four-state simulation of the old and new RTL side by side, and gave C9 to C13. The capture mask of revision 0x43525802 (the interface specification) and the plan's ECO section were read by one reviewer against the requirements, with no RTL, scripts or runs, and gave M1 to M7. Every finding changed the plan or the specification, and each is covered by the test or run named below.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +144,44 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The reason now rests on what holds: a word clocked then is written again, from word 0, before the read side, which restarts at word 0, reaches it. The old RTL had the same window.
      - The input FIFO's unit bench with short core resets; the sign-off's crossing check with the reason.
 
+   * - M1
+     - The ECO adds pins to existing clock nets: each new gate's clock goes on a leaf of the configuration gates, some framer bits join the framer gate's leaves, and new leaves hang on existing branches. Such a net is rerouted with more load on a driver that may not change, so its old flip-flops' arrival moves, and the frozen table's exceptions named only removed cells, new sinks, gates and buffers. A branch that takes a new leaf could also pass the fanout limit of 8.
+     - major
+     - A leaf or branch takes a new pin only below 8 pins. The ECO stage reports every existing clock net that gained a pin (37 pins on 27 nets), the frozen table lists the new sinks and buffers as clock tree exceptions, and the plan says that clock checks, group edges and timing are measured again on the ECO design.
+     - The sign-off's clocks, electrical, frozen and slack checks on the ECO design; the project's group spacing check on it.
+   * - M2
+     - 14 shift enable buffers of 8 pins fill up on the 112 flip-flops and leave the two new gates' test enable pins undriven by them; a buffer on a shift enable net that already has 8 pins breaks the fanout limit.
+     - minor
+     - The 114 test enable pins take 15 buffers, each on the nearest shift enable net with fewer than 8 pins.
+     - The sign-off's electrical check on the ECO design; the chain shift simulation.
+   * - M3
+     - The goal for cells_added allowed 350 repair buffers, below the 354 that the trial placement added, so a repeat of the trial would fail a bound that may not be relaxed. The 1,964 cone cells could not be reconciled with the patched synthesis's total.
+     - minor
+     - The allowance is 400 and the goal 2,509. The plan says how the cone cells are counted and why the counts do not add up to the synthesis total.
+     - The sign-off's goals check on the ECO design.
+   * - M4
+     - The specification gave the mask write's effect as the seventh core edge after ring edge 8, with at most one cycle later in silicon. With about 1.9 ns of core and 1.1 ns of ring clock latency at the slow corner, a core edge 0.1 ns before ring edge 8 at the ports already samples the new request, and the write lands a cycle early.
+     - minor
+     - The specification states that the count is exact in a simulation without delays and no coinciding edges, and that in silicon it can move by one cycle either way within about 2 ns of ring edge 8.
+     - The patched bench's same-cycle run, which keeps its clock edges apart.
+   * - M5
+     - A mask write that directly follows a read could wait for the read's crossing, by an amount that the specification did not state, so the write's cycle could not be predicted from the ports.
+     - minor
+     - The specification states that an access holds the crossing for at most 5 ring cycles, so a write's crossing is never delayed and a read after a write by at most 2 cycles. A simulation of a read and two writes sent back to back showed the crossings 4 cycles long and each write's starting at ring edge 8.
+     - The patched bench's same-cycle run; the bench's config run.
+   * - M6
+     - Two STARTs judged in one cycle from the two lanes cannot both appear on the stream 5 edges later, as the timing rule read.
+     - minor
+     - The rule applies to a START judged alone, and the second of two entries judged in one cycle follows the first one's last word.
+     - The patched bench's same-cycle run, which judges a START alone.
+   * - M7
+     - The rules for STATUS.loss and the loss mark fired whenever an entry was dropped, while the mask section called a masked packet dropped and said it set neither.
+     - minor
+     - A masked packet is discarded, and the loss rules name a drop for lack of room.
+     - The patched bench's mask runs, which check that no loss mark and no STATUS.loss come from masked packets.
+
 The reviewers also checked and found sound the macro area (1.16 mm\ :sup:`2`) and the row stack (1600 um), the pin edges and orientations, the pin counts against the row gaps, the SRAM read path (about 1.2 ns left at the slow corner), the 92-slot BLE path, the context write-back against 16 and 64 cycles of recurrence, the throughput of the FIFO and the framer, the channel grids, the 1.6% IR figure and the uncertainty figures.
 
 The reviewer of C9 to C13 also found sound every one of the 44 new gate enables against its register's old load condition, cycle for cycle over 420,000 core cycles with random core and ADC resets, about 26,000 ring accesses and about 1,000 BIST starts, the scan enable on every new gate, the enable timing (at least 1.56 ns of setup at slow and 0.26 ns of hold at fast), the power of the gated flip-flops (3.81 mW before, 0.57 mW after) and the clock plan's counts, latencies and group edges against the runs.
+
+The reviewer of M1 to M7 also found sound the mapping of channels to mask bits, the same-cycle rule worked through the stated edges (a START judged in the cycle of the write is stored and appears from that write's edge plus 5), the outcomes for a masked START with the buffer full, during BIST, with a gap or loss mark waiting, from both lanes in one cycle and near each reset alone, the plan's count of new flip-flops, the chain lengths after the ECO (602 to 605), group G3's share of the flip-flops and the IR figure.

@@ -315,7 +315,7 @@ The BIST_FAIL bits follow the macros in this order: 0 hist0, 1 hist1, 2 hist2, 3
 
 The lanes take a new configuration value in the core cycle after the write. A packet that is being received while its lane's configuration changes is captured with an undefined mix of the old and new values, so software changes BLE_ACCESS_ADDRESS, BLE_CONFIG and OQPSK_CONFIG while rx_enable is 0.
 
-STATUS.gap is set each time the input FIFO has been held in reset, whatever the cause (core or ADC reset, rx_enable = 0, BIST), in the cycle the FIFO leaves that reset. STATUS.loss is set each time a capture entry is dropped. Setting wins over a clear written in the same cycle.
+STATUS.gap is set each time the input FIFO has been held in reset, whatever the cause (core or ADC reset, rx_enable = 0, BIST), in the cycle the FIFO leaves that reset. STATUS.loss is set each time a capture entry is dropped for lack of room (capture buffer rules below). Setting wins over a clear written in the same cycle.
 
 BIST
 ~~~~
@@ -391,7 +391,7 @@ A packet is sent as a START entry, then DATA entries of 32 payload bits each, th
 
 The channel is the BLE RF channel (0 to 39) or 40 + i for IEEE 802.15.4 channel 11 + i (i = 0 to 15). Payload bits are in the order received, the first in bit 0. The timestamp is the SAMPLE_COUNT value of the slot that took branch 0 of the frame in which the last access-address bit (BLE) or the SFD (802.15.4) was decided.
 
-The gap mark is set on the first entry stored after the input FIFO leaves a reset. The loss mark is set on the first entry stored after an entry was dropped.
+The gap mark is set on the first entry stored after the input FIFO leaves a reset. The loss mark is set on the first entry stored after an entry was dropped for lack of room.
 
 Capture buffer
 ~~~~~~~~~~~~~~
@@ -403,11 +403,11 @@ Capture mask
 
 This section applies to revision 0x43525802. Channel c (c = 0 to 55, numbered as in the capture entries) is enabled while bit c of the 56-bit mask {CHANNEL_MASK1[23:0], CHANNEL_MASK0[31:0]} is 1.
 
-Each entry reaches the capture framer in one core cycle, the cycle in which it is judged. A START entry is judged by the mask as it stands in that cycle. A packet whose START finds its channel disabled is dropped whole, without a trace: none of its entries is stored, it takes no buffer space, it does not set STATUS.loss, and it puts no loss mark on any entry. A packet whose START finds its channel enabled is handled as in the capture buffer rules above, whatever the mask does before its END. A change of the mask therefore takes effect at the next START of each channel. A masked packet does not start a drop under those rules, and a gap mark that is waiting goes on the next entry that is stored.
+Each entry reaches the capture framer in one core cycle, the cycle in which it is judged. A START entry is judged by the mask as it stands in that cycle. A packet whose START finds its channel disabled is discarded whole: none of its entries is stored, it takes no buffer space, it does not set STATUS.loss, and it puts no loss mark on any entry. Discarding is not a drop for lack of room. A packet whose START finds its channel enabled is handled as in the capture buffer rules above, whatever the mask does before its END. A change of the mask therefore takes effect at the next START of each channel. A discarded packet does not start a drop under those rules, and a gap mark that is waiting goes on the next entry that is stored.
 
-A write to CHANNEL_MASK0 or CHANNEL_MASK1 takes effect at a core_clk rising edge, and is said to be executed in the core cycle that ends at that edge. Counting the ring_clk rising edge that takes the frame's header from ring_in as edge 0, the crossing of the write starts at ring_clk edge 8 when no earlier access is crossing, and the register holds the new value from the seventh core_clk rising edge after that ring_clk edge. A synchronizer may add one core cycle in silicon, when a core_clk edge falls within its resolution time of the ring_clk edge.
+A write to CHANNEL_MASK0 or CHANNEL_MASK1 takes effect at a core_clk rising edge, and is said to be executed in the core cycle that ends at that edge. Counting the ring_clk rising edge that takes the frame's header from ring_in as edge 0, the crossing of the write starts at ring_clk edge 8, and the register holds the new value from the seventh core_clk rising edge at the ports after that ring_clk edge. An access holds the crossing for at most 5 ring_clk cycles, so a write's crossing is never delayed by the frame before it, and a read that directly follows a write starts its crossing at most 2 cycles late. The count of 7 is exact in a simulation without delays in which no core_clk edge coincides with ring_clk edge 8. In silicon the clock trees' latencies (about 1.9 ns for core_clk and 1.1 ns for ring_clk at the slow corner) and the synchronizer can move it by one core cycle either way when a core_clk edge falls within about 2 ns of ring_clk edge 8 at the ports.
 
-When the receiver holds no entry and the stream stage is idle, a START that is stored is presented on cap_data, with cap_valid high, from the fifth core_clk rising edge after the edge that ends the cycle in which it was judged.
+When the receiver holds no entry and the stream stage is idle, a START that is judged alone in its cycle and stored is presented on cap_data, with cap_valid high, from the fifth core_clk rising edge after the edge that ends the cycle in which it was judged. Of two entries judged in the same cycle, the second stored follows the first one's last word.
 
 Resets
 ------
@@ -473,6 +473,6 @@ Meeting requests
    * - A mask write executed in the cycle in which a START of that channel is judged (revision 0x43525802)
      - The START is judged by the value before the write. The new value applies from the next cycle.
    * - A START of a masked channel while the capture buffer is full or BIST is running (revision 0x43525802)
-     - The packet is dropped without a trace, as any masked packet. STATUS.loss is not set and no loss mark follows.
+     - The packet is discarded, as any masked packet. STATUS.loss is not set and no loss mark follows.
    * - A mask change while a packet of that channel is being received (revision 0x43525802)
-     - The packet is kept or dropped whole, as its START was judged.
+     - The packet is kept or discarded whole, as its START was judged.

@@ -478,9 +478,11 @@ Each new cell starts at the mean place of the cells it connects to. The placer t
 Clock and chains
 ~~~~~~~~~~~~~~~~
 
-The 112 new flip-flops are in group G3, like the rest of the framer and the register ring. The 56 mask bits sit behind two new clock gates, one for each register, which are opened by a write or during reset like the other configuration gates. Each new gate takes its clock from the group 3 leaf that feeds the neighbouring configuration gate with room for one more pin, and drives its flip-flops through a sg13g2_buf_4 trunk and sg13g2_buf_2 leaves of at most 8 pins, as the tree builder did for those gates. The 56 bits of the framer's masked-packet state join the leaves of the framer's gate that have room within 60 um, or new sg13g2_buf_2 leaves hung where the nearest leaf hangs.
+The 112 new flip-flops are in group G3, like the rest of the framer and the register ring. The 56 mask bits sit behind two new clock gates, one for each register, which are opened by a write or during reset like the other configuration gates. Each new gate takes its clock from the group 3 leaf that feeds the nearest configuration gate of the register ring and has fewer than 8 pins. It drives its flip-flops through a sg13g2_buf_4 trunk and leaves of at most 8 pins, as the tree builder did for those gates. The flip-flops are grouped by halving their set along its longer side, and a leaf whose group spans more than 80 um (half perimeter) is a sg13g2_buf_4, which keeps the clock slew under the 150 ps limit; the others are sg13g2_buf_2. The 56 bits of the framer's masked-packet state join the framer gate's leaves that have fewer than 8 pins within 60 um, or new leaves hung on the branch of the nearest leaf, where that branch has fewer than 8 pins.
 
-Every new flip-flop is a scan flip-flop. Its shift enable comes from a new buffer, one for each group of 8, on the nearest shift enable net. Each chain takes 7 of the new flip-flops into its G3 run, each at the link where it adds the least wire, so the chains grow from 595 to 598 flip-flops to 602 to 605, within 1%.
+An existing clock net that takes a new pin is rerouted and carries more load on a driver that stays as it is, so the arrival at its old flip-flops moves a little. The frozen table lists the new pins as exceptions of the clock tree, and the clock checks, the group edges and both modes' timing are measured again on the ECO design. The ECO stage reports each existing clock net that gained a pin.
+
+Every new flip-flop is a scan flip-flop, and every new gate has a test enable. These 114 shift enable pins take new buffers, one for each group of at most 8, each on the nearest shift enable net with fewer than 8 pins. Each chain takes 7 of the new flip-flops into its G3 run, each at the link where it adds the least wire, so the chains grow from 595 to 598 flip-flops to 602 to 605, within 1%.
 
 Repair and route
 ~~~~~~~~~~~~~~~~
@@ -506,16 +508,16 @@ Timing is repaired on the global routes with the start cells locked and untouche
      - 16
      - a trunk and 4 and 3 leaves behind the new gates, and up to 7 leaves for the framer's new bits
    * - Shift enable buffers
-     - 14
-     - one for each 8 new flip-flops
+     - 15
+     - one for each 8 of the 114 test enable pins
    * - Repair buffers
-     - 350
-     - fanout, slew and hold buffers on the new cones' nets; the trial placement added 354
+     - 400
+     - fanout, slew and hold buffers on the new cones' nets; a trial placement added 354, and the margin allows for changes of the patch's cones
    * - Total
-     - 2,458
+     - 2,509
      - the sign-off goal for cells_added
 
-The dead cones hold about 1,370 cells of the synthesized netlist, and the layout about 1,300 with its buffers. No start cell is moved, so the goal for cells_moved is 0.
+The 1,964 cells of the changed cones are counted in the patched netlist, each cone whole from its sink back to registers, ports, macros and nets that the layout already has. Cones that share logic count it once. They replace the 1,369 cells of the old cones, which the patched netlist partly keeps in other forms, so these counts do not add up to the patched synthesis's total. The dead cones hold about 1,300 cells of the layout with its buffers. No start cell is moved, so the goal for cells_moved is 0.
 
 Timing budget
 -------------

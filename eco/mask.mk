@@ -39,12 +39,12 @@ $(MASK)/1_synth.v: $(MASK)/synth.stamp
 	cp $(MASK)/synth/$(DESIGN).v $@
 
 # the change list: fan-in cones of the registers that the patch changes
-$(MASK)/cones.stamp: $(MASK)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/final.def FORCE
+$(MASK)/cones.stamp: $(MASK)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/final.def $(BUILD)/views/$(DESIGN).v FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^) eco/cones.py
 
 $(MASK)/cones.tcl: $(MASK)/cones.stamp
 	python3 eco/cones.py --liberty $(MASK_LIBERTY) --base $(BUILD)/1_synth.v --patched $(MASK)/1_synth.v \
-		--layout $(BUILD)/final.def --patched-units $(MASK_UNITS) --output $@ --report $(MASK)/cones.txt
+		--layout $(BUILD)/final.def --layout-netlist $(BUILD)/views/$(DESIGN).v --patched-units $(MASK_UNITS) --output $@ --report $(MASK)/cones.txt
 
 # the ECO on the routed and repaired database: new logic, clock, chains and repair placed and routed
 # globally, then routed in detail

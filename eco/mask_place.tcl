@@ -369,6 +369,7 @@ legalize
 # drives its flip-flops through a trunk buffer and leaf buffers, as the other configuration gates do
 set leaf_fanout 8
 set leaf_master [$db findMaster sg13g2_buf_2]
+set wide_leaf_master [$db findMaster sg13g2_buf_4]
 set trunk_master [$db findMaster sg13g2_buf_4]
 set clock_buffers 0
 
@@ -411,20 +412,30 @@ proc new_clock_buffer {master name input x y} {
   return $buffer
 }
 
-# sinks in groups of at most leaf_fanout, nearest first
+# sinks in groups of at most leaf_fanout, halved along the longer side until each group fits
 proc clusters {iterms} {
   global leaf_fanout
-  set left $iterms
-  set groups {}
-  while {[llength $left] > 0} {
-    set seed [lindex $left 0]
-    set at [center [$seed getInst]]
-    set keyed [lmap iterm $left {list [distance $at [center [$iterm getInst]]] $iterm}]
-    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-    lappend groups [lrange $sorted 0 [expr {$leaf_fanout - 1}]]
-    set left [lrange $sorted $leaf_fanout end]
+  if {[llength $iterms] <= $leaf_fanout} {
+    return [expr {[llength $iterms] > 0 ? [list $iterms] : {}}]
   }
-  return $groups
+  set xs [lmap iterm $iterms {lindex [center [$iterm getInst]] 0}]
+  set ys [lmap iterm $iterms {lindex [center [$iterm getInst]] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex [center [$iterm getInst]] $axis] $iterm}]
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  # halves in whole groups, so that no group is left nearly empty
+  set groups [expr {([llength $sorted] + $leaf_fanout - 1) / $leaf_fanout}]
+  set half [expr {($groups / 2) * [llength $sorted] / $groups}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]]] [clusters [lrange $sorted $half end]]]
+}
+
+# a leaf over a wide group takes the stronger buffer, to keep the clock slew under 150 ps
+proc leaf_master {iterms} {
+  global leaf_master wide_leaf_master
+  set xs [lmap iterm $iterms {lindex [center [$iterm getInst]] 0}]
+  set ys [lmap iterm $iterms {lindex [center [$iterm getInst]] 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$span > [ord::microns_to_dbu 80] ? $wide_leaf_master : $leaf_master}]
 }
 
 proc centroid {iterms} {
@@ -439,7 +450,7 @@ proc centroid {iterms} {
 }
 
 proc leaves_for {sinks root} {
-  global leaf_master clock_buffers leaf_fanout
+  global clock_buffers leaf_fanout
   set pending {}
   set leaves [clock_net_leaves $root]
   foreach iterm $sinks {
@@ -460,6 +471,7 @@ proc leaves_for {sinks root} {
       lappend pending $iterm
     } else {
       $iterm connect $best
+      lappend ::clock_joins [list [$best getName] [[$iterm getInst] getName]]
     }
   }
   foreach group [clusters $pending] {
@@ -479,7 +491,10 @@ proc leaves_for {sinks root} {
         set nearest $gap
       }
     }
-    set buffer [new_clock_buffer $leaf_master eco_mask_clock_[incr clock_buffers] $parent $x $y]
+    set buffer [new_clock_buffer [leaf_master $group] eco_mask_clock_[incr clock_buffers] $parent $x $y]
+    if {[dict exists $::start_nets [$parent getName]]} {
+      lappend ::clock_joins [list [$parent getName] [$buffer getName]]
+    }
     foreach iterm $group {
       $iterm connect [[$buffer findITerm X] getNet]
     }
@@ -487,6 +502,7 @@ proc leaves_for {sinks root} {
   }
 }
 
+set clock_joins {}
 set gate_sinks [dict create]
 foreach item $clock_sinks {
   lassign $item inst pin clock
@@ -524,6 +540,7 @@ foreach gate $new_gates {
     error "eco: no clock leaf with room beside the gates of $unit for $name"
   }
   $gate_clock connect $best
+  lappend clock_joins [list [$best getName] [$gate getName]]
   set gated [[$gate findITerm GCLK] getNet]
   set sinks [dict get $gate_sinks [plain_name [$gate getName]]]
   dict unset gate_sinks [plain_name [$gate getName]]
@@ -540,6 +557,13 @@ dict for {gate sinks} $gate_sinks {
   leaves_for $sinks [[[dict get $cuts $gate] findITerm GCLK] getNet]
 }
 puts "eco: $clock_buffers clock buffers added"
+set out [open $report_dir/mask_clock.rpt w]
+puts $out "# existing clock net, new pin"
+foreach join $clock_joins {
+  puts $out [join $join " "]
+}
+close $out
+puts "eco: [llength $clock_joins] new pins on [llength [lsort -unique [lmap join $clock_joins {lindex $join 0}]]] existing clock nets"
 legalize
 
 # shift enable: each group of new flip-flops takes a buffer of its own on the nearest shift enable net
@@ -552,12 +576,19 @@ foreach inst [$block getInsts] {
     lappend old_enables [list [center $inst] [$enable getNet]]
   }
 }
-foreach group [clusters [lmap inst $new_flops {$inst findITerm SCE}]] {
+set enable_pins [lmap inst [concat $new_flops $new_gates] {$inst findITerm SCE}]
+foreach iterm $enable_pins {
+  $iterm disconnect
+}
+foreach group [clusters $enable_pins] {
   lassign [centroid $group] x y
   set best NULL
   set best_distance 0
   foreach item $old_enables {
     lassign $item at net
+    if {[load_count $net] >= $leaf_fanout} {
+      continue
+    }
     set gap [distance $at [list $x $y]]
     if {$best eq "NULL" || $gap < $best_distance} {
       set best $net

@@ -106,7 +106,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2458
+max = 2509
 
 [[goal]]
 figure = "power_mw"
