@@ -615,7 +615,8 @@ while {[gets $chain_file line] >= 0} {
   if {[string match #* $line]} {
     continue
   }
-  lassign $line chain position group name
+  # split by hand, since the names hold backslashes that a Tcl list would drop
+  lassign [split $line " "] chain position group name
   dict lappend chains $chain [list $group $name]
 }
 close $chain_file
@@ -700,7 +701,10 @@ foreach flop $new_flops {
   $after_data connect [[$flop findITerm Q] getNet]
 
   # the member list follows the new order
-  set index [lsearch -index 1 -exact $members [$after getName]]
+  set index [lsearch -exact [lmap member $members {lindex $member 1}] [$after getName]]
+  if {$index < 0} {
+    error "eco: [$after getName] is not on chain $chain"
+  }
   dict set chains $chain [linsert $members $index [list G3 [$flop getName]]]
 }
 set chain_file [open $::env(SCAN_CHAINS_OUT) w]
