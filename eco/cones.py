@@ -435,6 +435,7 @@ def main():
     parser.add_argument('--base', required=True)
     parser.add_argument('--patched', required=True)
     parser.add_argument('--layout', required=True, help='DEF of the layout that the ECO starts from')
+    parser.add_argument('--layout-netlist', required=True, help='Verilog netlist of that layout')
     parser.add_argument('--output', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--width', type=int, default=8192)
@@ -528,13 +529,15 @@ def main():
             elif in_nets and line.startswith('    - '):
                 raw = line.split()[1]
                 layout_nets[raw.replace('\\', '')] = raw
-    # a buffered signal is taken from its source
+    # the layout's own netlist gives the structures, since timing repair rebuilt some of its cones
+    # and kept their net names; a buffered signal is taken from its source
+    layout = Netlist(args.layout_netlist, cells)
     existing = {}
-    ordered = sorted(base.inputs) + sorted(base.driver, key=lambda net:
-                                            re.match(r'sg13g2_buf_', base.instances[base.driver[net][0]]['master']) is not None)
+    ordered = sorted(layout.inputs) + sorted(layout.driver, key=lambda net:
+                                              re.match(r'sg13g2_buf_', layout.instances[layout.driver[net][0]]['master']) is not None)
     for net in ordered:
         if net in layout_nets:
-            existing.setdefault(base.signature(net), layout_nets[net])
+            existing.setdefault(layout.signature(net), layout_nets[net])
 
     def reuse(net):
         if net in patched.driver and not patched.is_cut(patched.driver[net][0]):
