@@ -249,7 +249,7 @@ runs/routed.png: $(BUILD)/routed_picture.stamp
 # a step on the stitched layout is counted as failed, without running, when the flow stops short of it
 CI_BUILD := build/ci
 CI_GROUPS ?= lock,design,bench,mutants,coverage
-CI_STEPS := function flow equivalence early layout chains
+CI_STEPS := function flow equivalence early layout chains mask
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -258,7 +258,7 @@ ci:
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; \
 		start=$$(date +%s); \
-		if [ $$placed = no ] && [ $$step != function ]; then \
+		if [ $$placed = no ] && [ $$step != function ] && [ $$step != mask ]; then \
 			verdict="FAIL  $$step: no stitched layout"; \
 		elif $(MAKE) --no-print-directory ci-$$step; then \
 			verdict="PASS  $$step"; \
@@ -289,6 +289,11 @@ ci-layout: $(SCAN_DIR)/5_stitch.def
 	@grep -h -E '^(PASS|FAIL)' $(CI_BUILD)/check_layout.log
 
 ci-chains: check-chains
+
+# the ECO's patched copy: its bench on the patched rtl
+ci-mask:
+	$(MAKE) --no-print-directory $(MASK)/design.json
+	signoff run signoff/$(MASK_NAME).toml --only lock,design,bench --out $(CI_BUILD)/mask
 
 # sign-off: the command's own run, then the project's checks of the targets that it does not measure
 SIGNOFF_OUT := build/signoff/$(DESIGN)

@@ -144,3 +144,12 @@ signoff-mask-layout:
 	@grep -h -E '^(PASS|FAIL)' $(MASK)/check_layout_final.log
 signoff-mask-views:
 	$(MAKE) views check-views $(MASK_VIEWS)
+
+# the ECO's cells on the routed layout
+.PHONY: mask-picture
+
+mask-picture: runs/eco_mask.png
+
+runs/eco_mask.png: $(MASK)/final.def $(MASK)/9_1_place.odb eco/mask_picture.tcl
+	PICTURE_DEF=$(MASK)/final.def ECO_CELLS=$(MASK_REPORTS)/mask_cells.rpt PICTURE_FILE=$@ \
+		$(VIEWER) eco/mask_picture.tcl >$(MASK)/picture.log 2>&1 || { tail -20 $(MASK)/picture.log; exit 1; }
