@@ -10,6 +10,9 @@ FLOW_HOME ?= /opt/orfs/flow
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 PYTHON_EXE ?= python3
 
+# release 1.1's routed design and GDS, and the ECO of revision 0x43525802 on it
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 
 # a stage that fails, its log checks included, leaves no database behind
@@ -27,8 +30,10 @@ include tools/bist.mk
 include tools/equiv.mk
 include tools/ir.mk
 
-.PHONY: synth floorplan scan pdn place picture cts route eco gds views routed-picture check-spacing \
+.PHONY: all synth floorplan scan pdn place picture cts route eco gds views routed-picture check-spacing \
 	check-hold-buffers signoff clean FORCE
+
+all: $(BUILD)/final.def gds mask
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
