@@ -48,14 +48,15 @@ $(MASK)/cones.tcl: $(MASK)/cones.stamp
 
 # the ECO on the routed and repaired database: new logic, clock, chains and repair placed and routed
 # globally, then routed in detail
-$(MASK)/place.stamp: $(MASK)/cones.tcl $(BUILD)/8_eco.odb $(SCAN_DIR)/scan_chains.txt FORCE
+$(MASK)/place.stamp: $(MASK)/cones.tcl $(BUILD)/8_eco.odb $(SCAN_DIR)/scan_chains.txt $(SCAN_DIR)/scan_groups.txt FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^) eco/mask_place.tcl flow/corners.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) -- $(TOOL_VERSIONS)
 
-$(MASK)/9_1_place.odb $(MASK)/scan_chains.txt &: $(MASK)/place.stamp
+$(MASK)/9_1_place.odb $(MASK)/scan_chains.txt $(MASK)/scan_groups.txt &: $(MASK)/place.stamp
 	mkdir -p $(MASK_REPORTS)
 	CORNERS="slow fast" STAGE_INPUT=$(BUILD)/8_eco.odb STAGE_OUTPUT=$(MASK)/9_1_place.odb \
 		ECO_CHANGES=$(MASK)/cones.tcl SCAN_CHAINS_IN=$(SCAN_DIR)/scan_chains.txt \
-		SCAN_CHAINS_OUT=$(MASK)/scan_chains.txt REPORT_DIR=$(MASK_REPORTS) \
+		SCAN_CHAINS_OUT=$(MASK)/scan_chains.txt SCAN_GROUPS_IN=$(SCAN_DIR)/scan_groups.txt \
+		SCAN_GROUPS_OUT=$(MASK)/scan_groups.txt REPORT_DIR=$(MASK_REPORTS) \
 		$(call run_layout,eco/mask_place.tcl,$(MASK)/9_1_place.log)
 
 $(MASK)/route.stamp: $(MASK)/9_1_place.odb FORCE

@@ -717,6 +717,28 @@ dict for {chain members} $chains {
   }
 }
 close $chain_file
+
+# group list with the new counts
+set group_counts [dict create]
+dict for {chain members} $chains {
+  foreach member $members {
+    dict incr group_counts [list [lindex $member 0] $chain]
+  }
+}
+set groups_in [open $::env(SCAN_GROUPS_IN)]
+set groups_out [open $::env(SCAN_GROUPS_OUT) w]
+while {[gets $groups_in line] >= 0} {
+  if {[string match #* $line]} {
+    puts $groups_out $line
+    continue
+  }
+  lassign $line group clock count shares muxes
+  set group_shares [lmap chain [dict keys $chains] {dict get $group_counts [list $group $chain]}]
+  set total [tcl::mathop::+ {*}$group_shares]
+  puts $groups_out "$group $clock $total [tcl::mathfunc::min {*}$group_shares]-[tcl::mathfunc::max {*}$group_shares] $muxes"
+}
+close $groups_in
+close $groups_out
 puts [format "eco: %d flip-flops stitched, at most %d a chain, %.0f um of chain links added" \
   [dict size $chain_of] $per_chain [ord::dbu_to_microns $scan_wire]]
 legalize
