@@ -147,7 +147,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - M1
      - The ECO adds pins to existing clock nets: each new gate's clock goes on a leaf of the configuration gates, some framer bits join the framer gate's leaves, and new leaves hang on existing branches. Such a net is rerouted with more load on a driver that may not change, so its old flip-flops' arrival moves, and the frozen table's exceptions named only removed cells, new sinks, gates and buffers. A branch that takes a new leaf could also pass the fanout limit of 8.
      - major
-     - A leaf or branch takes a new pin only below 8 pins. The ECO stage reports every existing clock net that gained a pin (37 pins on 27 nets), the frozen table lists the new sinks and buffers as clock tree exceptions, and the plan says that clock checks, group edges and timing are measured again on the ECO design.
+     - No old leaf takes a new flip-flop: new flip-flops get new leaves, hung on branches with fewer than 8 pins, and a new gate joins a leaf with fewer than 8. The ECO stage reports every old clock net that gained a pin (9 pins on 8 nets), the frozen table lists the new sinks and buffers as clock tree exceptions, and the plan says that clock checks, group edges and timing are measured again on the ECO design.
      - The sign-off's clocks, electrical, frozen and slack checks on the ECO design; the project's group spacing check on it.
    * - M2
      - 14 shift enable buffers of 8 pins fill up on the 112 flip-flops and leave the two new gates' test enable pins undriven by them; a buffer on a shift enable net that already has 8 pins breaks the fanout limit.
@@ -167,7 +167,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - M5
      - A mask write that directly follows a read could wait for the read's crossing, by an amount that the specification did not state, so the write's cycle could not be predicted from the ports.
      - minor
-     - The specification states that an access holds the crossing for at most 5 ring cycles, so a write's crossing is never delayed and a read after a write by at most 2 cycles. A simulation of a read and two writes sent back to back showed the crossings 4 cycles long and each write's starting at ring edge 8.
+     - The specification states that an access holds the crossing for at most 5 ring cycles, so a write's crossing is never delayed and a read after a write by at most 2 cycles. A simulation of a read and two writes sent back to back, run once for this review and not kept, showed the crossings 4 cycles long and each write's starting at ring edge 8.
      - The patched bench's same-cycle run; the bench's config run.
    * - M6
      - Two STARTs judged in one cycle from the two lanes cannot both appear on the stream 5 edges later, as the timing rule read.

@@ -478,9 +478,9 @@ Each new cell starts at the mean place of the cells it connects to. The placer t
 Clock and chains
 ~~~~~~~~~~~~~~~~
 
-The 112 new flip-flops are in group G3, like the rest of the framer and the register ring. The 56 mask bits sit behind two new clock gates, one for each register, which are opened by a write or during reset like the other configuration gates. Each new gate takes its clock from the group 3 leaf that feeds the nearest configuration gate of the register ring and has fewer than 8 pins. It drives its flip-flops through a sg13g2_buf_4 trunk and leaves of at most 8 pins, as the tree builder did for those gates. The flip-flops are grouped by halving their set along its longer side, and a leaf whose group spans more than 80 um (half perimeter) is a sg13g2_buf_4, which keeps the clock slew under the 150 ps limit; the others are sg13g2_buf_2. The 56 bits of the framer's masked-packet state join the framer gate's leaves that have fewer than 8 pins within 60 um, or new leaves hung on the branch of the nearest leaf, where that branch has fewer than 8 pins.
+The 112 new flip-flops are in group G3, like the rest of the framer and the register ring. The 56 mask bits sit behind two new clock gates, one for each register, which are opened by a write or during reset like the other configuration gates. Each new gate takes its clock from the group 3 leaf that feeds the nearest configuration gate of the register ring and has fewer than 8 pins. It drives its flip-flops through a sg13g2_buf_4 trunk and leaves of at most 8 pins, as the tree builder did for those gates. The flip-flops are grouped by halving their set along its longer side, and a leaf whose group spans more than 80 um (half perimeter) is a sg13g2_buf_4, which keeps the clock slew under the 150 ps limit; the others are sg13g2_buf_2. The 56 bits of the framer's masked-packet state take new leaves of their own, each hung on the branch of the nearest leaf of the framer gate's tree, where that branch has fewer than 8 pins. No old leaf takes a new flip-flop, because its old flip-flops, among them the stream's port registers, would see their arrival move with the load. A first version that filled old leaves with room put 37 new pins on 27 old clock nets and raised the skew at the port registers from 0.09 to 0.18 ns.
 
-An existing clock net that takes a new pin is rerouted and carries more load on a driver that stays as it is, so the arrival at its old flip-flops moves a little. The frozen table lists the new pins as exceptions of the clock tree, and the clock checks, the group edges and both modes' timing are measured again on the ECO design. The ECO stage reports each existing clock net that gained a pin.
+An old clock net that takes a new pin (a gate or a leaf buffer) is rerouted and carries a little more load on a driver that stays as it is. The frozen table lists the new sinks and buffers as exceptions of the clock tree, and the clock checks, the group edges and both modes' timing are measured again on the ECO design. The ECO stage reports each old clock net that gained a pin.
 
 Every new flip-flop is a scan flip-flop, and every new gate has a test enable. These 114 shift enable pins take new buffers, one for each group of at most 8, each on the nearest shift enable net with fewer than 8 pins. Each chain takes 7 of the new flip-flops into its G3 run, each at the link where it adds the least wire, so the chains grow from 595 to 598 flip-flops to 602 to 605, within 1%.
 
@@ -506,7 +506,7 @@ Timing is repaired on the global routes with the start cells locked and untouche
      - one for each mask register
    * - Clock buffers
      - 16
-     - a trunk and 4 and 3 leaves behind the new gates, and up to 7 leaves for the framer's new bits
+     - a trunk and 4 and 3 leaves behind the new gates, and 7 leaves for the framer's new bits
    * - Shift enable buffers
      - 15
      - one for each 8 of the 114 test enable pins

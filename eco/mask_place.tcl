@@ -364,9 +364,10 @@ proc legalize {} {
 }
 legalize
 
-# clock: a new flip-flop of an old gate joins a leaf of that gate's tree with room, else a new leaf
-# buffer beside it; a new gate joins the nearest leaf of its group's tree that feeds clock gates, and
-# drives its flip-flops through a trunk buffer and leaf buffers, as the other configuration gates do
+# clock: the new flip-flops of an old gate take new leaf buffers, hung where the nearest leaf of that
+# gate's tree hangs, so that no old leaf gains load; a new gate joins the nearest leaf of its group's
+# tree that feeds clock gates, and drives its flip-flops through a trunk buffer and leaf buffers, as
+# the other configuration gates do
 set leaf_fanout 8
 set leaf_master [$db findMaster sg13g2_buf_2]
 set wide_leaf_master [$db findMaster sg13g2_buf_4]
@@ -451,29 +452,8 @@ proc centroid {iterms} {
 
 proc leaves_for {sinks root} {
   global clock_buffers leaf_fanout
-  set pending {}
   set leaves [clock_net_leaves $root]
-  foreach iterm $sinks {
-    set at [center [$iterm getInst]]
-    set best NULL
-    set best_distance 0
-    foreach net $leaves {
-      if {[load_count $net] >= $leaf_fanout} {
-        continue
-      }
-      set gap [distance $at [center [[driver_of $net] getInst]]]
-      if {$gap < [ord::microns_to_dbu 60] && ($best eq "NULL" || $gap < $best_distance)} {
-        set best $net
-        set best_distance $gap
-      }
-    }
-    if {$best eq "NULL"} {
-      lappend pending $iterm
-    } else {
-      $iterm connect $best
-      lappend ::clock_joins [list [$best getName] [[$iterm getInst] getName]]
-    }
-  }
+  set pending $sinks
   foreach group [clusters $pending] {
     lassign [centroid $group] x y
     # the new leaf hangs where an old leaf of this tree hangs, or on the root
