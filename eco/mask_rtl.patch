@@ -103,7 +103,7 @@ index fcd676c..1cf69c8 100644
      .coef_wr_branch         (coef_wr_branch),
      .coef_wr_word           (coef_wr_word),
 diff --git a/rtl/crx_ring_node.sv b/rtl/crx_ring_node.sv
-index 05e0167..52657e8 100644
+index 05e0167..24fceca 100644
 --- a/rtl/crx_ring_node.sv
 +++ b/rtl/crx_ring_node.sv
 @@ -1,5 +1,5 @@
@@ -133,6 +133,14 @@ index 05e0167..52657e8 100644
    assign in_writable = (in_index != INDEX_ID) & (in_index != INDEX_BIST_FAIL) & (in_index != INDEX_SAMPLE_COUNT);
  
    // input events on the frame's slot
+@@ -237,6 +238,7 @@ module crx_ring_node #(
+           slot_ready[s] <= 1'b0;
+ 
+         if (refuse_launch && launch_slot == 1'(s)) begin
++          slot_ready[s] <= 1'b0;
+           slot_done[s] <= 1'b1;
+           slot_status[s] <= STATUS_CORE;
+         end
 diff --git a/rtl/crx_ring_registers.sv b/rtl/crx_ring_registers.sv
 index 21de3da..096186b 100644
 --- a/rtl/crx_ring_registers.sv
