@@ -157,7 +157,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - M3
      - The goal for cells_added allowed 350 repair buffers, below the 354 that the trial placement added, so a repeat of the trial would fail a bound that may not be relaxed. The 1,964 cone cells could not be reconciled with the patched synthesis's total.
      - minor
-     - The allowance is 400 and the goal 2,509. The plan says how the cone cells are counted and why the counts do not add up to the synthesis total.
+     - The allowance is 400 and the goal 2,515 (with the ring node's correction, 1,970 cone cells). The plan says how the cone cells are counted and why the counts do not add up to the synthesis total.
      - The sign-off's goals check on the ECO design.
    * - M4
      - The specification gave the mask write's effect as the seventh core edge after ring edge 8, with at most one cycle later in silicon. With about 1.9 ns of core and 1.1 ns of ring clock latency at the slow corner, a core edge 0.1 ns before ring edge 8 at the ports already samples the new request, and the write lands a cycle early.

@@ -448,7 +448,7 @@ The sign-off's clock latency is then about 1.9 ns for core_clk and 1.1 ns for ad
 ECO of revision 0x43525802
 --------------------------
 
-Revision 0x43525802 adds the capture mask (interface specification, section Capture mask) as an ECO on the routed and repaired database of release 1.1. The release's RTL, constraints and flow stay as they are, so make still builds the release's database, and the ECO builds on it. The RTL, model, case and bench changes are patches in eco/, which make applies to a copy of the sources under build/.
+Revision 0x43525802 adds the capture mask (interface specification, section Capture mask) as an ECO on the routed and repaired database of release 1.1. It also corrects the ring node, which in release 1.1 could still carry out an access that it had refused with status 0x03 near the end of a core reset. The release's RTL, constraints and flow stay as they are, so make still builds the release's database, and the ECO builds on it. The RTL, model, case and bench changes are patches in eco/, which make applies to a copy of the sources under build/.
 
 The patched RTL is synthesized with the release's script and settings. It gives 39,793 cells, 599 more than release 1.1's 39,194. The two netlists are then compared sink by sink, where a sink is an input of a register, clock gate or macro, or an output port. Registers, gates, macros and ports keep their names, but synthesis renames and restructures the logic between them, even in units that the patch does not touch. A sink counts as changed when its fan-in cone differs in structure and holds logic of a patched unit (the capture framer or the register ring), and a solver finds values at which the two cones differ. A cone that differs in structure outside those units has the same function, because their RTL is unchanged. The equivalence check of the final netlist against the patched synthesis proves the result as a whole.
 
@@ -458,12 +458,12 @@ The patched RTL is synthesized with the release's script and settings. It gives 
    * - Sinks
      - Count
    * - Same structure
-     - 20,006
+     - 19,434
    * - Restructured outside the patched units, kept
-     - 2,653
+     - 3,228
    * - Restructured inside them and proved equal, kept
-     - 338
-   * - Changed: framer queue, drop state, occupancy and marks; ring read data; the node's decode, status and ID
+     - 335
+   * - Changed: framer queue, drop state, occupancy and marks; ring read data; the node's decode, status, ID and refusal
      - 254
    * - Inputs of the 114 new registers and clock gates
      - 228
@@ -496,7 +496,7 @@ Timing is repaired on the global routes with the start cells locked and untouche
      - Cells
      - Basis
    * - Logic of the changed cones
-     - 1,964
+     - 1,970
      - change list of the patched synthesis
    * - Flip-flops
      - 112
@@ -514,10 +514,10 @@ Timing is repaired on the global routes with the start cells locked and untouche
      - 400
      - fanout, slew and hold buffers on the new cones' nets; a trial placement added 354, and the margin allows for changes of the patch's cones
    * - Total
-     - 2,509
+     - 2,515
      - the sign-off goal for cells_added
 
-The 1,964 cells of the changed cones are counted in the patched netlist, each cone whole from its sink back to registers, ports, macros and nets that the layout already has. Cones that share logic count it once. They replace the 1,369 cells of the old cones, which the patched netlist partly keeps in other forms, so these counts do not add up to the patched synthesis's total. The dead cones hold about 1,300 cells of the layout with its buffers. No start cell is moved, so the goal for cells_moved is 0.
+The 1,970 cells of the changed cones are counted in the patched netlist, each cone whole from its sink back to registers, ports, macros and nets that the layout already has. Cones that share logic count it once. They replace the 1,369 cells of the old cones, which the patched netlist partly keeps in other forms, so these counts do not add up to the patched synthesis's total. The dead cones hold about 1,300 cells of the layout with its buffers. No start cell is moved, so the goal for cells_moved is 0.
 
 Timing budget
 -------------

@@ -106,7 +106,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2509
+max = 2515
 
 [[goal]]
 figure = "power_mw"
