@@ -13,3 +13,17 @@ gatehouse_crx,setup_slack_ns,0.47087
 gatehouse_crx,synth_cells,39194
 gatehouse_crx,timed_endpoints,49318
 gatehouse_crx,wire_length_um,2.96994e+06
+gatehouse_crx_mask,bench_samples_per_140_cycles,127.993
+gatehouse_crx_mask,cell_area_um2,1.0147e+06
+gatehouse_crx_mask,core_area_um2,4.22318e+06
+gatehouse_crx_mask,die_area_um2,4.48228e+06
+gatehouse_crx_mask,excepted_endpoints,20358
+gatehouse_crx_mask,exceptions,14
+gatehouse_crx_mask,hold_slack_ns,0.071704
+gatehouse_crx_mask,max_delays_ns,7.142
+gatehouse_crx_mask,period_ns,7.142
+gatehouse_crx_mask,power_mw,105.605
+gatehouse_crx_mask,setup_slack_ns,0.39881
+gatehouse_crx_mask,synth_cells,39864
+gatehouse_crx_mask,timed_endpoints,49882
+gatehouse_crx_mask,wire_length_um,3.08601e+06
