@@ -3,6 +3,18 @@ Gatehouse-CRX integration
 
 Gatehouse-CRX is handed to the chip as one hard block, ``gatehouse_crx``, in IHP SG13G2. It holds 13 SRAM macros and about 52,600 cells on Metal1 to TopMetal1, takes its supplies from the chip's TopMetal2 at six taps per net, and has three functional clocks, which are asynchronous to each other, and four scan clocks for the tester. The block was signed off in both modes by the recorded sign-off run named in the README, and figures below name their run. Port behaviour and the register map are specified in the Gatehouse-CRX interface specification, and the design in the Gatehouse-CRX specification.
 
+Releases
+--------
+
+Release 1.2 (revision 0x43525802, read from the ID register) is the current hand-off. It was made as an ECO on release 1.1's routed design, and it keeps release 1.1's outline, pins, pin order, taps, placement and clock tree (Gatehouse-CRX specification, section ECO of revision 0x43525802). For the chip, it differs from release 1.1 in these points:
+
+* The register map has CHANNEL_MASK0 at 0x34 and CHANNEL_MASK1 at 0x38, and ID reads 0x43525802 (interface specification, sections Register map and Capture mask). Both masks reset to all ones, so software written for release 1.1 sees the same stream.
+* The ring node no longer carries out an access that it refused with status 0x03 near the end of a core reset.
+* The chain list has 112 more flip-flops in group G3, 7 on each chain, so the chains hold 602 to 605 flip-flops, and the group list gives G3 2,808 flip-flops, 175 to 176 a chain. The scan ports and waveform are unchanged.
+* Every view is written again from the ECO's routed database, under build/gatehouse_crx_mask, with the same names as release 1.1's under build/gatehouse_crx. The LEF is identical to release 1.1's, byte for byte.
+
+The figures below are release 1.1's where they were measured on it (run record-1.1). Release 1.2's figures from run record-1.2 are in the README and the ECO's run record: receive power 105.61 mW, IR drop 0.47% at the receive load and 0.79% in shift at 1.25 times, group edges at least 2.009 ns at slow, setup +0.399 ns and hold +0.072 ns.
+
 Outline
 -------
 

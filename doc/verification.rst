@@ -234,6 +234,11 @@ The eleven runs take 10.4 s together on a shared machine, against the 40 s that 
 
 The checks were seen to fail on bad inputs: a payload bit flipped in one expected entry of the ble run, an expected entry removed from the oqpsk run, and, against a stand-in for the design, a dropped capture entry and a corrupted payload bit. Before the ADC port's held sample was accounted for, every segment reached the FIR one slot late, and the workload, oqpsk, adc_reset and config runs failed on timestamps and error counts. The shift_mode and chip_errors runs fail on the mutants listed in section Mutants and coverage. The first version of the pause in shift_mode stopped adc_clk before entering shift, and the clock's last edge then replaced a sample that the port had not yet taken, so the run failed on one payload bit of BLE channel 0 with no mutant on. The check in make_cases.py stopped as required when channel 43 was given two inverted chips a symbol instead of three.
 
+Revision 0x43525802
+-------------------
+
+Revision 0x43525802 is verified by the same testbench with the patch eco/mask_bench.patch, which adds the mask run and mask checks to the config, core_reset and ring_reset runs, extends the reference model with the mask, and regenerates the cases (Test chapter, section Capture mask checks). make applies the patch, with the RTL patch and the checks' patch, to a copy of the sources under build/gatehouse_crx_mask/src, and the ECO's sign-off configuration runs the bench there. In run record-1.2 its twelve runs passed on the patched RTL, on the patched synthesis and on the ECO's final netlist (gatesim 24 of 24 items), with 100% of lines and branches covered and mutants at 29 of 30 and 18 of 20; the survivors are 25, 97 and 101 (runs, ECO of revision 0x43525802). The mask run found the ring node's fault that the revision corrects. CI runs the patched bench on every landing.
+
 Mutants and coverage
 --------------------
 

@@ -34,3 +34,8 @@ power-1,as clock-structure with 44 more clock gates on rarely loaded registers (
 scan-side-pads,as power-1; builder's feeds kept; shift pads on the scan clock inputs (commit cbbb86d),sign-off power slack clocks only; power 105.17 mW; skew 0.315 ns,,9549,,,0.446,0.00,,,0.085,,,clock_structure.rst
 record-1.1,as scan-side-pads with review findings C9 to C13 (commit 08a33a6),sign-off PASS with --record (make signoff from a clean checkout); power 105.54 mW,51139,9549,2158553,51.1,0.471,0.00,,,0.054,1,0,signoff.rst
 release-1.1,as record-1.1 (commit 15d6e2b),sign-off PASS under the release bars (make signoff SIGNOFF_FLAGS=--release from a clean checkout); same DEF as record-1.1,51139,9549,2158553,51.1,0.471,0.00,,,0.054,1,0,signoff.rst
+eco-1,release 1.1 routed database with the patched synthesis's cones; change set by structure (592 sinks); new cells at the mean of their connections; no repair,detailed route left 93 violations after 685 s; stopped,,,,,,,-2.348,-341.9,,4605,93,eco_mask.rst
+eco-2,as eco-1 with the change set decided by values and a solver (254 sinks); placer spread among held start cells; repair on global routes,detailed route clean in 4 s; repair legalization moved 112 start cells,52256,9661,,52.1,,,0.484,0.000,0.095,190,0,eco_mask.rst
+eco-3,as eco-2 with start cells locked during repair,sign-off logic timing layout decks: equiv failed (212 registers) and clock slew 176 ps,52256,9661,,,0.419,0.00,,,0.097,,0,eco_mask.rst
+eco-4,as eco-3 with reuse from the layout's netlist and wide leaves on buf_4,sign-off equiv frozen electrical slack clocks passed; port skew 0.177 ns,,9661,,,0.398,0.00,,,0.079,,,eco_mask.rst
+record-1.2,release 1.1 and the ECO of revision 0x43525802 with new leaves only and the ring node's correction (commit a09b063),sign-off PASS with --record for both configurations (make signoff from a clean checkout); ECO power 105.61 mW,52212,9661,1014703,51.5,0.399,0.00,,,0.072,,0,eco_mask.rst

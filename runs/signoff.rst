@@ -311,3 +311,27 @@ which holds the record of run record-1.1, beside the locked limits.
 
 It built the same routed DEF as run record-1.1, byte for byte (sha256 8c6ab38f...), so every figure
 of that section holds for it. The two merged GDS files differ only in the time stamps of their library and cell records (1,372 bytes, all in BGNLIB and BGNSTR records).
+
+Release 1.2 record run
+----------------------
+
+Run record-1.2 was ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit a09b063. make
+built release 1.1 from the checkout, with the same routed DEF as run release-1.1 (sha256 8c6ab38f...),
+signed it off and ran its eleven checks, then built the ECO of revision 0x43525802 on it and signed
+that off with its own configuration and twelve checks. The whole run took 47 minutes.
+
+::
+
+    == release 1.1
+    sign-off command: SIGNOFF PASS gatehouse_crx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    11 passed, 0 failed
+    == revision 0x43525802 (ECO)
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  faults       1 of 1 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    sign-off command: SIGNOFF PASS gatehouse_crx_mask: 31 passed; not applicable: rebuilt, levels, record
+    12 passed, 0 failed
+
+Release 1.1's figures were written again unchanged. The ECO's figures beside release 1.1's, and the
+change that the frozen check counted, are in the ECO's run record (ECO of revision 0x43525802).
