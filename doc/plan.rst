@@ -450,7 +450,7 @@ ECO of revision 0x43525802
 
 Revision 0x43525802 adds the capture mask (interface specification, section Capture mask) as an ECO on the routed and repaired database of release 1.1. It also corrects the ring node, which in release 1.1 could still carry out an access that it had refused with status 0x03 near the end of a core reset. The release's RTL, constraints and flow stay as they are, so make still builds the release's database, and the ECO builds on it. The RTL, model, case and bench changes are patches in eco/, which make applies to a copy of the sources under build/.
 
-The patched RTL is synthesized with the release's script and settings. It gives 39,793 cells, 599 more than release 1.1's 39,194. The two netlists are then compared sink by sink, where a sink is an input of a register, clock gate or macro, or an output port. Registers, gates, macros and ports keep their names, but synthesis renames and restructures the logic between them, even in units that the patch does not touch. A sink counts as changed when its fan-in cone differs in structure and holds logic of a patched unit (the capture framer or the register ring), and a solver finds values at which the two cones differ. A cone that differs in structure outside those units has the same function, because their RTL is unchanged. The equivalence check of the final netlist against the patched synthesis proves the result as a whole.
+The patched RTL is synthesized with the release's script and settings. It gives 39,864 cells, 670 more than release 1.1's 39,194. The two netlists are then compared sink by sink, where a sink is an input of a register, clock gate or macro, or an output port. Registers, gates, macros and ports keep their names, but synthesis renames and restructures the logic between them, even in units that the patch does not touch. A sink counts as changed when its fan-in cone differs in structure and holds logic of a patched unit (the capture framer or the register ring), and a solver finds values at which the two cones differ. A cone that differs in structure outside those units has the same function, because their RTL is unchanged. The equivalence check of the final netlist against the patched synthesis proves the result as a whole.
 
 .. list-table:: Change list (patched synthesis against release 1.1's)
    :header-rows: 1
