@@ -39,3 +39,4 @@ eco-2,as eco-1 with the change set decided by values and a solver (254 sinks); p
 eco-3,as eco-2 with start cells locked during repair,sign-off logic timing layout decks: equiv failed (212 registers) and clock slew 176 ps,52256,9661,,,0.419,0.00,,,0.097,,0,eco_mask.rst
 eco-4,as eco-3 with reuse from the layout's netlist and wide leaves on buf_4,sign-off equiv frozen electrical slack clocks passed; port skew 0.177 ns,,9661,,,0.398,0.00,,,0.079,,,eco_mask.rst
 record-1.2,release 1.1 and the ECO of revision 0x43525802 with new leaves only and the ring node's correction (commit a09b063),sign-off PASS with --record for both configurations (make signoff from a clean checkout); ECO power 105.61 mW,52212,9661,1014703,51.5,0.399,0.00,,,0.072,,0,eco_mask.rst
+release-1.2,as record-1.2 (commit 4186c2a),sign-off PASS under the release bars for both configurations (make signoff SIGNOFF_FLAGS=--release from a clean checkout); same DEFs as record-1.2,52212,9661,1014703,51.5,0.399,0.00,,,0.072,,0,signoff.rst

@@ -335,3 +335,27 @@ that off with its own configuration and twelve checks. The whole run took 47 min
 
 Release 1.1's figures were written again unchanged. The ECO's figures beside release 1.1's, and the
 change that the frozen check counted, are in the ECO's run record (ECO of revision 0x43525802).
+
+Release 1.2 run
+---------------
+
+Run release-1.2 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 4186c2a,
+which holds the record of run record-1.2, beside the locked limits. It took 49 minutes.
+
+::
+
+    == release 1.1
+    PASS  goals        5 of 5 items passed
+    PASS  record       16 of 16 items passed
+    sign-off command: SIGNOFF PASS gatehouse_crx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    11 passed, 0 failed
+    == revision 0x43525802 (ECO)
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  faults       1 of 1 items passed
+    PASS  record       16 of 16 items passed
+    sign-off command: SIGNOFF PASS gatehouse_crx_mask: 32 passed; not applicable: rebuilt, levels
+    12 passed, 0 failed
+
+It built the same routed DEFs as run record-1.2, byte for byte: release 1.1's (sha256 8c6ab38f...) and
+the ECO's (sha256 31d36651...), so every figure of the ECO's run record holds for it.
