@@ -314,7 +314,7 @@ Each trial's core reset also carries a write to CHANNEL_MASK1 (channel 55 disabl
 Results
 ~~~~~~~
 
-The twelve runs first ran on the patched RTL without a correction of the ring node. Eleven passed, and the mask run failed with four errors, one in each trial: the write whose crossing starts in the first core cycle after the reset completed with status 0x03, yet CHANNEL_MASK1 then read the written value 0x007FFFFF. The interface specification allows either outcome there, but status 0x03 must leave no effect. The same happened when core_rst_n rose 30 ns after the crossing had started, where the access must complete with 0x03 and no effect. The ring node marked a refused access done with status 0x03 but left its slot ready, so the access was launched once the core was seen out of reset, and its acknowledge came too late to change the status. The fault lies in the ring node of release 1.1 and does not depend on the mask; release 1.1's bench never starts an access so close to the end of a core reset.
+The twelve runs first ran on the patched RTL without a correction of the ring node. Eleven passed, and the mask run failed with four errors, one in each trial: the write whose crossing starts in the first core cycle after the reset completed with status 0x03, yet CHANNEL_MASK1 then read the written value 0x007FFFFF. The interface specification allows either outcome there, but status 0x03 must leave no effect. The same happened when core_rst_n rose 30 ns after the crossing had started, where the access must complete with 0x03 and no effect. The ring node marked a refused access done with status 0x03 but left its slot ready, so the access was launched once the core was seen out of reset, and its acknowledge came too late to change the status. The fault lies in the ring node of release 1.1 and does not depend on the mask; release 1.1's bench starts only a read that close to the end of a core reset, and a refused read that is carried out later changes nothing that the bench can see.
 
 Revision 0x43525802 corrects it: the ring node also clears the slot when it refuses the access, and the ECO's RTL patch carries that line. With it, the access completes with status 0x03 and no effect, and the twelve runs pass in 11.4 s together, on the patched RTL and in the ECO's own configuration (signoff/gatehouse_crx_mask.toml, ``--only design,bench``) on the patched copy that make builds. The figures below were taken with the correction, before the last rebase of the bench; the sign-off record of the ECO gives those of its own run.
 

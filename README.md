@@ -80,7 +80,7 @@ Open items
 
 Nothing is open in either sign-off configuration (signoff/pending is empty). These weaknesses are known and written down:
 
-* Release 1.1's ring node can carry out an access that it refused with status 0x03, when the access meets the end of a core reset (doc/test.rst, section Capture mask checks). Release 1.2 corrects it; release 1.1's own bench never starts an access that close to a reset, so release 1.1's sign-off does not see it.
+* Release 1.1's ring node can carry out an access that it refused with status 0x03, when the access meets the end of a core reset (doc/test.rst, section Capture mask checks). Release 1.2 corrects it; release 1.1's own bench starts only a read that close to a reset, which leaves nothing to see, so release 1.1's sign-off does not catch it.
 * The ECO's change list takes a sink whose cone synthesis restructured outside the capture framer and the register ring as unchanged, because those units' RTL is unchanged (3,228 sinks); it does not prove them one by one. The sign-off's equivalence and RTL checks of the ECO's final netlist prove the whole design.
 * The ECO added 0.034 ns of skew at the port registers (0.086 to 0.120 ns) and took 0.072 ns of func setup at slow and 0.029 ns of shift hold at fast; no slack fell by 2% of the period (runs/eco_mask.rst).
 * The kit's extra DRC decks are left out of `make signoff` (`[decks] extra_rules = false`, as a release does above 10,000 cells). All six were run on their own on the layouts of release 1.0 and release 1.1 and found nothing (runs/extra_decks.rst); they were not run on release 1.2's layout.
