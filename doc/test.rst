@@ -251,110 +251,3 @@ The results below were taken on a copy of the final netlist (52,494 cells and ma
      - 2 s
 
 The top-level testbench covers the same fault in its bist run, on the RTL and on netlists. After a clean BIST at start-up and a second one while entries are held, that run gives cap1 a cell stuck at one (address 200, bit 21) through the testbench's own model of the two-port macro and runs BIST a third time. It passes only when STATUS shows bist_done and bist_fail and BIST_FAIL reads 0x00001000, cap1 alone, so a comparator gate of cap1 that never opens fails it. In the sign-off command's gate-level check (``--only gatesim -j 4 --out build/tbfault/gatesim``) the run passed on the netlist build/gatehouse_crx/1_synth.v and on the final netlist, from three random starts and from all ones. The model and the way the fault is planted are described in Verification, section Memory model.
-
-Capture mask checks
--------------------
-
-Revision 0x43525802 is checked by the top-level testbench with one more run, +test=mask, and with additions to four of the existing runs. Every run reads ID as 0x43525802. With the mask at its reset value the workload run plays the stimulus and expects the stream of release 1.1, so it still shows that an all-ones mask changes nothing, and it measures the throughput as before.
-
-The reference model (model/crx_model.py) holds the mask as the framer does. Each START is judged by the mask that stands when it reaches the framer, and a packet whose START finds its channel disabled is discarded up to its END. A discarded packet takes no buffer space and sets no loss mark. model/make_cases.py writes the mask that a run sets at start-up into plan words 5 and 6 (CHANNEL_MASK0, CHANNEL_MASK1), and the mask writes of the mask run as events from plan word 64 on. Each event gives its segment, its kind, a channel, an argument and the 56-bit mask. A write placed by sample must lie at least 16 frames (1024 slots) from every START of a channel whose bit it changes, and make_cases.py stops otherwise, so the model and the design agree however the ring crossing falls. The testbench reads the case files from the folder given by +cases=DIR/ (tests/cases/bench/ by default).
-
-Mask run
-~~~~~~~~
-
-BLE_CONFIG allows 3 access-address errors and captures 64 bits (three entries a packet), and OQPSK_CONFIG captures 32 bits (two entries). The run has seven segments.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Segment
-     - Stimulus and mask
-     - Passes when
-   * - 0, masked workload
-     - A BLE packet on channel 0, all 16 802.15.4 channels, then all 40 BLE channels. BLE channels 0, 7, 13, 20, 26, 33 and 39 and 802.15.4 channels 41, 46, 50 and 55 are masked at start-up, so both registers and both lanes are used. The first START, on channel 0, is masked. cap_ready follows its usual pattern.
-     - Every entry matches the model and no entry of a masked channel arrives, while channels 12 and 14 beside channel 13 pass. The gap mark goes on the first entry stored, since the masked START is discarded.
-   * - 1, mid-packet change
-     - Packets on channels 5 and 34 with channel 34 masked. 75 us after their start, with both packets half received, the mask is rewritten to mask channel 5 and enable channel 34. A second pair follows, with 802.15.4 packets on the masked channel 47 and the enabled channel 48 across it. Each discarded packet's START is the last entry of its lane before entries of the other lane arrive, so a framer that loses a lane's discard state while only the other lane is valid keeps part of the packet.
-     - The first packet of channel 5 arrives whole and the first of channel 34 not at all. Of the second pair only channel 34 arrives.
-   * - 2, masked packets at a full buffer
-     - cap_ready is held low and 86 packets on the 36 enabled channels fill the buffer with exactly 258 entries. Packets on the masked channels 3, 17, 29 and 38 follow. Their START and later entries meet the full buffer.
-     - STATUS.loss reads 0 before cap_ready is released, exactly 258 entries come out after the release, and a packet on channel 1 after that carries no loss mark.
-   * - 3 to 6, a mask write meeting a START
-     - Four trials with the same stimulus, which they share in mask_adc.memh, a packet on channel 12 and one on channel 13 10 us later. Trial 3 measures the cycle in which the START of channel 12 is judged. Trials 4, 5 and 6 write CHANNEL_MASK0 with channel 12 disabled so that the write is executed one cycle before, in, and one cycle after that cycle.
-     - Channel 12 is discarded in trial 4 and kept whole in trials 5 and 6, as the rule for a write executed in the judging cycle states. Channel 13 is kept in all four.
-
-STATUS.loss is also read before each trial and at the end of the run, and must be 0.
-
-Each trial starts with a core reset, and the testbench lines the ring clock up with the core clock by stretching one low phase of ring_clk, so that its rising edges fall 2 ns after a core_clk edge (the trial's reference edge). The clocks, the frames and the ADC samples then repeat exactly from trial to trial, and a START is judged at the same edge, counted from the reference edge, in every trial. The trial uses the interface specification's timing in two places:
-
-* A START that reaches an idle stream raises cap_valid at the fifth core edge after the edge that ends its judging cycle. The testbench samples cap_valid at each edge and so first sees it high one edge later, six edges after the judging edge. Trial 3 takes the judging edge from the first START of channel 12 with the mask at all ones.
-* A mask write is executed at the seventh core edge after ring edge 8 of its frame, a count that is exact in a simulation without delays when no core edge coincides with ring edge 8. The testbench stretches ring_clk again so that ring edge 8 falls halfway between the seventh and sixth core edges before the wanted edge.
-
-A trial fails when it cannot construct the meeting. At ring edge 8 the testbench checks the edge's time and the core edge on which the write is then executed. It checks that the START of channel 13, and the START of channel 12 wherever it is kept, are first seen at the edge that trial 3 measured. It checks trial by trial whether channel 12 was kept, against the model, because the four trials give alike entries that the monitor could otherwise match across trials.
-
-Resets and read-back
-~~~~~~~~~~~~~~~~~~~~
-
-Each trial's core reset also carries a write to CHANNEL_MASK1 (channel 55 disabled) whose crossing starts at ring edge 8, 2 ns after core_rst_n rises, in the first core cycle after the reset. Either outcome is allowed there, and the testbench reads CHANNEL_MASK1 back to match it: the new value after status 0x01, the reset value after status 0x03. CHANNEL_MASK0 must read all ones after each core reset, where segment 2 and trial 4 left it with channels disabled.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Added check
-   * - config
-     - CHANNEL_MASK0 and CHANNEL_MASK1 read 0xFFFFFFFF and 0x00FFFFFF after reset and read back two patterns and their inverses. Bits 31 to 24 of CHANNEL_MASK1 read 0 after a write of all ones. ID reads 0x43525802, and 0x3C is the first unmapped address (status 0x02 on read and write). The read of 0x34 now expects a mapped register.
-   * - core_reset
-     - Channels 4 and 37 are masked at start-up. After the core reset both mask registers read their reset values without being written, and the packets of channels 4 and 37 in the next segment are received.
-   * - ring_reset
-     - A mask with eight channels disabled (none with traffic in the run) is set at start-up and reads back unchanged after the seven ring resets.
-   * - every run
-     - ID reads 0x43525802 at start-up.
-
-Results
-~~~~~~~
-
-The twelve runs first ran on the patched RTL without a correction of the ring node. Eleven passed, and the mask run failed with four errors, one in each trial: the write whose crossing starts in the first core cycle after the reset completed with status 0x03, yet CHANNEL_MASK1 then read the written value 0x007FFFFF. The interface specification allows either outcome there, but status 0x03 must leave no effect. The same happened when core_rst_n rose 30 ns after the crossing had started, where the access must complete with 0x03 and no effect. The ring node marked a refused access done with status 0x03 but left its slot ready, so the access was launched once the core was seen out of reset, and its acknowledge came too late to change the status. The fault lies in the ring node of release 1.1 and does not depend on the mask; release 1.1's bench starts only a read that close to the end of a core reset, and a refused read that is carried out later changes nothing that the bench can see.
-
-Revision 0x43525802 corrects it: the ring node also clears the slot when it refuses the access, and the ECO's RTL patch carries that line. With it, the access completes with status 0x03 and no effect, and the twelve runs pass in 11.4 s together, on the patched RTL and in the ECO's own configuration (signoff/gatehouse_crx_mask.toml, ``--only design,bench``) on the patched copy that make builds. The figures below were taken with the correction, before the last rebase of the bench; the sign-off record of the ECO gives those of its own run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Measure
-     - Bar
-     - Result
-   * - Lines, all runs
-     - 90%
-     - 100% (1324 of 1324)
-   * - Branches, all runs
-     - 90%
-     - 100% (495 of 495)
-   * - Mutants drawn over all modules
-     - 26 of 30
-     - 29 of 30, one more proved equivalent (25)
-   * - Mutants drawn in control logic
-     - 14 of 20
-     - 18 of 20 (survivors 97 and 101)
-
-Mutant 101 sets the valid of the O-QPSK lane's entry to 1 where the framer updates the discard state of channel 32. The O-QPSK lane only emits channels 40 to 55, so no input reaches it. A framer that loses either lane's discard state on every channel fails the mask run in segments 0 and 1.
-
-Each new check was seen to fail on a fault made in a copy of the RTL or of the expected entries:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Fault
-     - Result
-   * - a discarded entry counted as a drop (STATUS.loss and the loss mark set)
-     - mask run fails on loss marks in segment 0
-   * - every entry judged by the mask, not only the START
-     - mask run fails on the packets changed in segment 1, and ends at the watchdog
-   * - the framer reads the mask one cycle late
-     - mask run fails in trial 4, where channel 12 is kept
-   * - CHANNEL_MASK0 without its reset
-     - config run fails on the reset value, mask run on CHANNEL_MASK0 after each core reset
-   * - bits 31 to 24 of CHANNEL_MASK1 read 0xA5
-     - config run fails on the width and both read-backs
-   * - the model's outcome of trial 5 inverted (the write taken as executed before the judging)
-     - mask run fails in trial 5 on the kept packet and the gap mark

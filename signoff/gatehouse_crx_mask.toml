@@ -99,7 +99,8 @@ start = "build/gatehouse_crx/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "revision 0x43525802 is an ECO on the routed design of release 1.1: ports, pins, outline, placement and clock tree stay, and only the changed cones, their new registers, gate and clock leaves, and the repair buffers differ"
 
-# the ECO's own bounds (doc/plan.rst, section ECO), and release 1.1's power and clock goals
+# the ECO's own bounds (Gatehouse-CRX specification, section ECO of revision 0x43525802), and
+# release 1.1's power and clock goals
 [[goal]]
 figure = "cells_moved"
 max = 0

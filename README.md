@@ -12,7 +12,7 @@ The picture shows release 1.2's routed layout, with the cells that its ECO added
 Status
 ------
 
-**Release 1.2 is the current hand-off: revision 0x43525802, commit 4186c2a.** It adds a capture mask per channel (registers CHANNEL_MASK0 and CHANNEL_MASK1, interface specification section Capture mask) and corrects the ring node, which in release 1.1 could still carry out an access that it had refused with status 0x03 near the end of a core reset. It was made as an ECO on release 1.1's routed database: release 1.1's RTL, constraints and flow are unchanged, `make` still builds release 1.1's routed DEF byte for byte (sha256 8c6ab38f...), and the ECO is a script on that database, with its RTL, model, case and bench changes as patches in eco/ (doc/plan.rst, section ECO of revision 0x43525802; runs/eco_mask.rst). It has its own sign-off configuration, signoff/gatehouse_crx_mask.toml, with the same locked limits, a [frozen] table that keeps ports, pins, pin order, outline, placement and clock tree, and its own goals.
+**Release 1.2 is the current hand-off: revision 0x43525802, commit 4186c2a.** It adds a capture mask per channel (registers CHANNEL_MASK0 and CHANNEL_MASK1, interface specification section Capture mask) and corrects the ring node, which in release 1.1 could still carry out an access that it had refused with status 0x03 near the end of a core reset. It was made as an ECO on release 1.1's routed database: release 1.1's RTL, constraints and flow are unchanged, `make` still builds release 1.1's routed DEF byte for byte (sha256 8c6ab38f...), and the ECO is a script on that database, with its RTL, model, case and bench changes as patches in eco/ (Gatehouse-CRX specification, section ECO of revision 0x43525802; run record ECO of revision 0x43525802 on release 1.1). It has its own sign-off configuration, signoff/gatehouse_crx_mask.toml, with the same locked limits, a [frozen] table that keeps ports, pins, pin order, outline, placement and clock tree, and its own goals.
 
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 4186c2a (run release-1.2) gave SIGNOFF PASS for release 1.1 and for the ECO, with every project check passing: 11 of 11 on release 1.1 and 12 of 12 on the ECO design. The figures were recorded by run record-1.2 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a09b063), which also passed both. The ECO moved and resized no cell of release 1.1; it added 2,364 cells and removed 1,292.
 
@@ -80,7 +80,7 @@ Open items
 
 Nothing is open in either sign-off configuration (signoff/pending is empty). These weaknesses are known and written down:
 
-* Release 1.1's ring node can carry out an access that it refused with status 0x03, when the access meets the end of a core reset (doc/test.rst, section Capture mask checks). Release 1.2 corrects it; release 1.1's own bench starts only a read that close to a reset, which leaves nothing to see, so release 1.1's sign-off does not catch it.
+* Release 1.1's ring node can carry out an access that it refused with status 0x03, when the access meets the end of a core reset (Verification, section Revision 0x43525802). Release 1.2 corrects it; release 1.1's own bench starts only a read that close to a reset, which leaves nothing to see, so release 1.1's sign-off does not catch it.
 * The ECO's change list takes a sink whose cone synthesis restructured outside the capture framer and the register ring as unchanged, because those units' RTL is unchanged (3,228 sinks); it does not prove them one by one. The sign-off's equivalence and RTL checks of the ECO's final netlist prove the whole design.
 * The ECO added 0.034 ns of skew at the port registers (0.086 to 0.120 ns) and took 0.072 ns of func setup at slow and 0.029 ns of shift hold at fast; no slack fell by 2% of the period (runs/eco_mask.rst).
 * The kit's extra DRC decks are left out of `make signoff` (`[decks] extra_rules = false`, as a release does above 10,000 cells). All six were run on their own on the layouts of release 1.0 and release 1.1 and found nothing (runs/extra_decks.rst); they were not run on release 1.2's layout.
