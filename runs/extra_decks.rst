@@ -109,3 +109,22 @@ whose DEF equals that of run release-1.1, with ``-j 4`` and beside the record an
      - 300
 
 All nine decks are clean on the release 1.1 layout too. The density rules were not run.
+
+Release 1.2
+-----------
+
+The decks were run once more on the ECO's layout of run release-1.2 (final DEF sha256 31d36651...), from
+a copy of signoff/gatehouse_crx_mask.toml with ``extra_rules = true`` and ``patience = 6``, pointed at
+copies of that run's ECO DEF, GDS and patched netlist, as ``signoff run ... --only drc -j 8`` with its
+own output folder:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1297 s
+           pass gds/wires: 0 shapes of the database are missing from the GDS
+           pass gds/cells: 0 cells differ between the GDS and the database
+           pass deck: ran 862 KLayout rules
+   figures: drc_violations=0
+
+Each of the nine report databases (main front end, back end and wells, extra 0 to 5) holds no marker.
+The density rules were not run.

@@ -83,7 +83,7 @@ Nothing is open in either sign-off configuration (signoff/pending is empty). The
 * Release 1.1's ring node can carry out an access that it refused with status 0x03, when the access meets the end of a core reset (Verification, section Revision 0x43525802). Release 1.2 corrects it; release 1.1's own bench starts only a read that close to a reset, which leaves nothing to see, so release 1.1's sign-off does not catch it.
 * The ECO's change list takes a sink whose cone synthesis restructured outside the capture framer and the register ring as unchanged, because those units' RTL is unchanged (3,228 sinks); it does not prove them one by one. The sign-off's equivalence and RTL checks of the ECO's final netlist prove the whole design.
 * The ECO added 0.034 ns of skew at the port registers (0.086 to 0.120 ns) and took 0.072 ns of func setup at slow and 0.029 ns of shift hold at fast; no slack fell by 2% of the period (runs/eco_mask.rst).
-* The kit's extra DRC decks are left out of `make signoff` (`[decks] extra_rules = false`, as a release does above 10,000 cells). All six were run on their own on the layouts of release 1.0 and release 1.1 and found nothing (runs/extra_decks.rst); they were not run on release 1.2's layout.
+* The kit's extra DRC decks are left out of `make signoff` (`[decks] extra_rules = false`, as a release does above 10,000 cells). All six were run on their own on the layouts of release 1.0, release 1.1 and release 1.2 and found nothing (runs/extra_decks.rst).
 * Mutant 97 (one bit of the O-QPSK lane's saved context inverted) survives: the bit is copied an odd number of times between two decisions, so no run can see it, and its proof gave no answer in 15 minutes. Mutant 25 is proved equivalent by the project's own script, which the mutant check does not read. In release 1.2, mutant 101 (the O-QPSK lane's valid held at one in the framer's update of channel 32's discard state) survives, because that lane never carries channel 32. Mutant 103 of release 1.1 (cap1's comparator gate never opening) is now caught by the bench's bist run.
 * The synthesis filter's interpolator leaves an image of about -15 dB for tones half a bin off a channel centre (review finding C2).
 * The 802.15.4 path cannot meet 96 slots with a streaming FFT (review finding R5); its latency is fixed per channel instead.
