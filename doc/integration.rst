@@ -608,14 +608,14 @@ Hand-off views
      - 1.32 V, -40 C
      - 1.32 V, -55 C
 
-The kit has no SRAM Liberty at -40 C, so the fast views take the macros at -55 C. The CDL names the kit's netlists by the paths of the installation that built it, so the chip's LVS must read the same kit or have those paths changed. Sign-off's LVS compared the GDS with the routed netlist and passed in run record-1.1.
+The kit has no SRAM Liberty at -40 C, so the fast views take the macros at -55 C. The CDL names the kit's netlists by the paths of the installation that built it, so the chip's LVS must read the same kit or have those paths changed. Sign-off's LVS compared the GDS with the routed netlist and passed in runs record-1.1 and record-1.2, for both releases.
 
 Not checked
 -----------
 
 These were not run or not judged for the hand-off:
 
-* The kit's extra DRC decks are left out of the sign-off run, as at a release of this size. They were run on their own on the layouts of release 1.0 and release 1.1, all six clean each time (runs, extra DRC decks).
+* The kit's extra DRC decks are left out of the sign-off run, as at a release of this size. They were run on their own on the layouts of release 1.0, release 1.1 and release 1.2, all six clean each time (runs, extra DRC decks).
 * Capture-mode timing (scan_mode 1, scan_en 0) was not signed off.
 * The chain shift and BIST simulations of the final netlist ran without timing. Timing in shift rests on static timing at the slow, typical and fast corners.
 * The tester's peak current in shift was not simulated. The group edge spacing stands in for it.
