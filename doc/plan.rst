@@ -519,6 +519,138 @@ Timing is repaired on the global routes with the start cells locked and untouche
 
 The 1,970 cells of the changed cones are counted in the patched netlist, each cone whole from its sink back to registers, ports, macros and nets that the layout already has. Cones that share logic count it once. They replace the 1,369 cells of the old cones, which the patched netlist partly keeps in other forms, so these counts do not add up to the patched synthesis's total. The dead cones hold about 1,300 cells of the layout with its buffers. No start cell is moved, so the goal for cells_moved is 0.
 
+ECO of release 1.3
+------------------
+
+Release 1.3 prepares the block for fixes in metal alone. It adds spare cells, moves the ID register's revision value onto tie cells, and fills the free sites with decoupling cells, as an ECO on the routed database of release 1.2. It changes no function and moves no cell of release 1.2. From release 1.3 on, the base layers are held, so a later fix can only rewire what this release places. The revision stays 0x43525802. Releases 1.1 and 1.2 are built as before, and this ECO builds on release 1.2's routed database.
+
+Spare cells
+~~~~~~~~~~~
+
+The mix follows what the design's own logic uses and what two typical fixes need. Release 1.2's layout holds, besides buffers and ties, mostly scan flip-flops with reset (9,661 sg13g2_sdfrbpq), inverters (4,719), AND-OR-invert gates (a22oi 4,384, a21oi 2,078), o21ai (3,321), NAND2 and NOR2 (2,844 and 2,820) and XNOR2 and XOR2 (3,565). Synthesis builds its multiplexers from a22oi gates, but a fix is easier to route with a real one, so the island has one sg13g2_mux2_1.
+
+A new register bit with its write decode and read-back needs a flip-flop, a multiplexer that holds or loads it, a NAND2 and an inverter that decode the write from an existing address line and write strobe, and an a22oi and a NAND2 that merge the bit into the read data. One gate added on a valid, such as a qualified stop, needs a NAND2 or NOR2 and an inverter, or a buffer where the net is long. An island therefore holds the cells below. Two flip-flops allow a two-bit field, and the second NAND2, NOR2 and inverter allow both fixes in one island.
+
+.. list-table:: Spare island
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Use in a fix
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - 127.0
+     - register bits, with scan and reset
+   * - sg13g2_mux2_1
+     - 1
+     - 18.1
+     - hold or load of a new bit
+   * - sg13g2_nand2_1
+     - 2
+     - 14.5
+     - write decode, read-back merge
+   * - sg13g2_nor2_1
+     - 2
+     - 14.5
+     - gating of a valid or an enable
+   * - sg13g2_inv_1
+     - 2
+     - 10.9
+     - polarity
+   * - sg13g2_a22oi_1
+     - 1
+     - 10.8
+     - read-back, multiplexing
+   * - sg13g2_a21oi_1
+     - 1
+     - 9.1
+     - AND-OR terms
+   * - sg13g2_o21ai_1
+     - 1
+     - 9.1
+     - OR-AND terms
+   * - sg13g2_xnor2_1
+     - 1
+     - 14.5
+     - compare, parity, inversion under control
+   * - sg13g2_buf_2
+     - 1
+     - 9.1
+     - drive on a long net, a new clock leaf
+   * - sg13g2_tielo
+     - 5
+     - 36.3
+     - hold the 36 inputs, at most 8 on each
+   * - Total
+     - 20
+     - 273.9
+     -
+
+Every input of a spare is tied low by the island's own tie cells. A gate's output then sits at a fixed level, so it does not switch and draws only leakage. Each tie cell drives at most 8 inputs, the kit's fanout limit, and the fifth has 4 free for a fix that needs a constant. The spares' outputs are left open. The spare flip-flops have CLK, D, SD and SCE tied low, so they are never clocked and sit in no clock tree and no chain, and RESET_B tied low, which holds Q at 0. They are not part of any group or chain count, and the chain check leaves them out by name.
+
+The islands sit on a square lattice of 120 um over the core. A lattice square that holds standard cells of release 1.2 gets one island, centred on the cell of the square nearest its centre, and a square with none gets no island. On release 1.2's placement this gives 208 islands, and every standard cell lies within 125 um (Manhattan, centre to centre) of an island. Each island's cells are placed on free sites nearest that centre, largest first, with no start cell moved. Placement and routing can spread an island, so the limit that the spare reach check holds is 150 um for every kind: for each kind of spare, the largest distance from any standard cell of the core to the nearest spare of that kind.
+
+The reach follows from what a metal change can route. A fix that takes a spare adds at most about twice the reach of new wire, 300 um, which is about 55 fF on Metal3 and 0.46 kOhm. That is under a fifth of the 0.3 pF that the X1 cells may drive, and costs well under a nanosecond against the ring's 40 ns or the core's 7.1 ns on a path that has room. Release 1.1's global routing used 17.9% of the routing resource, 25% on Metal2 and 27% on Metal3, and no region above 100%, so a 300 um route finds tracks on Metal2 to Metal5 across any band. A lattice of 100 um would bring the reach to about 100 um for 308 islands, and one of 150 um would leave cells at the die's east edge 208 um from their nearest island.
+
+How a fix uses the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal change removes the wires of the nets that it changes, reconnects pins on the existing cells, and routes those nets again. It never places, moves or removes a cell. A spare's input is taken off its tie net and put on the functional net, and a spare's output is connected to the loads that it must drive.
+
+A new register bit in the ring's register map takes an island near the register file (band N, east of the middle). Its flip-flop's CLK moves from the tie net to the nearest clock leaf of group G3 that has fewer than 8 pins (1,539 of release 1.2's 1,802 leaves have room), or, where none lies within reach, to the island's buffer, which becomes a new leaf on the branch above the nearest leaf. RESET_B moves to the ring domain's synchronized reset net. D takes the multiplexer's output, and the multiplexer selects between Q and the write data bit under the decode, which the NAND2 and inverter form from the existing address decode and write strobe. For the read-back, the a22oi gates the bit with its read select and the NAND2 merges it into the read data bit's OR, in place of the net that drove that input before. For scan, SCE moves to the nearest scan enable net with fewer than 8 pins, and the flip-flop is stitched into its group's run of the nearest chain: the link from flip-flop A to flip-flop B of that group is broken, A's Q drives the spare's SD, and the spare's Q drives B's SD. That chain grows by one, within the 5% limit, and the order rule (a chain passes from a group only to the same or an earlier one) still holds. The shift simulation, the chain check and sign-off then run on the changed layout.
+
+A gate added on an existing net, such as a valid qualified by a new stop condition, takes the nearest NOR2 or NAND2. The net's driver keeps the net, the gate's inputs take that net and the stop signal, and the loads that must see the qualified valid move to a new net from the gate's output. Where the polarity is wrong the island's inverter follows the gate.
+
+Revision ties
+~~~~~~~~~~~~~
+
+The ID register's value comes from a wrapper, crx_revision_tie, with a sg13g2_tiehi and a sg13g2_tielo for each of its 32 bits. The bit's net is on the cell that gives 0x43525802, and the other cell's output is open. Synthesis keeps the cells as instantiated, and the layout places each pair side by side in one row near the ring node's read data registers, so that a metal change moves a bit by rerouting one short net from one cell to its neighbour. The values read through the ring are those of release 1.2.
+
+The wrapper changes the ring node's read logic, which release 1.2 had folded with the constant value. The change list of release 1.2's ECO is made again for this patch, with the 64 tie cells taken as new cells, so that their values are not folded back into logic. It gives 64 changed sinks, the slot data registers of the ring node, whose cones hold 359 new cells and replace 217 cells of release 1.2.
+
+Decoupling
+~~~~~~~~~~
+
+Once the spares and ties are placed, every free site takes the kit's decap cells, sg13g2_decap_8 and sg13g2_decap_4, where four or more sites are free, and plain fill in the gaps of one to three sites. The decap cells are placed before the ECO's detailed route, so that the router sees their Metal1 and keeps its wires clear of it. Release 1.1's route stage placed plain fill only, and states that the decap cells break the Metal1 spacing rule M1.b. A trial that places them after routing on the same layout gives the marker lines, and the run record keeps them with the method chosen. If the decap cells cannot be made clean, plain fill stays and the record lists the markers.
+
+The capacitance of each decap cell is taken from a simulation of the kit's cell netlist with its transistor models, and the record gives the total.
+
+Estimate
+~~~~~~~~
+
+.. list-table:: Cells added by the ECO of release 1.3 (estimate)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+     - Leakage (nW, typical)
+   * - Spare islands, 208 of 20 cells
+     - 4,160
+     - 56,971
+     - 621
+   * - Revision ties
+     - 64
+     - 464
+     - 4
+   * - Logic of the changed cones
+     - 359
+     - 3,500
+     - 35
+   * - Ties and repair buffers of the new cones
+     - 67
+     - 600
+     - 10
+   * - Total
+     - 4,650
+     - 61,535
+     - 670
+
+The 217 old cone cells go, so the standard cells grow by about 59,400 um2, and utilization (cells and macros over the core, fill and decap left out) from 51.5% to about 52.9%. The added leakage is under 0.001 mW, against release 1.2's 0.014 mW of leakage. The decap cells are not in this table, because the sign-off counts them with fill. Their leakage is the kit's Liberty figure, 0.79 nW for each sg13g2_decap_8, so about 140,000 of them add about 0.11 mW. The goal for cells_added is 4,650, the goal for cells_moved is 0, and release 1.1's goals for power, clock power and latency stay.
+
+The ECO's sign-off configuration keeps ports, pins, pin order, outline, placement and clock tree against release 1.2's routed database. The base layers change in this release, so they are not kept. Its exceptions are the removed cells of the old cones, listed by the ECO stage. A trial of a metal-only change on a copy of the result, with a frozen table that also keeps the base layers, proves the method before a release relies on it.
+
 Timing budget
 -------------
 
