@@ -401,3 +401,4 @@ clock-picture: $(ANALYSIS_DEF)
 		>$(ANALYSIS_DIR)/clock_picture.log 2>&1 || { tail -20 $(ANALYSIS_DIR)/clock_picture.log; exit 1; }
 
 include eco/mask.mk
+include eco/spare.mk

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -167,6 +168,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--liberty", action="append")
+    parser.add_argument("--spares", help="name pattern of spare flip-flops, which sit on no chain")
     arguments = parser.parse_args()
 
     failures = []
@@ -188,6 +190,8 @@ def main():
 
     scan_masters = {name for name, cell in cells.items() if cell["scan"]}
     flops = sorted(inst for inst, (master, x, y) in netlist.instances.items() if master in scan_masters)
+    spares = [inst for inst in flops if arguments.spares and fnmatch.fnmatchcase(inst, arguments.spares)]
+    flops = [inst for inst in flops if inst not in set(spares)]
     groups = {flop: scan_group(netlist, flop) for flop in flops}
 
     # count and membership
@@ -202,6 +206,9 @@ def main():
     problems = [f"{inst} is on {count} chains" for inst, count in listed.items() if count > 1]
     problems += [f"{inst} is on no chain" for inst in flops if inst not in listed]
     problems += [f"{inst} is not a scan flip-flop of the layout" for inst in listed if inst not in groups]
+    problems += [f"spare {inst} is on a chain" for inst in spares if inst in listed]
+    if arguments.spares:
+        print(f"note: {len(spares)} spare flip-flops ({arguments.spares}) left out of the chains")
     verdict("membership", problems, f"{len(listed)} listed of {len(flops)} scan flip-flops in the layout")
 
     # groups from the clock multiplexers, against the list

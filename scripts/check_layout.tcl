@@ -405,9 +405,16 @@ proc scan_port_of {net {depth 0}} {
   return ""
 }
 
+# spare flip-flops sit on no chain until a metal change stitches them in
+set spare_cells [expr {[info exists ::env(SPARE_CELLS)] ? $::env(SPARE_CELLS) : ""}]
 set flop_total 0
+set spare_flops 0
 foreach inst $cells {
   if {[is_scan_flop $inst]} {
+    if {$spare_cells ne "" && [string match $spare_cells [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
     incr flop_total
   }
 }
@@ -439,6 +446,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
       lappend chain_problems "$port meets [$inst getName] a second time"
       break
     }
+    if {$spare_cells ne "" && [string match $spare_cells [$inst getName]]} {
+      lappend chain_problems "$port reaches spare [$inst getName]"
+      break
+    }
     dict set on_chain [$inst getName] $index
     incr length
     set tail $inst
@@ -464,6 +475,9 @@ verdict scan_chains [expr {$chains == $chain_count && $off_chain == 0 && $spread
   [format "%d of %d chains from scan_in to scan_out, lengths %d to %d (spread %.1f%%, at most %.0f%%), %d of %d scan flip-flops on no chain%s" \
     $chains $chain_count $shortest $longest $spread $chain_spread_pct $off_chain $flop_total \
     [expr {[llength $chain_problems] ? "; [join [lrange $chain_problems 0 3] {; }]" : ""}]]
+if {$spare_cells ne ""} {
+  puts "note: $spare_flops spare flip-flops ($spare_cells) left out of the chains"
+}
 
 puts [expr {$failures ? "LAYOUT CHECK FAIL ($failures)" : "LAYOUT CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]

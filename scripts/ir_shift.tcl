@@ -49,7 +49,13 @@ if {$load eq "shift"} {
     set_power_activity -pins [get_pins -of_objects $flops -filter "direction == output"] -activity 0.5 -clock $name
     puts [format "group %s: %d scan flip-flops, period %.1f ns" $name [llength $flops] [get_property $clock period]]
   }
-  if {[dict size $grouped] != [llength $scan_flops]} {
+  # spare flip-flops have their clock tied low and never toggle
+  set spare_flops {}
+  if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+    set spare_flops [get_cells -quiet $::env(SPARE_CELLS) -filter "ref_name =~ sg13g2_sdf*"]
+    puts "[llength $spare_flops] spare flip-flops, unclocked, left out"
+  }
+  if {[dict size $grouped] != [llength $scan_flops] - [llength $spare_flops]} {
     error "[dict size $grouped] scan flip-flops in the groups, [llength $scan_flops] in the design"
   }
 

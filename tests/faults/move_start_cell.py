@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Deliberate fault: one cell of release 1.1 moved by a site in the ECO's routed DEF."""
+"""Deliberate fault: one start cell moved by a site in an ECO's routed DEF (release 1.2's by default)."""
 import re
+import sys
 
-path = 'build/gatehouse_crx_mask/final.def'
+path = sys.argv[1] if len(sys.argv) > 1 else 'build/gatehouse_crx_mask/final.def'
 text = open(path).read()
 match = re.search(r'^    - (u_fft64\S+) (sg13g2_\S+) \+ PLACED \( (\d+) (\d+) \)', text, re.M)
 if not match:
