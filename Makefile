@@ -33,7 +33,7 @@ include tools/ir.mk
 .PHONY: all synth floorplan scan pdn place picture cts route eco gds views routed-picture check-spacing \
 	check-hold-buffers signoff clean FORCE
 
-all: $(BUILD)/final.def gds mask
+all: $(BUILD)/final.def gds mask spare
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -254,7 +254,7 @@ runs/routed.png: $(BUILD)/routed_picture.stamp
 # a step on the stitched layout is counted as failed, without running, when the flow stops short of it
 CI_BUILD := build/ci
 CI_GROUPS ?= lock,design,bench,mutants,coverage
-CI_STEPS := function flow equivalence early layout chains mask
+CI_STEPS := function flow equivalence early layout chains mask spare
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -263,7 +263,7 @@ ci:
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; \
 		start=$$(date +%s); \
-		if [ $$placed = no ] && [ $$step != function ] && [ $$step != mask ]; then \
+		if [ $$placed = no ] && [ $$step != function ] && [ $$step != mask ] && [ $$step != spare ]; then \
 			verdict="FAIL  $$step: no stitched layout"; \
 		elif $(MAKE) --no-print-directory ci-$$step; then \
 			verdict="PASS  $$step"; \
@@ -300,6 +300,11 @@ ci-mask:
 	$(MAKE) --no-print-directory $(MASK)/design.json
 	signoff run signoff/$(MASK_NAME).toml --only lock,design,bench --out $(CI_BUILD)/mask
 
+# release 1.3's patched copy: its bench on the patched rtl
+ci-spare:
+	$(MAKE) --no-print-directory $(SPARE)/design.json
+	signoff run signoff/$(SPARE_NAME).toml --only lock,design,bench --out $(CI_BUILD)/spare
+
 # sign-off: the command's own run, then the project's checks of the targets that it does not measure
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
@@ -308,13 +313,15 @@ PROJECT_CHECKS := chains shift bist reset latency context spacing hold-buffers i
 
 .PHONY: $(addprefix signoff-,$(PROJECT_CHECKS))
 
-# release 1.1 and the ECO of revision 0x43525802 on it, each whole even when the other fails
+# release 1.1, the ECO of revision 0x43525802 on it (release 1.2), and release 1.3's ECO on that,
+# each whole even when another fails
 .PHONY: signoff-base
 
 signoff:
 	@status=0; \
 	echo "== release 1.1"; $(MAKE) --no-print-directory signoff-base || status=1; \
-	echo "== revision 0x43525802 (ECO)"; $(MAKE) --no-print-directory signoff-mask || status=1; \
+	echo "== revision 0x43525802 (ECO, release 1.2)"; $(MAKE) --no-print-directory signoff-mask || status=1; \
+	echo "== release 1.3 (ECO)"; $(MAKE) --no-print-directory signoff-spare || status=1; \
 	exit $$status
 
 signoff-base: $(BUILD)/final.def $(BUILD)/$(DESIGN).gds $(VIEW_FILES)

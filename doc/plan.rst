@@ -529,7 +529,7 @@ Spare cells
 
 The mix follows what the design's own logic uses and what two typical fixes need. Release 1.2's layout holds, besides buffers and ties, mostly scan flip-flops with reset (9,661 sg13g2_sdfrbpq), inverters (4,719), AND-OR-invert gates (a22oi 4,384, a21oi 2,078), o21ai (3,321), NAND2 and NOR2 (2,844 and 2,820) and XNOR2 and XOR2 (3,565). Synthesis builds its multiplexers from a22oi gates, but a fix is easier to route with a real one, so the island has one sg13g2_mux2_1.
 
-A new register bit with its write decode and read-back needs a flip-flop, a multiplexer that holds or loads it, a NAND2 and an inverter that decode the write from an existing address line and write strobe, and an a22oi and a NAND2 that merge the bit into the read data. One gate added on a valid, such as a qualified stop, needs a NAND2 or NOR2 and an inverter, or a buffer where the net is long. An island therefore holds the cells below. Two flip-flops allow a two-bit field, and the second NAND2, NOR2 and inverter allow both fixes in one island.
+A new register bit with its write decode and read-back needs a flip-flop, a multiplexer that holds or loads it, a NAND2 that decodes the write from an existing address line and write strobe, and an a22oi, a NAND2 and an inverter that merge the bit into the read data. One gate added on a valid, such as a qualified stop, needs a NAND2 or NOR2 and an inverter, or a buffer where the net is long. An island therefore holds the cells below. It holds one whole register bit and one gate on a valid at once, and its second flip-flop serves a second bit with the multiplexer and a22oi of a neighbouring island.
 
 .. list-table:: Spare island
    :header-rows: 1
@@ -583,22 +583,22 @@ A new register bit with its write decode and read-back needs a flip-flop, a mult
      - 36.3
      - hold the 36 inputs, at most 8 on each
    * - Total
-     - 20
+     - 19
      - 273.9
      -
 
-Every input of a spare is tied low by the island's own tie cells. A gate's output then sits at a fixed level, so it does not switch and draws only leakage. Each tie cell drives at most 8 inputs, the kit's fanout limit, and the fifth has 4 free for a fix that needs a constant. The spares' outputs are left open. The spare flip-flops have CLK, D, SD and SCE tied low, so they are never clocked and sit in no clock tree and no chain, and RESET_B tied low, which holds Q at 0. They are not part of any group or chain count, and the chain check leaves them out by name.
+Every input of a spare is tied low by the island's own tie cells. A gate's output then sits at a fixed level, so it does not switch and draws only leakage. Each tie cell drives at most 8 inputs, the kit's fanout limit, and the fifth has 4 free for a fix that needs a constant. The spares' outputs are left open. The spare flip-flops have CLK, D, SCD and SCE tied low, so they are never clocked and sit in no clock tree and no chain, and RESET_B tied low, which holds Q at 0. They are not part of any group or chain count, and the chain check leaves them out by name. The frozen table lists them as new clock sinks, because the sign-off counts every cell with a clock pin.
 
-The islands sit on a square lattice of 120 um over the core. A lattice square that holds standard cells of release 1.2 gets one island, centred on the cell of the square nearest its centre, and a square with none gets no island. On release 1.2's placement this gives 208 islands, and every standard cell lies within 125 um (Manhattan, centre to centre) of an island. Each island's cells are placed on free sites nearest that centre, largest first, with no start cell moved. Placement and routing can spread an island, so the limit that the spare reach check holds is 150 um for every kind: for each kind of spare, the largest distance from any standard cell of the core to the nearest spare of that kind.
+The islands sit on a lattice of 22 by 14 squares over the core, each about 118 by 116 um. A square that holds standard cells of release 1.2 gets one island, centred on the cell of the square nearest its centre, and a square with none gets no island. On release 1.2's placement this gives 207 islands. Each island's cells are placed on free sites nearest that centre, largest first, with no start cell moved. In a dense spot such as the ring node the flip-flops, 16.8 um wide, find room only 30 to 70 um away, and a sparse square's island sits far from the cells at its edge (square 12,8 holds 7 cells, and its island leaves two of them 160 um away). The stage therefore measures each cell's reach as its distance to an island's centre plus that island's spread, and places a further island at the farthest cell until every cell of the design, the new cones included, lies within 140 um. On release 1.2's placement this adds 10 islands, 217 in all. The spare reach check holds 150 um for every kind: for each kind of spare, the largest distance from any standard cell of the core to the nearest spare of that kind.
 
-The reach follows from what a metal change can route. A fix that takes a spare adds at most about twice the reach of new wire, 300 um, which is about 55 fF on Metal3 and 0.46 kOhm. That is under a fifth of the 0.3 pF that the X1 cells may drive, and costs well under a nanosecond against the ring's 40 ns or the core's 7.1 ns on a path that has room. Release 1.1's global routing used 17.9% of the routing resource, 25% on Metal2 and 27% on Metal3, and no region above 100%, so a 300 um route finds tracks on Metal2 to Metal5 across any band. A lattice of 100 um would bring the reach to about 100 um for 308 islands, and one of 150 um would leave cells at the die's east edge 208 um from their nearest island.
+The reach follows from what a metal change can route. A fix that takes a spare adds at most about twice the reach of new wire, 300 um, which is about 55 fF on Metal3 and 0.46 kOhm. That is under a fifth of the 0.3 pF that the X1 cells may drive. At the slow corner a sg13g2_nor2_1 with 65 fF of wire and load rises in about 0.7 ns with a 0.84 ns slew, so a fix at full reach costs about 1 ns with the slower edge at the next cell. A path with less slow-corner slack than that takes the island's buffer or a nearer island. Release 1.1's global routing used 17.9% of the routing resource, 25% on Metal2 and 27% on Metal3, and no region above 100%, so a 300 um route finds tracks on Metal2 to Metal5 across any band. A lattice of about 100 um would bring the reach to about 100 um for 308 islands, and one of about 150 um would leave cells at the south edge 196 to 212 um from their nearest island.
 
 How a fix uses the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A metal change removes the wires of the nets that it changes, reconnects pins on the existing cells, and routes those nets again. It never places, moves or removes a cell. A spare's input is taken off its tie net and put on the functional net, and a spare's output is connected to the loads that it must drive.
 
-A new register bit in the ring's register map takes an island near the register file (band N, east of the middle). Its flip-flop's CLK moves from the tie net to the nearest clock leaf of group G3 that has fewer than 8 pins (1,539 of release 1.2's 1,802 leaves have room), or, where none lies within reach, to the island's buffer, which becomes a new leaf on the branch above the nearest leaf. RESET_B moves to the ring domain's synchronized reset net. D takes the multiplexer's output, and the multiplexer selects between Q and the write data bit under the decode, which the NAND2 and inverter form from the existing address decode and write strobe. For the read-back, the a22oi gates the bit with its read select and the NAND2 merges it into the read data bit's OR, in place of the net that drove that input before. For scan, SCE moves to the nearest scan enable net with fewer than 8 pins, and the flip-flop is stitched into its group's run of the nearest chain: the link from flip-flop A to flip-flop B of that group is broken, A's Q drives the spare's SD, and the spare's Q drives B's SD. That chain grows by one, within the 5% limit, and the order rule (a chain passes from a group only to the same or an earlier one) still holds. The shift simulation, the chain check and sign-off then run on the changed layout.
+A new register bit in the register map takes an island beside the register file, which runs on core_clk in group G3 and lies in band C, at x 660 to 1045 um and y 718 to 1013 um. The ring node beside it runs on ring_clk, so a fix must take its clock and reset from the register file's own domain, never from the nearest leaf. Where the bit joins an existing register, its CLK moves from the tie net to that register's gated leaf, if the leaf has fewer than 8 pins, and the register's clock gate does the write enable. A bit of a new register takes one of the 16 free-running G3 leaves with room, which lie at x 580 to 1000 um and y 665 to 937 um, and a multiplexer that holds or loads it. Where no leaf with room lies within reach, the island's buffer becomes a new leaf on the branch above the nearest one. RESET_B moves from the tie net to a net of the G3 core reset (rst_g3_n) with fewer than 8 pins. The write decode is a NAND2 of the existing address decode and write strobe, active low, which drives the multiplexer's select with Q on input 1 and the write data bit on input 0. The read data bit is a NAND of inverted terms, so the a22oi forms the new term, inverted, from the bit and its read select, and a NAND2 and an inverter form its AND with the inverted term that drove one input of that NAND before, in its place. One island thus holds one whole bit, and a field of two bits takes the multiplexer and a22oi of a second island, or an a21oi in place of the a22oi. The xnor2 with one input tied low serves as a further inverter. For scan, SCE moves to the nearest scan enable net with fewer than 8 pins, and the flip-flop is stitched into its group's run of the nearest chain: the link from flip-flop A to flip-flop B of that group is broken, A's Q drives the spare's SCD, and the spare's Q drives B's SCD. That chain grows by one, within the 5% limit, and the order rule (a chain passes from a group only to the same or an earlier one) still holds. The crossings check, the shift simulation, the chain check and sign-off then run on the changed layout.
 
 A gate added on an existing net, such as a valid qualified by a new stop condition, takes the nearest NOR2 or NAND2. The net's driver keeps the net, the gate's inputs take that net and the stop signal, and the loads that must see the qualified valid move to a new net from the gate's output. Where the polarity is wrong the island's inverter follows the gate.
 
@@ -626,10 +626,10 @@ Estimate
      - Cells
      - Area (um2)
      - Leakage (nW, typical)
-   * - Spare islands, 208 of 20 cells
-     - 4,160
-     - 56,971
-     - 621
+   * - Spare islands, 217 of 19 cells
+     - 4,123
+     - 59,436
+     - 648
    * - Revision ties
      - 64
      - 464
@@ -639,15 +639,15 @@ Estimate
      - 3,500
      - 35
    * - Ties and repair buffers of the new cones
-     - 67
-     - 600
-     - 10
+     - 100
+     - 900
+     - 15
    * - Total
-     - 4,650
-     - 61,535
-     - 670
+     - 4,646
+     - 64,300
+     - 702
 
-The 217 old cone cells go, so the standard cells grow by about 59,400 um2, and utilization (cells and macros over the core, fill and decap left out) from 51.5% to about 52.9%. The added leakage is under 0.001 mW, against release 1.2's 0.014 mW of leakage. The decap cells are not in this table, because the sign-off counts them with fill. Their leakage is the kit's Liberty figure, 0.79 nW for each sg13g2_decap_8, so about 140,000 of them add about 0.11 mW. The goal for cells_added is 4,650, the goal for cells_moved is 0, and release 1.1's goals for power, clock power and latency stay.
+The 217 old cone cells go, so the standard cells grow by about 61,900 um2, and utilization (cells and macros over the core, fill and decap left out) from 51.5% to about 53.0%. The added leakage is under 0.001 mW, against release 1.2's 0.014 mW of leakage. The decap cells are not in this table, because the sign-off counts them with fill. Their leakage is the kit's Liberty figure, 0.79 nW for each sg13g2_decap_8, so about 140,000 of them add about 0.11 mW. The goal for cells_added is 4,646, the goal for cells_moved is 0, and release 1.1's goals for power, clock power and latency stay.
 
 The ECO's sign-off configuration keeps ports, pins, pin order, outline, placement and clock tree against release 1.2's routed database. The base layers change in this release, so they are not kept. Its exceptions are the removed cells of the old cones, listed by the ECO stage. A trial of a metal-only change on a copy of the result, with a frozen table that also keeps the base layers, proves the method before a release relies on it.
 

@@ -9,7 +9,11 @@ SPARE_UNITS := u_register_ring
 
 .PHONY: spare
 
-spare: $(SPARE)/final.def $(SPARE)/$(DESIGN).gds
+spare: $(SPARE)/final.def $(SPARE)/$(DESIGN).gds $(SPARE)/scan_chains.txt $(SPARE)/scan_groups.txt
+
+# the chains and groups are release 1.2's, since no spare joins a chain
+$(SPARE)/scan_%.txt: $(MASK)/scan_%.txt
+	cp $< $@
 
 # the patched copy: release 1.2's patches, then this release's
 $(SPARE)/src.stamp: FORCE
@@ -32,8 +36,11 @@ $(SPARE)/1_synth.v: $(SPARE)/synth.stamp
 	cp $(SPARE)/synth/$(DESIGN).v $@
 
 # the change list of the patch, with the revision ties as new cells
-$(SPARE)/cones.stamp: $(SPARE)/1_synth.v $(MASK)/1_synth.v $(MASK)/final.def $(MASK)/views/$(DESIGN).v FORCE
-	@scripts/stamp $@ $(filter-out FORCE,$^) eco/cones.py eco/revision_cones.py
+# release 1.2's layout netlist must be the one of its routed database, so its views are brought up
+# to date first
+$(SPARE)/cones.stamp: $(SPARE)/1_synth.v $(MASK)/1_synth.v $(MASK)/final.def FORCE
+	@$(MAKE) --no-print-directory mask-views >$(SPARE)/mask_views.log 2>&1 || { tail -20 $(SPARE)/mask_views.log; exit 1; }
+	@scripts/stamp $@ $(filter-out FORCE,$^) $(MASK)/views/$(DESIGN).v eco/cones.py eco/revision_cones.py
 
 $(SPARE)/cones.tcl: $(SPARE)/cones.stamp
 	python3 eco/revision_cones.py --liberty $(MASK_LIBERTY) --base $(MASK)/1_synth.v --patched $(SPARE)/1_synth.v \
@@ -93,7 +100,7 @@ SPARE_CHECKS := except reach $(PROJECT_CHECKS)
 
 .PHONY: signoff-spare $(addprefix signoff-spare-,$(SPARE_CHECKS))
 
-signoff-spare: $(SPARE)/final.def $(SPARE)/$(DESIGN).gds spare-views
+signoff-spare: spare spare-views
 	@passed=0; failed=0; \
 	signoff run signoff/$(SPARE_NAME).toml --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) >$(SPARE)/signoff.log 2>&1; \
 	grep -E '^(PASS|OPEN|FAIL|N/A) ' $(SPARE)/signoff.log; \
@@ -119,11 +126,11 @@ signoff-spare-reach:
 	python3 scripts/spare_reach.py --def $(SPARE)/final.def --kinds $(SPARE_KINDS) --limit $(SPARE_REACH_UM) \
 		--report $(SPARE)/spare_reach.txt
 signoff-spare-chains:
-	python3 scripts/check_chains.py --chains $(MASK)/scan_chains.txt --def $(SPARE)/final.def --spares '$(SPARE_CELLS)' \
+	python3 scripts/check_chains.py --chains $(SPARE)/scan_chains.txt --def $(SPARE)/final.def --spares '$(SPARE_CELLS)' \
 		> $(SPARE)/check_chains.log 2>&1 || { cat $(SPARE)/check_chains.log; exit 1; }
 	@tail -1 $(SPARE)/check_chains.log
 signoff-spare-shift:
-	$(MAKE) check-shift SCAN_NETLIST=$(SPARE_NETLIST) SCAN_CHAINS=$(MASK)/scan_chains.txt SHIFT_DIR=$(SPARE)/netsim
+	$(MAKE) check-shift SCAN_NETLIST=$(SPARE_NETLIST) SCAN_CHAINS=$(SPARE)/scan_chains.txt SHIFT_DIR=$(SPARE)/netsim
 signoff-spare-bist:
 	$(MAKE) check-bist BIST_NETLIST=$(SPARE_NETLIST) NETSIM_DIR=$(SPARE)/netsim \
 		BIST_BENCH="$(SPARE_CHECK_HOSTS) $(SPARE_SRC)/tests/bist/bist_netlist_tb.sv"
@@ -147,3 +154,12 @@ signoff-spare-layout:
 	@grep -h -E '^(PASS|FAIL|note)' $(SPARE)/check_layout_final.log
 signoff-spare-views:
 	$(MAKE) views check-views $(SPARE_VIEWS)
+
+# the ECO's cells and every macro's name on the routed layout
+.PHONY: spare-picture
+
+spare-picture: runs/eco_spare.png
+
+runs/eco_spare.png: $(SPARE)/final.def $(SPARE)/10_1_place.odb eco/spare_picture.tcl
+	PICTURE_DEF=$(SPARE)/final.def ECO_CELLS=$(SPARE_REPORTS)/spare_cells.rpt PICTURE_FILE=$@ \
+		$(VIEWER) eco/spare_picture.tcl >$(SPARE)/picture.log 2>&1 || { tail -20 $(SPARE)/picture.log; exit 1; }

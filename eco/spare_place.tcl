@@ -436,16 +436,18 @@ set island {
 set tie_fanout 8
 set spares [list]
 set spare_ties [list]
-foreach key [lsort -dictionary [dict keys $anchors]] {
-  lassign $key column row
-  lassign [dict get $anchors $key] gap x y
-  set prefix [format "spare_x%02d_y%02d" $column $row]
+
+# one island on the free sites nearest x y, largest cells first; gives the farthest cell's distance
+proc place_island {prefix x y} {
+  global island tie_fanout spares spare_ties block db
   set pins [list]
+  set members [list]
   foreach {kind master count} $island {
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_${kind}_$index]
       place_at $inst $x $y
       lappend spares $inst
+      lappend members $inst
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           lappend pins $iterm
@@ -453,20 +455,79 @@ foreach key [lsort -dictionary [dict keys $anchors]] {
       }
     }
   }
+
   # every input low, at most tie_fanout on a tie cell
   set ties [expr {([llength $pins] + $tie_fanout - 1) / $tie_fanout}]
   for {set index 0} {$index < $ties} {incr index} {
     set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tielo_$index]
     place_at $tie $x $y
     lappend spare_ties $tie
+    lappend members $tie
     set net [odb::dbNet_create $block ${prefix}_tie_$index]
     [$tie findITerm L_LO] connect $net
     foreach iterm [lrange $pins [expr {$index * $tie_fanout}] [expr {($index + 1) * $tie_fanout - 1}]] {
       $iterm connect $net
     }
   }
+  set spread 0
+  foreach inst $members {
+    set spread [expr {max($spread, [distance [center $inst] [list $x $y]])}]
+  }
+  return $spread
 }
-puts "eco: [dict size $anchors] spare islands, [llength $spares] spare cells and [llength $spare_ties] tie cells"
+
+set islands [dict create]
+foreach key [lsort -dictionary [dict keys $anchors]] {
+  lassign $key column row
+  lassign [dict get $anchors $key] gap x y
+  dict set islands $key [list $x $y [place_island [format "spare_x%02d_y%02d" $column $row] $x $y]]
+}
+
+# every cell of the design, new cones included, must reach each kind of spare within island_reach;
+# an island reaches a cell by the cell's distance to its place and its own spread, and a cell that
+# no island reaches so, as at a sparse square's edge or where a dense spot spread an island, takes an
+# island of its own at the farthest such cell
+set island_reach [ord::microns_to_dbu 140]
+set points [list]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [string match CORE* [[$inst getMaster] getType]] && ![[$inst getMaster] isFiller] &&
+      ![string match spare_x* [$inst getName]]} {
+    lappend points [center $inst]
+  }
+}
+set nearest [lrepeat [llength $points] -1]
+proc closer {x y spread} {
+  global points nearest
+  set index 0
+  foreach point $points {
+    set gap [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) + $spread}]
+    if {[lindex $nearest $index] < 0 || $gap < [lindex $nearest $index]} {
+      lset nearest $index $gap
+    }
+    incr index
+  }
+}
+dict for {key item} $islands {
+  closer {*}$item
+}
+set extra 0
+while {1} {
+  set worst [tcl::mathfunc::max {*}$nearest]
+  if {$worst <= $island_reach} {
+    break
+  }
+  lassign [lindex $points [lsearch -exact -integer $nearest $worst]] x y
+  set column [expr {min($columns - 1, int(($x - [$core xMin]) / $step_x))}]
+  set row [expr {min($lattice_rows - 1, int(($y - [$core yMin]) / $step_y))}]
+  set prefix [format "spare_x%02d_y%02d%c" $column $row [expr {97 + $extra}]]
+  set spread [place_island $prefix $x $y]
+  dict set islands [list $column $row $extra] [list $x $y $spread]
+  incr extra
+  closer $x $y $spread
+}
+puts [format "eco: %d lattice islands and %d more at far cells; every cell within %.0f um of each kind" \
+  [expr {[dict size $islands] - $extra}] $extra [ord::dbu_to_microns [tcl::mathfunc::max {*}$nearest]]]
+puts "eco: [dict size $islands] spare islands, [llength $spares] spare cells and [llength $spare_ties] tie cells"
 global_connect
 
 # nets whose pins changed or moved lose their wires, and are routed again

@@ -110,7 +110,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 4650
+max = 4646
 
 [[goal]]
 figure = "power_mw"
