@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan and the requirements added cases S1 to S3. The later changes to the architecture (clock gates on the channelizer, the FFT's group split, the synthesis filter's interpolator, the FIFO reset handshake and the BIST comparators) were reviewed in the same way and gave C1 to C4. The tester's stagger of 2.5 ns in place of 2.0 ns was reviewed in the same way and gave C5 to C8. The clock distribution of release 1.1 and the clock gates on rarely loaded registers were read by one reviewer against the requirements and the plan, with a four-state simulation of the old and new RTL side by side, and gave C9 to C13. The capture mask of revision 0x43525802 (the interface specification) and the plan's ECO section were read by one reviewer against the requirements, with no RTL, scripts or runs, and gave M1 to M7. Every finding changed the plan or the specification, and each is covered by the test or run named below.
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan and the requirements added cases S1 to S3. The later changes to the architecture (clock gates on the channelizer, the FFT's group split, the synthesis filter's interpolator, the FIFO reset handshake and the BIST comparators) were reviewed in the same way and gave C1 to C4. The tester's stagger of 2.5 ns in place of 2.0 ns was reviewed in the same way and gave C5 to C8. The clock distribution of release 1.1 and the clock gates on rarely loaded registers were read by one reviewer against the requirements and the plan, with a four-state simulation of the old and new RTL side by side, and gave C9 to C13. The capture mask of revision 0x43525802 (the interface specification) and the plan's ECO section were read by one reviewer against the requirements, with no RTL, scripts or runs, and gave M1 to M7. The plan's section ECO of release 1.3 (spare cells, revision ties and decoupling) was read by one reviewer against the requirements, with release 1.2's layout and a first trial layout of the ECO at hand, and gave P1 to P6. Every finding changed the plan or the specification, and each is covered by the test or run named below.
 
 .. list-table::
    :header-rows: 1
@@ -184,4 +184,37 @@ The reviewers also checked and found sound the macro area (1.16 mm\ :sup:`2`) an
 
 The reviewer of C9 to C13 also found sound every one of the 44 new gate enables against its register's old load condition, cycle for cycle over 420,000 core cycles with random core and ADC resets, about 26,000 ring accesses and about 1,000 BIST starts, the scan enable on every new gate, the enable timing (at least 1.56 ns of setup at slow and 0.26 ns of hold at fast), the power of the gated flip-flops (3.81 mW before, 0.57 mW after) and the clock plan's counts, latencies and group edges against the runs.
 
+   * - P1
+     - The islands do not reach every cell within the plan's figure. Square 12,8 holds only 7 cells, so its island sits at its lowest cell and leaves two cells 160 um away, and in the ring node's dense area the flip-flops of an island find room only 30 to 70 um from its centre. On the first trial layout the reach check failed for six kinds, mux2 at 167.5 um.
+     - serious
+     - The stage measures each cell's reach as its distance to an island's centre plus that island's spread, and places a further island at the farthest cell until every cell, the new cones included, lies within 140 um (10 more islands, 217 in all). The plan's figures for the lattice are corrected.
+     - The spare reach check in `make signoff`, at 150 um for every kind, and its fault (the west islands removed) in runs/eco_spare.rst.
+   * - P2
+     - The worked register bit took the nearest G3 leaf and the ring's reset. The register file runs on core_clk, and the leaves with room beside it are mostly the ring node's ring_clk leaves or clock-gated leaves of other registers (coefficient word 0), so the new bit would form an unlisted crossing, or load only when another register is written. A ring reset would also clear a core setting.
+     - serious
+     - The plan takes the clock from the register's own gated leaf when the bit joins an existing register, or from one of the 16 free-running G3 leaves by the register file, and the reset from the G3 core reset, and places the register file in band C.
+     - The crossings check and sign-off of any metal change that takes a spare flip-flop; no such change has been made yet.
+   * - P3
+     - The frozen check counts every cell with a clock pin as a clock sink, so the 434 spare flip-flops fail keep clock_tree as added sinks.
+     - minor
+     - The frozen table lists the spare flip-flops by name (spare_x*_sdfrbpq_*), with the reason.
+     - Sign-off frozen of release 1.3.
+   * - P4
+     - The island table's rows add up to 19 cells, not 20, so the estimate was 208 cells too high, and the scan data pin is SCD, not SD.
+     - minor
+     - Table, estimate and goal corrected (4,646 cells added, with the islands of P1).
+     - Sign-off goals, cells_added.
+   * - P5
+     - The read-back recipe put a NAND2 of the new inverted term in place of an input of the read data's NAND, whose inputs are themselves inverted terms. That gives the wrong polarity and breaks every existing read of that bit even with the new bit at 0. One island then has too few multiplexers and a22oi gates for the two-bit field that the plan claimed.
+     - minor
+     - The merge is an AND (NAND2 and inverter) of the new inverted term with the old one, the write decode drops its inverter by swapping the multiplexer's inputs, and one island holds one whole bit.
+     - The equivalence check of a metal change against its patched RTL; no such change has been made yet.
+   * - P6
+     - A NOR2 at full reach, driving 300 um of wire and its loads (65 fF) at the slow corner, rises in 0.71 ns with a 0.84 ns slew, about 1 ns with the slower edge at the next cell, against the plan's claim of well under a nanosecond and release 1.2's 0.40 ns of setup slack.
+     - minor
+     - The plan states that a fix at full reach needs about 1 ns of slow-corner slack, and that a tighter path takes the island's buffer or a nearer island.
+     - Sign-off timing of each metal change.
+
 The reviewer of M1 to M7 also found sound the mapping of channels to mask bits, the same-cycle rule worked through the stated edges (a START judged in the cycle of the write is stored and appears from that write's edge plus 5), the outcomes for a masked START with the buffer full, during BIST, with a gap or loss mark waiting, from both lanes in one cycle and near each reset alone, the plan's count of new flip-flops, the chain lengths after the ECO (602 to 605), group G3's share of the flip-flops and the IR figure.
+
+The reviewer of P1 to P6 also found sound the counts of release 1.2's cells by kind, the island's tie fanout (36 inputs on five tie cells), the utilization of about 53% and the decap leakage against the power goal, the decap cells placed ahead of the detailed route (the trial's router check ended with no violation), the spare flip-flops' tied pins against the constrained, crossings and structure checks, the 64 revision ties through synthesis, the clock leaves with room, and the chain length after a stitch (606 at most).
