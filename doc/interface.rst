@@ -3,7 +3,7 @@ Gatehouse-CRX interface specification
 
 Gatehouse-CRX takes 6-bit complex samples from an ADC on adc_clk, is configured over a register ring on ring_clk, and sends capture entries for every detected BLE and IEEE 802.15.4 packet as a 32-bit valid/ready stream on core_clk. This document gives everything that can be seen at the ports and in the registers. Internal timing is given only where the ports depend on it.
 
-Two revisions are specified. Revision 0x43525801 is release 1.1. Revision 0x43525802 (release 1.2) adds a capture mask with one bit per channel, in the registers CHANNEL_MASK0 and CHANNEL_MASK1, and changes nothing else. With the mask at its reset value of all ones, revision 0x43525802 gives the same stream as revision 0x43525801 for the same input, so software written for revision 0x43525801 sees no difference except the ID value. Where this document gives a rule for revision 0x43525802 alone, it says so.
+Two revisions are specified. Revision 0x43525801 is release 1.1. Revision 0x43525802 (release 1.2) adds a capture mask with one bit per channel, in the registers CHANNEL_MASK0 and CHANNEL_MASK1, and changes nothing else. With the mask at its reset value of all ones, revision 0x43525802 gives the same stream as revision 0x43525801 for the same input, so software written for revision 0x43525801 sees no difference except the ID value. Where this document gives a rule for revision 0x43525802 alone, it says so. Release 1.3 adds spare cells and decoupling and keeps revision 0x43525802 with no change of function.
 
 Ports
 -----
@@ -221,7 +221,7 @@ Addresses are byte addresses of 32-bit registers. Unlisted bits read as 0 and ar
      - read
      - 31:0
      - 0x43525802
-     - revision: 0x43525801 in release 1.1, 0x43525802 in release 1.2
+     - revision: 0x43525801 in release 1.1, 0x43525802 in releases 1.2 and 1.3; in release 1.3 each bit comes from a tie cell, so a metal change can set a new value
    * - 0x04
      - CONTROL
      - read, write

@@ -142,7 +142,7 @@ signoff-spare-latency:
 signoff-spare-context:
 	$(MAKE) check-context RTL_FILES="$(SPARE_RTL)" CHECK_BUILD=$(SPARE)/checks CHECK_HOSTS="$(SPARE_CHECK_HOSTS)"
 signoff-spare-spacing:
-	$(MAKE) check-spacing $(SPARE_VIEWS) CHECK_LOGS=$(SPARE)
+	SPARE_CELLS='$(SPARE_CELLS)' $(MAKE) check-spacing $(SPARE_VIEWS) CHECK_LOGS=$(SPARE)
 signoff-spare-hold-buffers:
 	$(MAKE) check-hold-buffers FINAL_ODB=$(SPARE)/10_2_route.odb CHECK_LOGS=$(SPARE)
 signoff-spare-ir-shift:

@@ -14,9 +14,14 @@ set group_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 set latest [dict create]
 set earliest [dict create]
 set unclocked [list]
+# spare flip-flops have their clock tied low until a metal change takes them
+set spare_cells [expr {[info exists ::env(SPARE_CELLS)] ? $::env(SPARE_CELLS) : ""}]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master getType] eq "BLOCK" || [$master findMTerm GCLK] ne "NULL"} {
+    continue
+  }
+  if {$spare_cells ne "" && [string match $spare_cells [$inst getName]]} {
     continue
   }
   set pin [get_pins [$inst getName]/CLK]
