@@ -409,3 +409,4 @@ clock-picture: $(ANALYSIS_DEF)
 
 include eco/mask.mk
 include eco/spare.mk
+include eco/metal_trial.mk
