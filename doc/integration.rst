@@ -6,7 +6,16 @@ Gatehouse-CRX is handed to the chip as one hard block, ``gatehouse_crx``, in IHP
 Releases
 --------
 
-Release 1.2 (revision 0x43525802, read from the ID register) is the current hand-off. It was made as an ECO on release 1.1's routed design, and it keeps release 1.1's outline, pins, pin order, taps, placement and clock tree (Gatehouse-CRX specification, section ECO of revision 0x43525802). For the chip, it differs from release 1.1 in these points:
+Release 1.3 is the current hand-off. It was made as an ECO on release 1.2's routed design and keeps release 1.2's function, revision 0x43525802, outline, pins, pin order, taps, placement and clock tree (Gatehouse-CRX specification, section ECO of release 1.3). It prepares the block for fixes in metal alone. From release 1.3 on, the base layers are held, so a later release changes only wires, vias and the connections of the cells that release 1.3 placed. For the chip, it differs from release 1.2 in these points:
+
+* 217 islands of spare cells are spread over the standard-cell area, each with two scan flip-flops with reset (sg13g2_sdfrbpq_1), a multiplexer, two NAND2, two NOR2, two inverters, an a22oi, an a21oi, an o21ai, an XNOR2, a buffer and five tie-low cells that hold every spare input low. Their names begin with spare_x, and every standard cell lies within 129 um (Manhattan) of a spare of each kind. The spare flip-flops have their clock, reset, data and scan pins tied low and are on no chain and in no group.
+* Each bit of the ID register comes from one of a pair of tie cells placed side by side (u_register_ring.u_node.u_revision.g_bit[i].u_high and .u_low), so a metal change can set a new revision value.
+* The free sites hold the kit's decap cells, 142,178 of them with 4.89 nF between VDD and VSS at typical (from a simulation of the kit's cell netlist), and plain fill in the 3.1% of sites in gaps too narrow for them. They add 0.11 mW of leakage at typical.
+* The views are written again from the ECO's routed database, under build/gatehouse_crx_spare, with the same names. The chain and group lists are release 1.2's.
+
+Release 1.3's figures from its sign-off run are in the README and the ECO's run record (runs, ECO of release 1.3). A metal-only change on release 1.3 was tried on a copy and passed the frozen check with the base layers kept (runs, metal-only trial on release 1.3).
+
+Release 1.2 (revision 0x43525802, read from the ID register) was made as an ECO on release 1.1's routed design, and it keeps release 1.1's outline, pins, pin order, taps, placement and clock tree (Gatehouse-CRX specification, section ECO of revision 0x43525802). For the chip, it differs from release 1.1 in these points:
 
 * The register map has CHANNEL_MASK0 at 0x34 and CHANNEL_MASK1 at 0x38, and ID reads 0x43525802 (interface specification, sections Register map and Capture mask). Both masks reset to all ones, so software written for release 1.1 sees the same stream.
 * The ring node no longer carries out an access that it refused with status 0x03 near the end of a core reset.

@@ -343,6 +343,13 @@ Each new check was seen to fail on a fault made in a copy of the RTL or of the e
    * - the model's outcome of trial 5 inverted (the write taken as executed before the judging)
      - mask run fails in trial 5 on the kept packet and the gap mark
 
+Release 1.3
+-----------
+
+Release 1.3 changes no function, so its patch, eco/spare_rtl.patch, changes no bench, model or case. make applies it after release 1.2's three patches to a copy under build/gatehouse_crx_spare/src. It moves the ID value onto the tie cells of crx_revision_tie, and every run that reads ID still expects 0x43525802, so the bench sees a wrong tie at once. In trial spare-3 (runs, ECO of release 1.3) the twelve runs passed on the patched RTL and, from four start states each, on the patched synthesis and the ECO's final netlist (gatesim 24 of 24 items). Coverage was 100% of lines (1,325) and branches (497), and mutants 29 of 30 over all modules and 18 of 20 in control logic. The survivors are 25, 97 and 101, as in release 1.2, and no mutant was drawn in the tie wrapper. The run of trial spare-1, whose change list had reused a wrong net of release 1.2, failed gatesim in every run, on the value read from ID.
+
+The spare flip-flops are in no clock tree, group or chain. The chain, layout, group edge and shift IR checks leave them out by name (spare_x*) and report how many they left out, and the chain and layout checks fail if a spare is found on a chain. The spare reach check (scripts/spare_reach.py) holds every kind of spare within the plan's 150 um of every standard cell, and fails on a copy of the layout without its western islands (runs, ECO of release 1.3).
+
 Mutants and coverage
 --------------------
 

@@ -40,3 +40,8 @@ eco-3,as eco-2 with start cells locked during repair,sign-off logic timing layou
 eco-4,as eco-3 with reuse from the layout's netlist and wide leaves on buf_4,sign-off equiv frozen electrical slack clocks passed; port skew 0.177 ns,,9661,,,0.398,0.00,,,0.079,,,eco_mask.rst
 record-1.2,release 1.1 and the ECO of revision 0x43525802 with new leaves only and the ring node's correction (commit a09b063),sign-off PASS with --record for both configurations (make signoff from a clean checkout); ECO power 105.61 mW,52212,9661,1014703,51.5,0.399,0.00,,,0.072,,0,eco_mask.rst
 release-1.2,as record-1.2 (commit 4186c2a),sign-off PASS under the release bars for both configurations (make signoff SIGNOFF_FLAGS=--release from a clean checkout); same DEFs as record-1.2,52212,9661,1014703,51.5,0.399,0.00,,,0.072,,0,signoff.rst
+spare-1,release 1.2 with revision ties and 207 spare islands; decap before the detailed route,sign-off: structure (allow matching nothing) frozen (spare flip-flops as clock sinks) equiv rtl gatesim failed (stale release 1.2 netlist in the change list); drc passed,56364,9661,,,,,0.481,0.000,0.091,129,0,eco_spare.rst
+spare-2,as spare-1 with the fixes (scratch build),spare reach failed for six kinds at 150 um (155.6 um),,9661,,,,,,,,,0,eco_spare.rst
+decap-after-route,release 1.2's routed layout with its fill replaced by decap cells and no further routing,sign-off routing and drc passed (0 violations; 590 rules 0 markers),,9661,,,,,,,,,0,eco_spare.rst
+spare-3,as spare-2 with islands at far cells (217) from a clean checkout,sign-off: every check but record passed; group edge check failed on the spare flip-flops and then passed,56547,9661,1075934,52.9,0.392,0.000,,,0.081,,0,eco_spare.rst
+metal-trial,release 1.3 with one revision bit moved and a spare buffer inserted in metal alone,sign-off frozen with base layers kept and routing passed; a planted cell failed base_layers,56547,9661,,,,,,,,,0,metal_trial.rst
