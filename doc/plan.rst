@@ -607,7 +607,7 @@ Revision ties
 
 The ID register's value comes from a wrapper, crx_revision_tie, with a sg13g2_tiehi and a sg13g2_tielo for each of its 32 bits. The bit's net is on the cell that gives 0x43525802, and the other cell's output is open. Synthesis keeps the cells as instantiated, and the layout places each pair side by side in one row near the ring node's read data registers, so that a metal change moves a bit by rerouting one short net from one cell to its neighbour. The values read through the ring are those of release 1.2.
 
-The wrapper changes the ring node's read logic, which release 1.2 had folded with the constant value. The change list of release 1.2's ECO is made again for this patch, with the 64 tie cells taken as new cells, so that their values are not folded back into logic. It gives 64 changed sinks, the slot data registers of the ring node, whose cones hold 359 new cells and replace 217 cells of release 1.2.
+The wrapper changes the ring node's read logic, which release 1.2 had folded with the constant value. The change list of release 1.2's ECO is made again for this patch, with the 64 tie cells taken as new cells, so that their values are not folded back into logic. It gives 64 changed sinks, the slot data registers of the ring node, whose cones hold about 360 new cells (359 in the first trial, 352 once the change list read release 1.2's own layout netlist) and replace 217 cells of the synthesized netlist, 262 of the layout with its buffers.
 
 Decoupling
 ~~~~~~~~~~
