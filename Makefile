@@ -191,10 +191,11 @@ $(POWER_ACTIVITY):
 	@exit 1
 
 # power and the tap currents of each load and corner
-$(VIEW_WORK)/power_%.txt: $(VIEW_SPEF) $(POWER_ACTIVITY) flow/power_view.tcl
+POWER_VIEW_SCRIPT ?= flow/power_view.tcl
+$(VIEW_WORK)/power_%.txt: $(VIEW_SPEF) $(POWER_ACTIVITY) $(POWER_VIEW_SCRIPT)
 	CORNERS=$(lastword $(subst _, ,$*)) POWER_LOAD=$(firstword $(subst _, ,$*)) POWER_ACTIVITY=$(POWER_ACTIVITY) \
 		TAP_CONFIG=$(TAP_CONFIG) VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_DEF=$(VIEW_DEF) \
-		$(OPENROAD) flow/power_view.tcl >$(VIEW_WORK)/power_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/power_$*.log; exit 1; }
+		$(OPENROAD) $(POWER_VIEW_SCRIPT) >$(VIEW_WORK)/power_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/power_$*.log; exit 1; }
 
 $(POWER_VIEW): $(POWER_RUNS) scripts/power_table.py
 	$(PYTHON_EXE) scripts/power_table.py --layout $(VIEW_DEF) --activity $(POWER_ACTIVITY) --output $@ $(POWER_RUNS)

@@ -77,7 +77,7 @@ $(SPARE)/$(DESIGN).gds: $(SPARE)/gds.stamp
 # hand-off views of the ECO design, by the release's rules
 SPARE_VIEWS := VIEW_INPUT=$(SPARE)/10_2_route.odb VIEW_DEF=$(SPARE)/final.def VIEW_GDS=$(SPARE)/$(DESIGN).gds \
 	VIEWS=$(SPARE)/views VIEW_WORK=$(SPARE)/views_work FINAL_ODB=$(SPARE)/10_2_route.odb \
-	POWER_ACTIVITY=build/signoff/$(SPARE_NAME)/activity/activity.tcl
+	POWER_ACTIVITY=build/signoff/$(SPARE_NAME)/activity/activity.tcl POWER_VIEW_SCRIPT=eco/spare_power_view.tcl
 
 .PHONY: spare-views
 

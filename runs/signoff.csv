@@ -27,3 +27,17 @@ gatehouse_crx_mask,setup_slack_ns,0.39881
 gatehouse_crx_mask,synth_cells,39864
 gatehouse_crx_mask,timed_endpoints,49882
 gatehouse_crx_mask,wire_length_um,3.08601e+06
+gatehouse_crx_spare,bench_samples_per_140_cycles,127.993
+gatehouse_crx_spare,cell_area_um2,1.07593e+06
+gatehouse_crx_spare,core_area_um2,4.22318e+06
+gatehouse_crx_spare,die_area_um2,4.48228e+06
+gatehouse_crx_spare,excepted_endpoints,20358
+gatehouse_crx_spare,exceptions,14
+gatehouse_crx_spare,hold_slack_ns,0.080615
+gatehouse_crx_spare,max_delays_ns,7.142
+gatehouse_crx_spare,period_ns,7.142
+gatehouse_crx_spare,power_mw,105.752
+gatehouse_crx_spare,setup_slack_ns,0.391816
+gatehouse_crx_spare,synth_cells,40006
+gatehouse_crx_spare,timed_endpoints,49882
+gatehouse_crx_spare,wire_length_um,3.16281e+06

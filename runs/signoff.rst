@@ -359,3 +359,46 @@ which holds the record of run record-1.2, beside the locked limits. It took 49 m
 
 It built the same routed DEFs as run record-1.2, byte for byte: release 1.1's (sha256 8c6ab38f...) and
 the ECO's (sha256 31d36651...), so every figure of the ECO's run record holds for it.
+
+Release 1.3 record run
+----------------------
+
+Run record-1.3 was ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 2912223. make
+built release 1.1 and release 1.2 from the checkout, with the same routed DEFs as their release runs
+(sha256 8c6ab38f... and 31d36651...), signed each off with its checks, then built release 1.3's ECO on
+release 1.2 (final DEF sha256 e75afbb6..., the same as the clean build of trial spare-3) and signed it
+off with its own configuration and thirteen checks. The whole run took 88 minutes.
+
+::
+
+    == release 1.1
+    sign-off command: SIGNOFF PASS gatehouse_crx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    11 passed, 0 failed
+    == revision 0x43525802 (ECO, release 1.2)
+    sign-off command: SIGNOFF PASS gatehouse_crx_mask: 31 passed; not applicable: rebuilt, levels, record
+    12 passed, 0 failed
+    == release 1.3 (ECO)
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  faults       1 of 1 items passed, 78 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    FAIL  views (see build/gatehouse_crx_spare/signoff-views.log)
+    sign-off command: SIGNOFF PASS gatehouse_crx_spare: 31 passed; not applicable: rebuilt, levels, record
+    12 passed, 1 failed
+
+The sign-off command passed all three configurations, and the figures of releases 1.1 and 1.2 were
+written again unchanged. The project's views check failed on release 1.3 in two places, both from the
+spare cells:
+
+* The power view's shift load counts the scan flip-flops of the four groups against all scan
+  flip-flops of the design: "9661 scan flip-flops in the groups, 10095 in the design". The 434 spare
+  flip-flops have their clock tied low. Release 1.3's views now take a copy of the power view script,
+  eco/spare_power_view.tcl, that leaves them out by name; release 1.1's flow is not edited.
+* The LVS netlist check compares the nets that netgen reads with the layout's: "netgen read 57422
+  nets, the layout has 54382 signal nets and two supplies". The LVS netlist writer gives each open
+  pin a net of its own, and the spares' 3,038 outputs are open. The check now counts those nets.
+
+In the same clone, ``make signoff-spare-views`` with the first fix passed the timing models (model
+minus flat slack at most 0.0104 ns against 0.020 ns), the abstract and the abstract against the GDS,
+and the check of the LVS netlist, run alone with the second fix, passed. Run release-1.3 runs every
+check again.

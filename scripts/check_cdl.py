@@ -22,6 +22,8 @@ if subckt is None:
     sys.exit(f"FAIL  no subcircuit {args.top} in {args.cdl}")
 pins = subckt.group(1).split()
 cells = collections.Counter(line.split()[-1] for line in text.splitlines() if line.startswith("X"))
+# an open output, such as a spare cell's, has a net of its own in the deck and none in the layout
+unconnected = len(set(re.findall(r"\bunconnected_\d+\b", text)))
 
 # what the layout holds
 layout = open(args.layout).read()
@@ -52,8 +54,9 @@ elif int(found.group(1)) != sum(cells.values()):
 if read_cells != cells:
     differing = sorted(set(read_cells) ^ set(cells) | {name for name in cells if read_cells.get(name) != cells[name]})
     failures.append(f"cell counts differ, such as {differing[0]}")
-if read_nets and int(read_nets.group(1)) != nets + 2:
-    failures.append(f"netgen read {read_nets.group(1)} nets, the layout has {nets} signal nets and two supplies")
+if read_nets and int(read_nets.group(1)) != nets + 2 + unconnected:
+    failures.append(f"netgen read {read_nets.group(1)} nets, the layout has {nets} signal nets and two supplies, "
+                    f"and the deck {unconnected} open pins")
 failures += problems[:3]
 
 print(f"deck {args.cdl}: {len(pins)} pins, {sum(cells.values())} instances of {len(cells)} cells")
@@ -61,7 +64,7 @@ for path in includes:
     print(f"  includes {path}")
 if found and read_nets:
     print(f"netgen: {args.top} with {found.group(1)} instances and {read_nets.group(1)} nets; layout {nets} nets "
-          f"and VDD, VSS; {duplicates} cells defined in more than one of the kit's netlists")
+          f"and VDD, VSS, and {unconnected} open pins; {duplicates} cells defined in more than one of the kit's netlists")
 if failures:
     for failure in failures:
         print(f"FAIL  {failure}")
