@@ -156,8 +156,9 @@ fill.
 Figures against release 1.2
 ---------------------------
 
-Release 1.2's figures are from run release-1.2; release 1.3's from trial spare-3, the clean checkout's
-``make signoff-spare``.
+Release 1.2's figures are from run release-1.2, and release 1.3's from run record-1.3 (runs/
+signoff.rst). Trial spare-3 built the same final DEF, byte for byte, and its sign-off gave the same
+figures.
 
 .. list-table::
    :header-rows: 1
