@@ -45,3 +45,5 @@ spare-2,as spare-1 with the fixes (scratch build),spare reach failed for six kin
 decap-after-route,release 1.2's routed layout with its fill replaced by decap cells and no further routing,sign-off routing and drc passed (0 violations; 590 rules 0 markers),,9661,,,,,,,,,0,eco_spare.rst
 spare-3,as spare-2 with islands at far cells (217) from a clean checkout,sign-off: every check but record passed; group edge check failed on the spare flip-flops and then passed,56547,9661,1075934,52.9,0.392,0.000,,,0.081,,0,eco_spare.rst
 metal-trial,release 1.3 with one revision bit moved and a spare buffer inserted in metal alone,sign-off frozen with base layers kept and routing passed; a planted cell failed base_layers,56547,9661,,,,,,,,,0,metal_trial.rst
+record-1.3,releases 1.1 and 1.2 and release 1.3's ECO on release 1.2 (commit 2912223),sign-off PASS with --record for all three configurations; release 1.3's views check failed (spare flip-flops in the shift power load; open pins in the LVS netlist check),56547,9661,1075934,52.9,0.392,0.00,,,0.081,,0,signoff.rst
+release-1.3,as record-1.3 with the views fixes (commit e7dd43d),sign-off PASS under the release bars for all three configurations and every project check (make signoff SIGNOFF_FLAGS=--release from a clean checkout); same DEFs as record-1.3,56547,9661,1075934,52.9,0.392,0.00,,,0.081,,0,signoff.rst

@@ -402,3 +402,37 @@ In the same clone, ``make signoff-spare-views`` with the first fix passed the ti
 minus flat slack at most 0.0104 ns against 0.020 ns), the abstract and the abstract against the GDS,
 and the check of the LVS netlist, run alone with the second fix, passed. Run release-1.3 runs every
 check again.
+
+Release 1.3 run
+---------------
+
+Run release-1.3 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit e7dd43d,
+which holds the record of run record-1.3 and the two fixes of release 1.3's views. It took 86 minutes.
+
+::
+
+    == release 1.1
+    PASS  goals        5 of 5 items passed
+    PASS  record       16 of 16 items passed
+    sign-off command: SIGNOFF PASS gatehouse_crx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    11 passed, 0 failed
+    == revision 0x43525802 (ECO, release 1.2)
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  faults       1 of 1 items passed
+    PASS  record       16 of 16 items passed
+    sign-off command: SIGNOFF PASS gatehouse_crx_mask: 32 passed; not applicable: rebuilt, levels
+    12 passed, 0 failed
+    == release 1.3 (ECO)
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  faults       1 of 1 items passed
+    PASS  record       16 of 16 items passed
+    sign-off command: SIGNOFF PASS gatehouse_crx_spare: 32 passed; not applicable: rebuilt, levels
+    13 passed, 0 failed
+
+It built the same routed DEFs as run record-1.3, byte for byte: release 1.1's (sha256 8c6ab38f...),
+release 1.2's (31d36651...) and release 1.3's (e75afbb6...), so every figure of release 1.3's run
+record holds for it. Release 1.3's views read back within 10.4 ps of the routed design's port timing
+(shift, slow, scan_out[15]), against 20 ps, and its LVS netlist check passed with the spares' 3,038
+open pins counted.
