@@ -54,7 +54,7 @@ TAPS, the FIR's taps per branch, is 6, the setting from 6 to 8 that brings the c
 Release 1.1 against release 1.0
 -------------------------------
 
-Release 1.1's clock structure and gates, which release 1.2 keeps as they are.
+Release 1.1's clock structure and gates, which releases 1.2 and 1.3 keep as they are.
 
 Each figure comes from the sign-off run named in the column head, and the breakdowns from `make power-report` and `make clock-report` on that run's routed design, activity and extraction (runs/power_clock_release_1_0.rst, runs/clock_structure.rst).
 
