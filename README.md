@@ -3,7 +3,7 @@ Gatehouse-CRX
 
 Gatehouse-CRX is the receiver baseband of a capture chip for protocol analyzers and multi-radio gateways. It takes 6-bit I/Q samples at 128 MS/s from an outside ADC, splits the 2.4 GHz band into 64 channels of 2 MHz with a polyphase filter bank, demodulates all 40 BLE channels and all 16 IEEE 802.15.4 channels in two time-shared lanes, and writes every detected packet, with its channel and timestamp, into a capture buffer that the chip drains as a 32-bit valid/ready stream. A daisy-chained register ring on its own clock configures it, loads the filter coefficients and starts the memory BIST.
 
-The block is one flat level, `gatehouse_crx`, in IHP SG13G2: a 140 MHz core clock, 13 SRAM macros, about 52,200 placed cells and full scan on 16 chains with four staggered shift clocks.
+The block is one flat level, `gatehouse_crx`, in IHP SG13G2: a 140 MHz core clock, 13 SRAM macros, about 56,500 placed cells in release 1.3 (52,200 before its spare cells) and full scan on 16 chains with four staggered shift clocks.
 
 ![routed layout of release 1.3, the ECO's cells marked](runs/eco_spare.png)
 
