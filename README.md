@@ -84,7 +84,7 @@ Nothing is open in any of the three sign-off configurations (signoff/pending is 
 
 * Release 1.3's decap cells raise the extracted capacitance of the wires over them. The skew at the port registers rose from 0.120 to 0.177 ns (cfg_channel_mask[49], head of chain 11, 63 ps later at slow in shift) and the clock skew from 0.278 to 0.315 ns, with the clock wires unchanged; both stay far inside their limits (runs/eco_spare.rst).
 * No metal change has yet taken a spare flip-flop. The plan works one through (clock from the register's own leaf or a free-running G3 leaf, reset from the G3 core reset, a stitch into the group's run of a chain), and the trial on a copy moved a revision bit and inserted a spare buffer (runs/metal_trial.rst).
-* The issue's request to list the spares' tied inputs and open outputs for the structure check cannot be met: the check finds nothing on them (their inputs come from tie cells, their outputs have no net), and an [[allow]] entry that matches nothing fails. The configuration says so in a comment.
+* The spares' tied inputs and open outputs are not listed for the structure check: the check finds nothing on them (their inputs come from tie cells, their outputs have no net), and an [[allow]] entry that matches nothing fails. The configuration says so in a comment.
 * Release 1.1's route stage says in a comment that the kit's decap cells break Metal1 rule M1.b. A run that put decap cells into release 1.2's routed layout after routing found no router violation and no DRC marker, so the comment is not borne out; release 1.1's flow is not edited. The kit's extra DRC decks were not run on release 1.3.
 * The decoupling figure, 4.89 nF, is the decap cells' device capacitance from the kit's cell netlist; wiring and well capacitance are not counted, and no dynamic supply noise analysis was run.
 * Release 1.3's change list, like release 1.2's, takes the cones that synthesis restructured outside the register ring as unchanged (3,377 sinks); the sign-off's equivalence and RTL checks of the final netlist prove the whole design.
