@@ -3,7 +3,7 @@ Gatehouse-CRX interface specification
 
 Gatehouse-CRX takes 6-bit complex samples from an ADC on adc_clk, is configured over a register ring on ring_clk, and sends capture entries for every detected BLE and IEEE 802.15.4 packet as a 32-bit valid/ready stream on core_clk. This document gives everything that can be seen at the ports and in the registers. Internal timing is given only where the ports depend on it.
 
-Two revisions are specified. Revision 0x43525801 is release 1.1. Revision 0x43525802 (release 1.2) adds a capture mask with one bit per channel, in the registers CHANNEL_MASK0 and CHANNEL_MASK1, and changes nothing else. With the mask at its reset value of all ones, revision 0x43525802 gives the same stream as revision 0x43525801 for the same input, so software written for revision 0x43525801 sees no difference except the ID value. Where this document gives a rule for revision 0x43525802 alone, it says so. Release 1.3 adds spare cells and decoupling and keeps revision 0x43525802 with no change of function.
+Two revisions are specified. Revision 0x43525801 is release 1.1. Revision 0x43525802 (release 1.2) adds a capture mask with one bit per channel, in the registers CHANNEL_MASK0 and CHANNEL_MASK1, and changes nothing else. With the mask at its reset value of all ones, revision 0x43525802 gives the same stream as revision 0x43525801 for the same input, so software written for revision 0x43525801 sees no difference except the ID value. Revision 0x43525803 (release 1.4) adds stop on loss, CONTROL bit 2, which lets the receiver stop capture at the first loss, so that what it has captured has no hole in it. With that bit at its reset value of 0, revision 0x43525803 behaves exactly as revision 0x43525802. Where this document gives a rule for one revision alone, it says so. Release 1.3 adds spare cells and decoupling and keeps revision 0x43525802 with no change of function, and release 1.4 is made from release 1.3 by a change in metal alone.
 
 Ports
 -----
@@ -220,14 +220,14 @@ Addresses are byte addresses of 32-bit registers. Unlisted bits read as 0 and ar
      - ID
      - read
      - 31:0
-     - 0x43525802
-     - revision: 0x43525801 in release 1.1, 0x43525802 in releases 1.2 and 1.3; in release 1.3 each bit comes from a tie cell, so a metal change can set a new value
+     - 0x43525803
+     - revision: 0x43525801 in release 1.1, 0x43525802 in releases 1.2 and 1.3, 0x43525803 in release 1.4; from release 1.3 on each bit comes from a tie cell, so a metal change can set a new value
    * - 0x04
      - CONTROL
      - read, write
-     - 0 rx_enable, 1 bist_start
+     - 0 rx_enable, 1 bist_start, 2 stop_on_loss
      - 0
-     - rx_enable = 1 lets the input FIFO run. Writing 1 to bist_start starts BIST, and bist_start reads 0.
+     - rx_enable = 1 lets the input FIFO run. Writing 1 to bist_start starts BIST, and bist_start reads 0. Revision 0x43525803 only: stop_on_loss = 1 stops capture while STATUS.loss is set (Stop on loss below). Revision 0x43525802 reads bit 2 as 0 and ignores writes to it.
    * - 0x08
      - STATUS
      - read, write 1 to clear bits 1:0
@@ -409,6 +409,31 @@ A write to CHANNEL_MASK0 or CHANNEL_MASK1 takes effect at a core_clk rising edge
 
 When the receiver holds no entry and the stream stage is idle, a START that is judged alone in its cycle and stored is presented on cap_data, with cap_valid high, from the fifth core_clk rising edge after the edge that ends the cycle in which it was judged. Of two entries judged in the same cycle, the second stored follows the first one's last word.
 
+Stop on loss
+~~~~~~~~~~~~
+
+This section applies to revision 0x43525803. While CONTROL.stop_on_loss and STATUS.loss are both 1, capture is stopped: every START that is judged is discarded whole, exactly as a START of a disabled channel is (Capture mask above). None of its entries is stored, it takes no buffer space, it does not set STATUS.loss, and it puts no loss mark on any entry. A packet whose START was stored, or dropped for lack of room, before capture stopped keeps the capture buffer rules up to its END, and a loss mark that is waiting goes on the next entry that is stored. Capture resumes with the first START judged after stop_on_loss or STATUS.loss has been cleared. A protocol analyzer sets stop_on_loss, and everything stored up to the first loss then has no hole in it.
+
+A START is judged by the values that CONTROL.stop_on_loss and STATUS.loss hold in the cycle in which it is judged, and a register written or set at the edge that ends that cycle does not count. This gives the following cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - START judged
+     - Values it sees
+   * - in core cycle t, where an entry judged in cycle t - 1 was dropped for lack of room
+     - STATUS.loss as before the drop. A drop judged in cycle t - 1 sets STATUS.loss at the end of cycle t, so a START judged in cycle t or earlier, the same cycle as the drop included, is handled by the capture buffer rules. The first START that can be discarded is judged in cycle t + 1.
+   * - in the cycle in which a CONTROL write that sets or clears stop_on_loss is executed
+     - stop_on_loss as before the write. The new value applies from the next cycle.
+   * - in the cycle in which a STATUS write with bit 1 set is executed
+     - STATUS.loss as before the clear, so with stop_on_loss = 1 that START is still discarded. If a drop sets STATUS.loss in the same cycle, the bit stays set and capture stays stopped.
+   * - while BIST runs
+     - Entries that arrive while bist_busy is set are dropped as if the buffer were full, so the first such drop sets STATUS.loss. With stop_on_loss = 1 every START judged from then on is discarded and sets nothing. BIST changes neither stop_on_loss nor STATUS.loss otherwise, and clears only rx_enable at its end.
+   * - in the first cycle after a core reset
+     - 0 and 0. A core reset clears stop_on_loss and STATUS.loss, and every entry held is lost.
+
+A CONTROL write sets rx_enable, starts BIST and sets stop_on_loss in one access, so software writes stop_on_loss together with the other two bits. Writes and reads of CONTROL and STATUS are executed in the core cycle defined for mask writes above.
+
 Resets
 ------
 
@@ -476,3 +501,15 @@ Meeting requests
      - The packet is discarded, as any masked packet. STATUS.loss is not set and no loss mark follows.
    * - A mask change while a packet of that channel is being received (revision 0x43525802)
      - The packet is kept or discarded whole, as its START was judged.
+   * - A START judged while stop_on_loss and STATUS.loss are both 1 (revision 0x43525803)
+     - The packet is discarded whole, as a packet of a disabled channel is. It takes no buffer space and sets neither STATUS.loss nor a loss mark.
+   * - A START judged in the cycle in which STATUS.loss is set, or in the cycle of the drop that sets it (revision 0x43525803)
+     - The START sees STATUS.loss as before and follows the capture buffer rules.
+   * - A CONTROL write that changes stop_on_loss, executed in the cycle in which a START is judged (revision 0x43525803)
+     - The START is judged by the value before the write.
+   * - A STATUS clear of bit 1 executed in the cycle in which a START is judged, with stop_on_loss = 1 (revision 0x43525803)
+     - The START is discarded. Capture resumes from the next START, unless a drop sets STATUS.loss in the same cycle as the clear.
+   * - Entries that arrive while BIST runs, with stop_on_loss = 1 (revision 0x43525803)
+     - The first entry dropped sets STATUS.loss, and every START judged after that is discarded.
+   * - A packet whose START was stored before capture stopped (revision 0x43525803)
+     - Its later entries follow the capture buffer rules up to its END, so they are stored while there is room and dropped after that.
