@@ -651,6 +651,75 @@ The 217 old cone cells go, so the standard cells grow by about 61,900 um2, and u
 
 The ECO's sign-off configuration keeps ports, pins, pin order, outline, placement and clock tree against release 1.2's routed database. The base layers change in this release, so they are not kept. Its exceptions are the removed cells of the old cones, listed by the ECO stage. A trial of a metal-only change on a copy of the result, with a frozen table that also keeps the base layers, proves the method before a release relies on it.
 
+ECO of release 1.4
+------------------
+
+Release 1.4 adds stop on loss (CONTROL bit 2, revision 0x43525803) as a change in metal alone on the routed database of release 1.3. It rewires spare cells and one revision tie of release 1.3, and it adds, moves, resizes or removes no cell. Releases 1.1 to 1.3 are built as before.
+
+Patched RTL
+~~~~~~~~~~~
+
+The patch eco/stop_rtl.patch is applied after the patches of releases 1.2 and 1.3. The register file gains the flip-flop cfg_stop_on_loss, loaded from write data bit 2 by a CONTROL write and cleared by the core reset, and reads it back as CONTROL bit 2. It drives capture_stop, the AND of that bit and STATUS.loss, straight from the two flip-flops. The capture framer ORs capture_stop into the disable that a START meets, so a stopped START takes exactly the path of a START of a disabled channel. The ring node's ID parameter becomes 0x43525803. Both units are in group G3 on core_clk, so the change adds no crossing.
+
+Change list and spare kinds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched synthesis against release 1.3's gives one new register and 257 changed sinks: the framer's keep, drop and discard cones (the queue, occupancy, drop and discard state and the loss marks) and the read data register of bit 2. The framer's cones change only where the disable of each lane's START enters them. In release 1.3's layout the disable of lane 0 enters an o21ai that keeps a START of an enabled channel, as the OR of two halves of the mask multiplexer on its inputs A1 and A2, and the enable of lane 1 enters one input of another o21ai. The change therefore ORs the stop into one input of the first gate and ANDs its complement into the second, and leaves the rest of the cones as they are.
+
+The script eco/metal_changes.py finds each net that the change reads by its function over named registers, not by its name. It then makes the change on release 1.3's layout netlist in memory, and proves every sink of the framer and the register ring, 2,403 in all with the new register, equal to the patched synthesis with a SAT solver. Random simulation alone missed the revision bit, which reaches the read data only on a read of ID. The mask registers reset to ones, so synthesis keeps them inverted, and the functions are written in the stored polarity.
+
+.. list-table:: Spare cells of the change
+   :header-rows: 1
+
+   * - Role
+     - Kind
+     - Function
+   * - stop_on_loss
+     - sdfrbpq
+     - CONTROL.stop_on_loss
+   * - stop_on_loss_load
+     - mux2
+     - holds the bit, or loads write data bit 2 on a CONTROL write (the existing write decode net)
+   * - capture_stop
+     - nand2
+     - NOT (stop_on_loss AND STATUS.loss), for both lanes
+   * - control_index
+     - nand2
+     - NOT (index = 1), from the existing decodes of index bits 1:0 and 3:2
+   * - control_read
+     - mux2
+     - read data bit 2: the bit when CONTROL is read, the old read data otherwise
+   * - lane0_enabled, lane0_stop
+     - inv, nand2
+     - the lower half of lane 0's disable ORed with the stop, into the keep gate's A1
+   * - lane1_stop, lane1_enabled
+     - nand2, inv
+     - lane 1's enable ANDed with NOT stop, into the keep gate's A2
+
+Nine spares of four kinds do the change, against the 14 of an island. The CONTROL read data bit 2 was constant 0 before, so the multiplexer selects the bit on a CONTROL read and the old term otherwise, with no OR gate.
+
+Islands, reach and slack
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare is the nearest free one of its kind to the mean of the old cells it connects to. For a spare on a path whose pin moves, the stage takes the next nearest where the detour would eat the path's slack: it allows 0.12 ns for each of the two new gates and 0.5 ps for each um of detour at the slow corner, and keeps 0.05 ns. The register file's cells take island (6, 7) beside the register file (around x 800, y 900 um) and the read multiplexer island (7, 7), 60 um further east. The four gates of the lanes take island (13, 7) beside the framer's judging logic (around x 1620, y 895 um), 58 to 80 um from their targets, within the 150 um reach.
+
+Before the change the moved pins have 0.491 ns (lane 0), 0.587 ns (lane 1) and 3.24 ns (read data) of setup slack at the slow corner on placement estimates. On the global routes of the first trial the new nets keep at least 0.32 ns of setup slack at the slow corner and 0.13 ns of hold slack at the fast corner. The longest new net is the stop from the register file to the framer, about 835 um, driven by the nand2 with 1.28 ns of setup slack. It takes no buffer while it meets the slew and capacitance limits; where it would not, the free buffer of the island nearest its middle drives the framer's end.
+
+Clock, reset, scan and chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new flip-flop takes its clock from the nearest leaf with fewer than 8 pins of the free-running G3 tree that clocks CONTROL.rx_enable, found by tracing each leaf through its buffers to the same net. RESET_B joins the nearest net of rx_enable's own reset tree (rst_g3_n) with fewer than 8 pins, and SCE the nearest net of the shift enable tree with fewer than 8 pins. The flip-flop joins a group 3 run of a chain at the link where it adds the least wire: the link from flip-flop A to flip-flop B is broken, A's Q drives the spare's SCD, and the spare's Q drives B's SCD. That chain grows by one, so the chains stay at 602 to 605, and the order rule holds. The frozen check counts the flip-flop as a new sink of the clock tree, so its name alone is excepted from clock_tree.
+
+Revision
+~~~~~~~~
+
+Bit 0 of the ID moves from its tie-low cell to the tie-high cell beside it. The bit's net leaves u_low's output for u_high's, and u_low's output is left open, as the trial of release 1.3 did.
+
+Estimate
+~~~~~~~~
+
+The rerouted nets are the nine new nets, the three whose loads move to them, the revision bit and its open net, the clock leaf, reset and shift enable nets, the two nets of the chain link, and the tie nets whose spare inputs leave them, up to 13 in the three islands. That is at most 33, and the goal for nets_rerouted is 40. The goals for cells added, removed, resized and moved are 0, and release 1.1's goals for power, clock power and latency stay.
+
 Timing budget
 -------------
 
