@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan and the requirements added cases S1 to S3. The later changes to the architecture (clock gates on the channelizer, the FFT's group split, the synthesis filter's interpolator, the FIFO reset handshake and the BIST comparators) were reviewed in the same way and gave C1 to C4. The tester's stagger of 2.5 ns in place of 2.0 ns was reviewed in the same way and gave C5 to C8. The clock distribution of release 1.1 and the clock gates on rarely loaded registers were read by one reviewer against the requirements and the plan, with a four-state simulation of the old and new RTL side by side, and gave C9 to C13. The capture mask of revision 0x43525802 (the interface specification) and the plan's ECO section were read by one reviewer against the requirements, with no RTL, scripts or runs, and gave M1 to M7. The plan's section ECO of release 1.3 (spare cells, revision ties and decoupling) was read by one reviewer against the requirements, with release 1.2's layout and a first trial layout of the ECO at hand, and gave P1 to P6. Every finding changed the plan or the specification, and each is covered by the test or run named below.
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan and the requirements added cases S1 to S3. The later changes to the architecture (clock gates on the channelizer, the FFT's group split, the synthesis filter's interpolator, the FIFO reset handshake and the BIST comparators) were reviewed in the same way and gave C1 to C4. The tester's stagger of 2.5 ns in place of 2.0 ns was reviewed in the same way and gave C5 to C8. The clock distribution of release 1.1 and the clock gates on rarely loaded registers were read by one reviewer against the requirements and the plan, with a four-state simulation of the old and new RTL side by side, and gave C9 to C13. The capture mask of revision 0x43525802 (the interface specification) and the plan's ECO section were read by one reviewer against the requirements, with no RTL, scripts or runs, and gave M1 to M7. The plan's section ECO of release 1.3 (spare cells, revision ties and decoupling) was read by one reviewer against the requirements, with release 1.2's layout and a first trial layout of the ECO at hand, and gave P1 to P6. The plan's section ECO of release 1.4 (stop on loss in metal alone) was read by one reviewer against the requirements and the interface specification, with the change list, the scripts and the first trial layout and partial sign-off at hand, and gave L1 to L10. Every finding changed the plan or the specification, and each is covered by the test or run named below.
 
 .. list-table::
    :header-rows: 1
@@ -179,11 +179,6 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - A masked packet is discarded, and the loss rules name a drop for lack of room.
      - The patched bench's mask runs, which check that no loss mark and no STATUS.loss come from masked packets.
-
-The reviewers also checked and found sound the macro area (1.16 mm\ :sup:`2`) and the row stack (1600 um), the pin edges and orientations, the pin counts against the row gaps, the SRAM read path (about 1.2 ns left at the slow corner), the 92-slot BLE path, the context write-back against 16 and 64 cycles of recurrence, the throughput of the FIFO and the framer, the channel grids, the 1.6% IR figure and the uncertainty figures.
-
-The reviewer of C9 to C13 also found sound every one of the 44 new gate enables against its register's old load condition, cycle for cycle over 420,000 core cycles with random core and ADC resets, about 26,000 ring accesses and about 1,000 BIST starts, the scan enable on every new gate, the enable timing (at least 1.56 ns of setup at slow and 0.26 ns of hold at fast), the power of the gated flip-flops (3.81 mW before, 0.57 mW after) and the clock plan's counts, latencies and group edges against the runs.
-
    * - P1
      - The islands do not reach every cell within the plan's figure. Square 12,8 holds only 7 cells, so its island sits at its lowest cell and leaves two cells 160 um away, and in the ring node's dense area the flip-flops of an island find room only 30 to 70 um from its centre. On the first trial layout the reach check failed for six kinds, mux2 at 167.5 um.
      - serious
@@ -214,7 +209,63 @@ The reviewer of C9 to C13 also found sound every one of the 44 new gate enables 
      - minor
      - The plan states that a fix at full reach needs about 1 ns of slow-corner slack, and that a tighter path takes the island's buffer or a nearer island.
      - Sign-off timing of each metal change.
+   * - L1
+     - The spare search matched only the lattice's island names and skipped the ten islands that release 1.3 added for reach (spare_x13_y07c and others). Lane 0's gates took spares 78 and 80 um from their targets although island (13, 7)c lies 4 um away, and in the first trial's sign-off that path kept 0.145 ns of setup slack at slow, against 0.521 ns in release 1.3.
+     - serious
+     - The search takes every island, lettered ones included. Lane 0's gates now sit 4 and 27 um from their targets.
+     - The connect stage's spare report and the sign-off's slack check of release 1.4 (runs/eco_metal.rst).
+   * - L2
+     - The bench patch did not exist, and make took it by wildcard, so the release 1.4 sign-off would have run release 1.3's bench, which expects ID 0x43525802 and CONTROL bit 2 to read 0, and no rule of stop on loss would have been tested.
+     - serious
+     - The bench patch adds the stop run with a case for each rule of the specification's section Stop on loss, and make names every patch of release 1.4, so that a missing one stops the build.
+     - The bench check of release 1.4's sign-off, and the own mutants of the new logic (make metal-mutants).
+   * - L3
+     - The slack rule for a spare checked only the gate on the moved pin, not the inverter or NAND2 before it on the same path, so it counted about half of lane 0's detour.
+     - minor
+     - The gates on the path into a moved pin are found back through new nets of one load, and their detours are added against that path's slack.
+     - The connect stage's spare choice; the sign-off's slack check.
+   * - L4
+     - The plan's 257 changed sinks came from random states, which missed nine sinks, among them the two that read ID bit 0. A solver gives 266.
+     - minor
+     - The change list of the two patched units is decided by the solver, and the plan quotes 266.
+     - eco/metal_changes.py, which stops when the layout's change list differs from the synthesis's.
+   * - L5
+     - The proof covers the new flip-flop's D input only, while the plan claimed the whole register.
+     - minor
+     - The plan says that the proof covers next-state functions, and names the checks that cover the clock, reset and scan pins.
+     - The sign-off's equivalence and crossings checks, the chain check and the shift simulation of release 1.4.
+   * - L6
+     - The estimate of rerouted nets left out the five old nets that gain a spare input and counted two nets that are not rerouted.
+     - minor
+     - The list is corrected and gives at most 40, the goal.
+     - The sign-off's goals check, nets_rerouted.
+   * - L7
+     - The plan gave a buffer for the 900 um stop net as a fallback that the script does not have, and reported no slew or load for it.
+     - minor
+     - The fallback is struck. The plan gives the net's load and slew against the cell's limits, and the electrical check holds them.
+     - The sign-off's electrical check of release 1.4.
+   * - L8
+     - The capture mask's register rows, its section and its meeting rows said revision 0x43525802 only, which read literally leaves revision 0x43525803 without a mask.
+     - minor
+     - They say from revision 0x43525802 on.
+     - Interface specification; the mask run on revision 0x43525803.
+   * - L9
+     - The BIST row said that every START after the first BIST drop is discarded, but a START judged in the cycle after that drop still sees STATUS.loss at 0 and is dropped.
+     - minor
+     - The row and the meeting request state the one-cycle lag, as the first row of the table does.
+     - The stop run's BIST case.
+   * - L10
+     - A clear of STATUS.loss while a packet dropped for lack of room is still arriving lets that packet's next entry set STATUS.loss again and stop capture with no new overflow, which the specification did not state.
+     - minor
+     - The section Stop on loss and the meeting requests state it, and say when software clears STATUS.loss.
+     - The stop run's clear cases.
+
+The reviewers also checked and found sound the macro area (1.16 mm\ :sup:`2`) and the row stack (1600 um), the pin edges and orientations, the pin counts against the row gaps, the SRAM read path (about 1.2 ns left at the slow corner), the 92-slot BLE path, the context write-back against 16 and 64 cycles of recurrence, the throughput of the FIFO and the framer, the channel grids, the 1.6% IR figure and the uncertainty figures.
+
+The reviewer of C9 to C13 also found sound every one of the 44 new gate enables against its register's old load condition, cycle for cycle over 420,000 core cycles with random core and ADC resets, about 26,000 ring accesses and about 1,000 BIST starts, the scan enable on every new gate, the enable timing (at least 1.56 ns of setup at slow and 0.26 ns of hold at fast), the power of the gated flip-flops (3.81 mW before, 0.57 mW after) and the clock plan's counts, latencies and group edges against the runs.
 
 The reviewer of M1 to M7 also found sound the mapping of channels to mask bits, the same-cycle rule worked through the stated edges (a START judged in the cycle of the write is stored and appears from that write's edge plus 5), the outcomes for a masked START with the buffer full, during BIST, with a gap or loss mark waiting, from both lanes in one cycle and near each reset alone, the plan's count of new flip-flops, the chain lengths after the ECO (602 to 605), group G3's share of the flip-flops and the IR figure.
 
 The reviewer of P1 to P6 also found sound the counts of release 1.2's cells by kind, the island's tie fanout (36 inputs on five tie cells), the utilization of about 53% and the decap leakage against the power goal, the decap cells placed ahead of the detailed route (the trial's router check ended with no violation), the spare flip-flops' tied pins against the constrained, crossings and structure checks, the 64 revision ties through synthesis, the clock leaves with room, and the chain length after a stitch (606 at most).
+
+The reviewer of L1 to L10 also found sound the specification's cycle rules against the RTL patch (the loss set the cycle after a drop, a CONTROL write, a STATUS clear, BIST, core reset, both lanes in one cycle, a packet in progress as the stop begins or ends, mask and stop together), the mapping of every changed function onto spares with its polarity, the revision tie, the chain link hold (0.151 and 0.199 ns at the fast corner), the new flip-flop's recovery and removal, its clock leaf (free-running G3, no port register on it), the reset and shift enable nets within the fanout limit, the chain order and lengths (602 to 605), and the frozen check of the first trial.

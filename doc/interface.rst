@@ -299,13 +299,13 @@ Addresses are byte addresses of 32-bit registers. Unlisted bits read as 0 and ar
      - read, write
      - 31:0
      - 0xFFFFFFFF
-     - revision 0x43525802 only: bit c enables capture of channel c (c = 0 to 31)
+     - from revision 0x43525802 on: bit c enables capture of channel c (c = 0 to 31)
    * - 0x38
      - CHANNEL_MASK1
      - read, write
      - 23:0
      - 0x00FFFFFF
-     - revision 0x43525802 only: bit i enables capture of channel 32 + i (i = 0 to 23), so bits 8 to 23 are IEEE 802.15.4 channels 11 to 26
+     - from revision 0x43525802 on: bit i enables capture of channel 32 + i (i = 0 to 23), so bits 8 to 23 are IEEE 802.15.4 channels 11 to 26
 
 The coefficient word of branch b holds tap t (t = 0 to 7) in bits 12t + 11 to 12t as a 12-bit two's complement value. Coefficient memory is not cleared by a reset, but BIST leaves it at zero.
 
@@ -401,7 +401,7 @@ The receiver keeps up to 258 entries that have not yet been sent (256 in the cap
 Capture mask
 ~~~~~~~~~~~~
 
-This section applies to revision 0x43525802. Channel c (c = 0 to 55, numbered as in the capture entries) is enabled while bit c of the 56-bit mask {CHANNEL_MASK1[23:0], CHANNEL_MASK0[31:0]} is 1.
+This section applies from revision 0x43525802 on. Channel c (c = 0 to 55, numbered as in the capture entries) is enabled while bit c of the 56-bit mask {CHANNEL_MASK1[23:0], CHANNEL_MASK0[31:0]} is 1.
 
 Each entry reaches the capture framer in one core cycle, the cycle in which it is judged. A START entry is judged by the mask as it stands in that cycle. A packet whose START finds its channel disabled is discarded whole: none of its entries is stored, it takes no buffer space, it does not set STATUS.loss, and it puts no loss mark on any entry. Discarding is not a drop for lack of room. A packet whose START finds its channel enabled is handled as in the capture buffer rules above, whatever the mask does before its END. A change of the mask therefore takes effect at the next START of each channel. A discarded packet does not start a drop under those rules, and a gap mark that is waiting goes on the next entry that is stored.
 
@@ -428,9 +428,11 @@ A START is judged by the values that CONTROL.stop_on_loss and STATUS.loss hold i
    * - in the cycle in which a STATUS write with bit 1 set is executed
      - STATUS.loss as before the clear, so with stop_on_loss = 1 that START is still discarded. If a drop sets STATUS.loss in the same cycle, the bit stays set and capture stays stopped.
    * - while BIST runs
-     - Entries that arrive while bist_busy is set are dropped as if the buffer were full, so the first such drop sets STATUS.loss. With stop_on_loss = 1 every START judged from then on is discarded and sets nothing. BIST changes neither stop_on_loss nor STATUS.loss otherwise, and clears only rx_enable at its end.
+     - Entries that arrive while bist_busy is set are dropped as if the buffer were full, so the first such drop sets STATUS.loss as in the first row. With stop_on_loss = 1 a START judged in the cycle after that drop is still dropped, and every START judged from the second cycle after it is discarded and sets nothing. BIST changes neither stop_on_loss nor STATUS.loss otherwise, and clears only rx_enable at its end.
    * - in the first cycle after a core reset
      - 0 and 0. A core reset clears stop_on_loss and STATUS.loss, and every entry held is lost.
+
+Every later entry of a packet that was dropped for lack of room is dropped too, up to its END, and each such drop sets STATUS.loss again. A clear of STATUS.loss while such a packet is still arriving therefore stops capture again at that packet's next entry, with no new overflow. Software clears STATUS.loss once the packets in progress at the loss have ended, or clears it again after they end.
 
 A CONTROL write sets rx_enable, starts BIST and sets stop_on_loss in one access, so software writes stop_on_loss together with the other two bits. Writes and reads of CONTROL and STATUS are executed in the core cycle defined for mask writes above.
 
@@ -495,11 +497,11 @@ Meeting requests
      - rx_enable is 0 after the run, whatever the write held. bist_start = 1 in that write starts a new run if it reaches the core after the run has ended, and is ignored otherwise.
    * - A STATUS clear in the same cycle as a new gap or loss event
      - The bit stays set.
-   * - A mask write executed in the cycle in which a START of that channel is judged (revision 0x43525802)
+   * - A mask write executed in the cycle in which a START of that channel is judged (from revision 0x43525802 on)
      - The START is judged by the value before the write. The new value applies from the next cycle.
-   * - A START of a masked channel while the capture buffer is full or BIST is running (revision 0x43525802)
+   * - A START of a masked channel while the capture buffer is full or BIST is running (from revision 0x43525802 on)
      - The packet is discarded, as any masked packet. STATUS.loss is not set and no loss mark follows.
-   * - A mask change while a packet of that channel is being received (revision 0x43525802)
+   * - A mask change while a packet of that channel is being received (from revision 0x43525802 on)
      - The packet is kept or discarded whole, as its START was judged.
    * - A START judged while stop_on_loss and STATUS.loss are both 1 (revision 0x43525803)
      - The packet is discarded whole, as a packet of a disabled channel is. It takes no buffer space and sets neither STATUS.loss nor a loss mark.
@@ -510,6 +512,8 @@ Meeting requests
    * - A STATUS clear of bit 1 executed in the cycle in which a START is judged, with stop_on_loss = 1 (revision 0x43525803)
      - The START is discarded. Capture resumes from the next START, unless a drop sets STATUS.loss in the same cycle as the clear.
    * - Entries that arrive while BIST runs, with stop_on_loss = 1 (revision 0x43525803)
-     - The first entry dropped sets STATUS.loss, and every START judged after that is discarded.
+     - The first entry dropped sets STATUS.loss at the end of the next cycle. A START judged in that next cycle is still dropped, and every START judged after it is discarded.
+   * - A STATUS clear of bit 1 while a packet dropped for lack of room is still arriving, with stop_on_loss = 1 (revision 0x43525803)
+     - That packet's next entry is dropped and sets STATUS.loss again, so capture stops again.
    * - A packet whose START was stored before capture stopped (revision 0x43525803)
      - Its later entries follow the capture buffer rules up to its END, so they are stored while there is room and dropped after that.

@@ -664,9 +664,9 @@ The patch eco/stop_rtl.patch is applied after the patches of releases 1.2 and 1.
 Change list and spare kinds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patched synthesis against release 1.3's gives one new register and 257 changed sinks: the framer's keep, drop and discard cones (the queue, occupancy, drop and discard state and the loss marks) and the read data register of bit 2. The framer's cones change only where the disable of each lane's START enters them. In release 1.3's layout the disable of lane 0 enters an o21ai that keeps a START of an enabled channel, as the OR of two halves of the mask multiplexer on its inputs A1 and A2, and the enable of lane 1 enters one input of another o21ai. The change therefore ORs the stop into one input of the first gate and ANDs its complement into the second, and leaves the rest of the cones as they are.
+The patched synthesis against release 1.3's gives one new register and 266 changed sinks: the framer's keep, drop and discard cones (the queue, occupancy, drop and discard state and the loss marks), the read data register of bit 2, and the two slot data registers of the ring node that take ID bit 0. The framer's cones change only where the disable of each lane's START enters them. In release 1.3's layout the disable of lane 0 enters an o21ai that keeps a START of an enabled channel, as the OR of two halves of the mask multiplexer on its inputs A1 and A2, and the enable of lane 1 enters one input of another o21ai. The change therefore ORs the stop into one input of the first gate and ANDs its complement into the second, and leaves the rest of the cones as they are.
 
-The script eco/metal_changes.py finds each net that the change reads by its function over named registers, not by its name. It then makes the change on release 1.3's layout netlist in memory, and proves every sink of the framer and the register ring, 2,403 in all with the new register, equal to the patched synthesis with a SAT solver. Random simulation alone missed the revision bit, which reaches the read data only on a read of ID. The mask registers reset to ones, so synthesis keeps them inverted, and the functions are written in the stored polarity.
+The script eco/metal_changes.py decides the changed sinks of the framer and the register ring with a SAT solver, because random states miss rare conditions: a first count over random states gave 257 and missed the revision bit, which reaches the read data only on a read of ID. It finds each net that the change reads by its function over named registers, not by its name. It then makes the change on release 1.3's layout netlist in memory, and proves the 2,402 sinks of the two units and the new register's D input equal to the patched synthesis. The proof covers next-state functions only. The new flip-flop's clock, reset and scan pins, which the layout stage connects, are covered by the sign-off's equivalence and crossing checks, the chain check and the shift simulation. The mask registers reset to ones, so synthesis keeps them inverted, and the functions are written in the stored polarity.
 
 .. list-table:: Spare cells of the change
    :header-rows: 1
@@ -701,9 +701,9 @@ Nine spares of four kinds do the change, against the 14 of an island. The CONTRO
 Islands, reach and slack
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each spare is the nearest free one of its kind to the mean of the old cells it connects to. For a spare on a path whose pin moves, the stage takes the next nearest where the detour would eat the path's slack: it allows 0.12 ns for each of the two new gates and 0.5 ps for each um of detour at the slow corner, and keeps 0.05 ns. The register file's cells take island (6, 7) beside the register file (around x 800, y 900 um) and the read multiplexer island (7, 7), 60 um further east. The four gates of the lanes take island (13, 7) beside the framer's judging logic (around x 1620, y 895 um), 58 to 80 um from their targets, within the 150 um reach.
+Each spare is the nearest free one of its kind to the mean of the old cells it connects to, among the islands of the lattice and the ten that release 1.3 added for reach (named with a letter after the square). The gates on the path into a moved pin are found back from the pin through new nets of one load, so that the shared stop net and the flip-flop's output, which arrive early, count as side inputs. Where the detours of a path's gates would eat its slack, the stage takes the next nearest spare: it allows 0.12 ns for each new gate on the path and 0.5 ps for each um of detour at the slow corner, and keeps 0.05 ns. The register file's cells take island (6, 7) beside the register file (around x 800, y 900 um) and the read multiplexer island (7, 7), 60 um further east. Lane 0's gates take the added island (13, 7)c, 4 and 27 um from their targets, and lane 1's take island (13, 7), 49 and 66 um away, all within the 150 um reach.
 
-Before the change the moved pins have 0.491 ns (lane 0), 0.587 ns (lane 1) and 3.24 ns (read data) of setup slack at the slow corner on placement estimates. On the global routes of the first trial the new nets keep at least 0.32 ns of setup slack at the slow corner and 0.13 ns of hold slack at the fast corner. The longest new net is the stop from the register file to the framer, about 835 um, driven by the nand2 with 1.28 ns of setup slack. It takes no buffer while it meets the slew and capacitance limits; where it would not, the free buffer of the island nearest its middle drives the framer's end.
+Before the change the moved pins have 0.491 ns (lane 0), 0.587 ns (lane 1) and 3.24 ns (read data) of setup slack at the slow corner on placement estimates. On the global routes the new nets keep at least 0.465 ns of setup slack at the slow corner and 0.127 ns of hold slack at the fast corner. A first trial, whose search missed the added islands, took lane 0's gates 78 and 80 um from their targets, and the sign-off then gave that path 0.145 ns. The longest new net is the stop from the register file to the framer, about 900 um, driven by the nand2 with 1.33 ns of setup slack. Its load, about 0.17 pF extracted, and its slew, about 1.6 ns, stay inside the cell's limits of 0.3 pF and 2.5 ns, so it takes no buffer. The sign-off's electrical check holds every new net to those limits.
 
 Clock, reset, scan and chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -718,7 +718,7 @@ Bit 0 of the ID moves from its tie-low cell to the tie-high cell beside it. The 
 Estimate
 ~~~~~~~~
 
-The rerouted nets are the nine new nets, the three whose loads move to them, the revision bit and its open net, the clock leaf, reset and shift enable nets, the two nets of the chain link, and the tie nets whose spare inputs leave them, up to 13 in the three islands. That is at most 33, and the goal for nets_rerouted is 40. The goals for cells added, removed, resized and moved are 0, and release 1.1's goals for power, clock power and latency stay.
+The rerouted nets are the nine new nets, the three whose loads move to them, the five old nets that gain a spare input (the write decode, the two index decodes, access_data[2] and STATUS.loss), the revision bit, the clock leaf, reset and shift enable nets, the old net of the chain link, and the tie nets whose spare inputs leave them, up to 13 in three islands and 5 more for a fourth. That is at most 40, and the goal for nets_rerouted is 40. The goals for cells added, removed, resized and moved are 0, and release 1.1's goals for power, clock power and latency stay.
 
 Timing budget
 -------------
