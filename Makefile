@@ -33,7 +33,7 @@ include tools/ir.mk
 .PHONY: all synth floorplan scan pdn place picture cts route eco gds views routed-picture check-spacing \
 	check-hold-buffers signoff clean FORCE
 
-all: $(BUILD)/final.def gds mask spare
+all: $(BUILD)/final.def gds mask spare metal
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -255,7 +255,7 @@ runs/routed.png: $(BUILD)/routed_picture.stamp
 # a step on the stitched layout is counted as failed, without running, when the flow stops short of it
 CI_BUILD := build/ci
 CI_GROUPS ?= lock,design,bench,mutants,coverage
-CI_STEPS := function flow equivalence early layout chains mask spare
+CI_STEPS := function flow equivalence early layout chains mask spare metal
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -264,7 +264,7 @@ ci:
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; \
 		start=$$(date +%s); \
-		if [ $$placed = no ] && [ $$step != function ] && [ $$step != mask ] && [ $$step != spare ]; then \
+		if [ $$placed = no ] && [ $$step != function ] && [ $$step != mask ] && [ $$step != spare ] && [ $$step != metal ]; then \
 			verdict="FAIL  $$step: no stitched layout"; \
 		elif $(MAKE) --no-print-directory ci-$$step; then \
 			verdict="PASS  $$step"; \
@@ -306,6 +306,11 @@ ci-spare:
 	$(MAKE) --no-print-directory $(SPARE)/design.json
 	signoff run signoff/$(SPARE_NAME).toml --only lock,design,bench --out $(CI_BUILD)/spare
 
+# release 1.4's patched copy: its bench on the patched rtl
+ci-metal:
+	$(MAKE) --no-print-directory $(METAL)/design.json
+	signoff run signoff/$(METAL_NAME).toml --only lock,design,bench --out $(CI_BUILD)/metal
+
 # sign-off: the command's own run, then the project's checks of the targets that it does not measure
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
@@ -314,8 +319,8 @@ PROJECT_CHECKS := chains shift bist reset latency context spacing hold-buffers i
 
 .PHONY: $(addprefix signoff-,$(PROJECT_CHECKS))
 
-# release 1.1, the ECO of revision 0x43525802 on it (release 1.2), and release 1.3's ECO on that,
-# each whole even when another fails
+# release 1.1, the ECO of revision 0x43525802 on it (release 1.2), release 1.3's ECO on that, and
+# release 1.4's metal change on release 1.3, each whole even when another fails
 .PHONY: signoff-base
 
 signoff:
@@ -323,6 +328,7 @@ signoff:
 	echo "== release 1.1"; $(MAKE) --no-print-directory signoff-base || status=1; \
 	echo "== revision 0x43525802 (ECO, release 1.2)"; $(MAKE) --no-print-directory signoff-mask || status=1; \
 	echo "== release 1.3 (ECO)"; $(MAKE) --no-print-directory signoff-spare || status=1; \
+	echo "== release 1.4 (metal ECO)"; $(MAKE) --no-print-directory signoff-metal || status=1; \
 	exit $$status
 
 signoff-base: $(BUILD)/final.def $(BUILD)/$(DESIGN).gds $(VIEW_FILES)
@@ -411,3 +417,4 @@ clock-picture: $(ANALYSIS_DEF)
 include eco/mask.mk
 include eco/spare.mk
 include eco/metal_trial.mk
+include eco/metal.mk

@@ -63,6 +63,10 @@ if {$load eq "receive"} {
   }
   # the spare flip-flops have their clock tied low and never toggle
   set spare_flops [llength [get_cells -quiet spare_x* -filter "ref_name =~ sg13g2_sdf*"]]
+  # those that a metal change has put to use are clocked
+  if {[info exists ::env(SPARE_TAKEN)]} {
+    set spare_flops [expr {$spare_flops - [llength $::env(SPARE_TAKEN)]}]
+  }
   puts "$spare_flops spare flip-flops, unclocked, left out"
   set scan_flops [expr {[llength [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]] - $spare_flops}]
   if {$grouped != $scan_flops} {

@@ -169,6 +169,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--liberty", action="append")
     parser.add_argument("--spares", help="name pattern of spare flip-flops, which sit on no chain")
+    parser.add_argument("--taken", nargs="*", default=[], help="spare flip-flops that a metal change has put to use")
     arguments = parser.parse_args()
 
     failures = []
@@ -190,7 +191,11 @@ def main():
 
     scan_masters = {name for name, cell in cells.items() if cell["scan"]}
     flops = sorted(inst for inst, (master, x, y) in netlist.instances.items() if master in scan_masters)
-    spares = [inst for inst in flops if arguments.spares and fnmatch.fnmatchcase(inst, arguments.spares)]
+    spares = [inst for inst in flops if arguments.spares and fnmatch.fnmatchcase(inst, arguments.spares)
+              and inst not in arguments.taken]
+    missing = [inst for inst in arguments.taken if inst not in flops]
+    if missing:
+        sys.exit(f"taken spares not in the layout: {missing}")
     flops = [inst for inst in flops if inst not in set(spares)]
     groups = {flop: scan_group(netlist, flop) for flop in flops}
 

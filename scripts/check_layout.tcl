@@ -405,13 +405,19 @@ proc scan_port_of {net {depth 0}} {
   return ""
 }
 
-# spare flip-flops sit on no chain until a metal change stitches them in
+# spare flip-flops sit on no chain until a metal change stitches them in, and those taken are ordinary
 set spare_cells [expr {[info exists ::env(SPARE_CELLS)] ? $::env(SPARE_CELLS) : ""}]
+set spares_taken [expr {[info exists ::env(SPARE_TAKEN)] ? $::env(SPARE_TAKEN) : ""}]
+proc is_spare {inst} {
+  global spare_cells spares_taken
+  set name [$inst getName]
+  return [expr {$spare_cells ne "" && [string match $spare_cells $name] && [lsearch -exact $spares_taken $name] < 0}]
+}
 set flop_total 0
 set spare_flops 0
 foreach inst $cells {
   if {[is_scan_flop $inst]} {
-    if {$spare_cells ne "" && [string match $spare_cells [$inst getName]]} {
+    if {[is_spare $inst]} {
       incr spare_flops
       continue
     }
@@ -446,7 +452,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       lappend chain_problems "$port meets [$inst getName] a second time"
       break
     }
-    if {$spare_cells ne "" && [string match $spare_cells [$inst getName]]} {
+    if {[is_spare $inst]} {
       lappend chain_problems "$port reaches spare [$inst getName]"
       break
     }

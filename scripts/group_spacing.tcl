@@ -16,12 +16,13 @@ set earliest [dict create]
 set unclocked [list]
 # spare flip-flops have their clock tied low until a metal change takes them
 set spare_cells [expr {[info exists ::env(SPARE_CELLS)] ? $::env(SPARE_CELLS) : ""}]
+set spares_taken [expr {[info exists ::env(SPARE_TAKEN)] ? $::env(SPARE_TAKEN) : ""}]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master getType] eq "BLOCK" || [$master findMTerm GCLK] ne "NULL"} {
     continue
   }
-  if {$spare_cells ne "" && [string match $spare_cells [$inst getName]]} {
+  if {$spare_cells ne "" && [string match $spare_cells [$inst getName]] && [lsearch -exact $spares_taken [$inst getName]] < 0} {
     continue
   }
   set pin [get_pins [$inst getName]/CLK]

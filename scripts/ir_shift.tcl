@@ -53,6 +53,16 @@ if {$load eq "shift"} {
   set spare_flops {}
   if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
     set spare_flops [get_cells -quiet $::env(SPARE_CELLS) -filter "ref_name =~ sg13g2_sdf*"]
+    # those that a metal change has put to use are clocked
+    if {[info exists ::env(SPARE_TAKEN)]} {
+      set unused {}
+      foreach cell $spare_flops {
+        if {[get_full_name $cell] ni $::env(SPARE_TAKEN)} {
+          lappend unused $cell
+        }
+      }
+      set spare_flops $unused
+    }
     puts "[llength $spare_flops] spare flip-flops, unclocked, left out"
   }
   if {[dict size $grouped] != [llength $scan_flops] - [llength $spare_flops]} {

@@ -76,12 +76,13 @@ def read_components(path):
     return units, components
 
 
-def centres(components, units, sizes):
+def centres(components, units, sizes, taken=()):
     design = []
     spares = defaultdict(list)
     missing = set()
     for name, master, x, y, orientation in components:
-        spare = name.startswith("spare_")
+        # a spare that a metal change has put to use is a cell of the design
+        spare = name.startswith("spare_") and name not in taken
         if not spare and (not master.startswith("sg13g2_") or NOT_DESIGN.match(master)):
             continue
         if master not in sizes:
@@ -140,6 +141,7 @@ def main():
     parser.add_argument("--kinds", nargs="+", required=True)
     parser.add_argument("--limit", type=float, required=True)
     parser.add_argument("--report")
+    parser.add_argument("--taken", nargs="*", default=[], help="spares that a metal change has put to use")
     arguments = parser.parse_args()
 
     lines = []
@@ -165,7 +167,11 @@ def main():
             sizes = read_lef(arguments.lef)
         except OSError as error:
             raise CheckError(f"can't read the LEF ({error.strerror}: {arguments.lef})")
-        design, spares = centres(components, units, sizes)
+        names = {name for name, *_ in components}
+        missing = [name for name in arguments.taken if name not in names]
+        if missing:
+            raise CheckError(f"taken spares not in the DEF: {', '.join(missing[:5])}")
+        design, spares = centres(components, units, sizes, set(arguments.taken))
         if not design:
             raise CheckError(f"no design standard cells in {arguments.def_file}")
     except CheckError as error:
