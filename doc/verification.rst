@@ -176,7 +176,7 @@ The bench settles these as follows.
 Results
 -------
 
-The figures below are from the bench check of the run mut_after named in section Mutants and coverage, which builds the bench in Verilator 5.046 and runs each run on one thread. Every run also passed in the simulator, with the kit's cell and SRAM models and -nospecify, and in the sign-off command's gate-level check (``--only gatesim -j 3 --out /var/cache/gatehouse_crx/mut_gatesim``) on the synthesized netlist and the final netlist of the present layout, from three random starts and from all ones (22 of 22 items).
+The figures below are from the bench check of the run mut_after named in section Mutants and coverage, which builds the bench in Verilator 5.046 and runs each run on one thread. Every run also passed in the simulator, with the kit's cell and SRAM models and -nospecify, and in the sign-off command's gate-level check (``--only gatesim -j 3 --out build/mut_gatesim``) on the synthesized netlist and the final netlist of the present layout, from three random starts and from all ones (22 of 22 items).
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +353,7 @@ The spare flip-flops are in no clock tree, group or chain. The chain, layout, gr
 Mutants and coverage
 --------------------
 
-The sign-off command's coverage and mutant checks run every run of the bench on the RTL, with the command's default seed. The figures below come from two runs of the command. The first, with nine runs in the bench, was ``signoff run signoff/gatehouse_crx.toml --only bench,mutants,coverage -j 3 --out /var/cache/gatehouse_crx/mut_before``. The second, with the shift_mode and chip_errors runs added, was ``signoff run signoff/gatehouse_crx.toml --only lock,design,bench,mutants,coverage -j 3 --out /var/cache/gatehouse_crx/mut_after``. The check counts a mutant that a proof shows to change no output as replaced, and one that it cannot decide within about a minute as a survivor.
+The sign-off command's coverage and mutant checks run every run of the bench on the RTL, with the command's default seed. The figures below come from two runs of the command. The first, with nine runs in the bench, was ``signoff run signoff/gatehouse_crx.toml --only bench,mutants,coverage -j 3 --out build/mut_before``. The second, with the shift_mode and chip_errors runs added, was ``signoff run signoff/gatehouse_crx.toml --only lock,design,bench,mutants,coverage -j 3 --out build/mut_after``. Output folders are given relative to the repository, as make's own are; those runs wrote theirs to a scratch folder beside the build. The check counts a mutant that a proof shows to change no output as replaced, and one that it cannot decide within about a minute as a survivor.
 
 .. list-table::
    :header-rows: 1
