@@ -128,3 +128,99 @@ own output folder:
 
 Each of the nine report databases (main front end, back end and wells, extra 0 to 5) holds no marker.
 The density rules were not run.
+
+Release 1.3
+-----------
+
+Release 1.3 fills every free site with the kit's decap cells, whose Metal1 release 1.1's route stage had taken to break rule M1.b, so the extra decks were run on its layout as well. The layout is the one that `make` builds from commit f0a764a (final DEF sha256 e75afbb6..., the DEF of run release-1.3). A copy of signoff/gatehouse_crx_spare.toml with ``extra_rules = true`` and ``patience = 6`` was pointed at copies of its DEF, GDS and patched netlist and run as ``signoff run ... --only drc -j 4`` with its own output folder:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1646 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   figures: drc_violations=0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Markers
+     - Run time (s)
+   * - main, front end
+     - 0
+     - 307
+   * - main, back end
+     - 0
+     - 345
+   * - main, wells
+     - 0
+     - 145
+   * - extra 0
+     - 0
+     - 1496
+   * - extra 1
+     - 0
+     - 306
+   * - extra 2
+     - 0
+     - 692
+   * - extra 3
+     - 0
+     - 643
+   * - extra 4
+     - 0
+     - 552
+   * - extra 5
+     - 0
+     - 367
+
+Every deck, main and extra, is clean with the 142,178 decap cells in place, so neither rule M1.b nor any other rule of the kit's decks finds a fault in the decap cells as this flow places them. The run times come from the first and last lines of each deck's log. The density rules were not run.
+
+Release 1.4
+-----------
+
+Release 1.4 changes only metal on release 1.3's layout, and the decks were run on it in the same way, from a copy of signoff/gatehouse_crx_metal.toml, on the layout that `make` builds from commit 969bc0e (final DEF sha256 8ce401d7...):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1429 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   figures: drc_violations=0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Markers
+     - Run time (s)
+   * - main, front end
+     - 0
+     - 281
+   * - main, back end
+     - 0
+     - 320
+   * - main, wells
+     - 0
+     - 142
+   * - extra 0
+     - 0
+     - 1309
+   * - extra 1
+     - 0
+     - 258
+   * - extra 2
+     - 0
+     - 580
+   * - extra 3
+     - 0
+     - 568
+   * - extra 4
+     - 0
+     - 460
+   * - extra 5
+     - 0
+     - 344
+
+Every deck is clean on release 1.4 as well. The density rules were not run.
