@@ -396,7 +396,7 @@ The gap mark is set on the first entry stored after the input FIFO leaves a rese
 Capture buffer
 ~~~~~~~~~~~~~~
 
-The receiver keeps up to 258 entries that have not yet been sent (256 in the capture buffer and two in the stream stage). It stores at most one entry per core cycle, and an entry that arrives while two others wait to be stored is treated as if the buffer were full. An entry that arrives when 258 are held is dropped whole, and every later entry of the same packet (the same channel, up to and including its END) is dropped too. STATUS.loss is set, and the next entry stored carries the loss mark. A stored entry is never overwritten. A START entry always starts a new packet, so a packet whose START is stored after a drop is kept in full if space allows.
+The receiver keeps up to 258 entries that have not yet been sent (256 in the capture buffer and two in the stream stage). When the last word of an entry is taken at the edge that ends core cycle e, an entry judged in cycle e + 2 or later can take its place, while one judged in cycle e + 1 still finds the receiver full. It stores at most one entry per core cycle, and an entry that arrives while two others wait to be stored is treated as if the buffer were full. An entry that arrives when 258 are held is dropped whole, and every later entry of the same packet (the same channel, up to and including its END) is dropped too. STATUS.loss is set, and the next entry stored carries the loss mark. A stored entry is never overwritten. A START entry always starts a new packet, so a packet whose START is stored after a drop is kept in full if space allows.
 
 Capture mask
 ~~~~~~~~~~~~
@@ -407,7 +407,7 @@ Each entry reaches the capture framer in one core cycle, the cycle in which it i
 
 A write to CHANNEL_MASK0 or CHANNEL_MASK1 takes effect at a core_clk rising edge, and is said to be executed in the core cycle that ends at that edge. Counting the ring_clk rising edge that takes the frame's header from ring_in as edge 0, the crossing of the write starts at ring_clk edge 8, and the register holds the new value from the seventh core_clk rising edge at the ports after that ring_clk edge. An access holds the crossing for at most 5 ring_clk cycles, so a write's crossing is never delayed by the frame before it, and a read that directly follows a write starts its crossing at most 2 cycles late. The count of 7 is exact in a simulation without delays in which no core_clk edge coincides with ring_clk edge 8. In silicon the clock trees' latencies (about 1.9 ns for core_clk and 1.1 ns for ring_clk at the slow corner) and the synchronizer can move it by one core cycle either way when a core_clk edge falls within about 2 ns of ring_clk edge 8 at the ports.
 
-When the receiver holds no entry and the stream stage is idle, a START that is judged alone in its cycle and stored is presented on cap_data, with cap_valid high, from the fifth core_clk rising edge after the edge that ends the cycle in which it was judged. Of two entries judged in the same cycle, the second stored follows the first one's last word.
+When the receiver holds no entry and the stream stage is idle, an entry (a START or any other kind) that is judged alone in its cycle and stored is presented on cap_data, with cap_valid high, from the fifth core_clk rising edge after the edge that ends the cycle in which it was judged. Of two entries judged in the same cycle, the second stored follows the first one's last word.
 
 Stop on loss
 ~~~~~~~~~~~~
