@@ -3,7 +3,7 @@ METAL_NAME := gatehouse_crx_metal
 METAL := build/$(METAL_NAME)
 METAL_SRC := $(METAL)/src
 METAL_REPORTS := $(METAL)/reports
-METAL_PATCHES := $(SPARE_PATCHES) eco/stop_rtl.patch $(wildcard eco/stop_checks.patch eco/stop_bench.patch)
+METAL_PATCHES := $(SPARE_PATCHES) eco/stop_rtl.patch eco/stop_checks.patch eco/stop_bench.patch
 METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL)/design.json"))["files"]))')
 METAL_UNITS := u_capture_framer u_register_ring
 
