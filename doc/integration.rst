@@ -6,7 +6,14 @@ Gatehouse-CRX is handed to the chip as one hard block, ``gatehouse_crx``, in IHP
 Releases
 --------
 
-Release 1.3 is the current hand-off. It was made as an ECO on release 1.2's routed design and keeps release 1.2's function, revision 0x43525802, outline, pins, pin order, taps, placement and clock tree (Gatehouse-CRX specification, section ECO of release 1.3). It prepares the block for fixes in metal alone. From release 1.3 on, the base layers are held, so a later release changes only wires, vias and the connections of the cells that release 1.3 placed. For the chip, it differs from release 1.2 in these points:
+Release 1.4 is the current hand-off. It was made by a change in metal alone on release 1.3's routed design, and it keeps release 1.3's cells, every one in its place with its master, so its base layers are release 1.3's (Gatehouse-CRX specification, section ECO of release 1.4). For the chip, it differs from release 1.3 in these points:
+
+* ID reads 0x43525803, and CONTROL bit 2 is stop_on_loss, which stops capture while STATUS.loss is set (interface specification, sections Register map and Stop on loss). With the bit at its reset value of 0 the block behaves as release 1.3.
+* Nine spare cells are in use: the flip-flop spare_x06_y07_sdfrbpq_1 holds stop_on_loss, and eight gates of islands (6, 7), (7, 7), (13, 7) and (13, 7)c form its write, read-back and the stop of each lane. Revision bit 0 is taken from its tie-high cell.
+* The new flip-flop is on chain 12, in its group 3 run, between u_mbist.element[0] and u_register_ring.u_registers.cfg_channel_mask[20], so chain 12 holds 605 flip-flops and group G3 2,809. It is clocked from a free-running leaf of the G3 core clock tree.
+* The views are written again from the routed database, under build/gatehouse_crx_metal, with the same names, and the chain and group lists come from the ECO stage.
+
+Release 1.3 was made as an ECO on release 1.2's routed design and keeps release 1.2's function, revision 0x43525802, outline, pins, pin order, taps, placement and clock tree (Gatehouse-CRX specification, section ECO of release 1.3). It prepares the block for fixes in metal alone. From release 1.3 on, the base layers are held, so a later release changes only wires, vias and the connections of the cells that release 1.3 placed. For the chip, it differs from release 1.2 in these points:
 
 * 217 islands of spare cells are spread over the standard-cell area, each with two scan flip-flops with reset (sg13g2_sdfrbpq_1), a multiplexer, two NAND2, two NOR2, two inverters, an a22oi, an a21oi, an o21ai, an XNOR2, a buffer and five tie-low cells that hold every spare input low. Their names begin with spare_x, and every standard cell lies within 129 um (Manhattan) of a spare of each kind. The spare flip-flops have their clock, reset, data and scan pins tied low and are on no chain and in no group.
 * Each bit of the ID register comes from one of a pair of tie cells placed side by side (u_register_ring.u_node.u_revision.g_bit[i].u_high and .u_low), so a metal change can set a new revision value.
