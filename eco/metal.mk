@@ -191,3 +191,16 @@ metal-picture: runs/eco_metal.png
 runs/eco_metal.png: $(METAL)/final.def $(METAL_REPORTS)/metal_cells.rpt eco/metal_picture.tcl
 	PICTURE_DEF=$(METAL)/final.def METAL_CELLS=$(METAL_REPORTS)/metal_cells.rpt PICTURE_FILE=$@ \
 		$(VIEWER) eco/metal_picture.tcl >$(METAL)/picture.log 2>&1 || { tail -20 $(METAL)/picture.log; exit 1; }
+
+# slack of the worst path through each new net, in both modes, on the sign-off's extraction: setup at
+# the slow corner and hold at the fast one, each corner in a session of its own
+METAL_NEW_NETS = $(shell awk '{for (i = 1; i <= NF; i++) if ($$i ~ /^[A-Z0-9]+=metal_/) {sub(/^[A-Z0-9]+=/, "", $$i); print $$i}}' $(METAL)/changes.txt | sort -u)
+
+.PHONY: metal-paths
+
+metal-paths: $(METAL_REPORTS)/metal_paths_slow.rpt $(METAL_REPORTS)/metal_paths_fast.rpt
+
+$(METAL_REPORTS)/metal_paths_%.rpt: $(METAL)/11_2_route.odb eco/metal_paths.tcl
+	CORNERS=$* STAGE_INPUT=$(METAL)/11_2_route.odb PATHS_NETS="$(METAL_NEW_NETS)" PATHS_REPORT=$@ \
+		PATHS_SPEF=$(METAL_SIGNOFF_OUT)/parasitics/$(if $(filter slow,$*),slow_1p08V_125C,fast_1p32V_m40C).spef \
+		$(call run_layout,eco/metal_paths.tcl,$(METAL)/paths_$*.log)
