@@ -106,3 +106,12 @@ Hand-off views
 --------------
 
 ``make check-views`` reads the views back in the tools that the chip would use. The timing models of each mode at the slow and fast corners are timed in sta against the constraints views and compared, port by port, with the routed design's own timing of the same ports. The LEF is read in the layout tool and held to the routed database's pins, edges, layers and supply taps, and to the GDS in KLayout. The LVS netlist is read by netgen with the kit's cell netlists. The run record of the views gives the figures and the bad inputs on which each part was seen to fail.
+
+Release 1.4
+-----------
+
+Release 1.4's metal change is checked before any layout is touched. ``eco/metal_changes.py`` decides the changed sinks of the capture framer and the register ring with the solver z3, finds the nets that the change reads by their function, makes the change on release 1.3's layout netlist in memory and proves the 2,402 sinks of those two units and the new register's D input equal to the patched synthesis; it stops otherwise. With the revision tie's move left out of the edit it stopped on the two slot data registers of the ring node that read ID bit 0.
+
+The chain, layout, group spacing and shift IR checks and the power view of release 1.4 take the spare flip-flops in use from the ECO stage's report (``SPARE_TAKEN``, and ``--taken`` for the chain check and the spare reach check) and treat them as ordinary flip-flops; the other spares are left out as in release 1.3. Without that list the chain check fails on release 1.4 ("spare_x06_y07_sdfrbpq_1 is not a scan flip-flop of the layout"), and the reach check fails on a name of a spare that is not in the layout. The reach check counts spares in use as design cells, so it measures the reach of the spares still free.
+
+``make metal-mutants`` applies each of the seven patches in eco/stop_mutants to a copy of the patched RTL and runs the sign-off command's design and bench checks with the stop run (which also runs the mask case) and the config run alone. It requires both runs to pass with no mutant and to fail with each one; every mutant was caught, four by the stop run and three by the config run. ``make metal-paths`` reports the worst setup path at slow and the worst hold path at fast through each new net, in both modes, on the sign-off command's own extraction; it reports and judges nothing.
