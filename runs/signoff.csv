@@ -27,6 +27,20 @@ gatehouse_crx_mask,setup_slack_ns,0.39881
 gatehouse_crx_mask,synth_cells,39864
 gatehouse_crx_mask,timed_endpoints,49882
 gatehouse_crx_mask,wire_length_um,3.08601e+06
+gatehouse_crx_metal,bench_samples_per_140_cycles,127.993
+gatehouse_crx_metal,cell_area_um2,1.07593e+06
+gatehouse_crx_metal,core_area_um2,4.22318e+06
+gatehouse_crx_metal,die_area_um2,4.48228e+06
+gatehouse_crx_metal,excepted_endpoints,20360
+gatehouse_crx_metal,exceptions,14
+gatehouse_crx_metal,hold_slack_ns,0.080676
+gatehouse_crx_metal,max_delays_ns,7.142
+gatehouse_crx_metal,period_ns,7.142
+gatehouse_crx_metal,power_mw,105.761
+gatehouse_crx_metal,setup_slack_ns,0.248626
+gatehouse_crx_metal,synth_cells,40077
+gatehouse_crx_metal,timed_endpoints,49887
+gatehouse_crx_metal,wire_length_um,3.16417e+06
 gatehouse_crx_spare,bench_samples_per_140_cycles,127.993
 gatehouse_crx_spare,cell_area_um2,1.07593e+06
 gatehouse_crx_spare,core_area_um2,4.22318e+06
