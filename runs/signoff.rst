@@ -436,3 +436,29 @@ release 1.2's (31d36651...) and release 1.3's (e75afbb6...), so every figure of 
 record holds for it. Release 1.3's views read back within 10.4 ps of the routed design's port timing
 (shift, slow, scan_out[15]), against 20 ps, and its LVS netlist check passed with the spares' 3,038
 open pins counted.
+
+Release 1.4 record run
+----------------------
+
+Run record-1.4 was ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 59d9668. make built releases 1.1, 1.2 and 1.3 from the checkout, with the same routed DEFs as their release runs (sha256 8c6ab38f..., 31d36651... and e75afbb6...), signed each off with its checks, then built release 1.4's metal change on release 1.3 (final DEF sha256 8ce401d7..., the same as the two builds of trial metal-2 in the working tree) and signed it off with its own configuration and fourteen checks. A first start of this run was stopped and started again in a new clone, because a process of an earlier attempt, left running in a removed folder, had written into the same log and build folder.
+
+::
+
+    == release 1.1
+    sign-off command: SIGNOFF PASS gatehouse_crx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    11 passed, 0 failed
+    == revision 0x43525802 (ECO, release 1.2)
+    sign-off command: SIGNOFF PASS gatehouse_crx_mask: 31 passed; not applicable: rebuilt, levels, record
+    12 passed, 0 failed
+    == release 1.3 (ECO)
+    sign-off command: SIGNOFF PASS gatehouse_crx_spare: 31 passed; not applicable: rebuilt, levels, record
+    13 passed, 0 failed
+    == release 1.4 (metal ECO)
+    PASS  frozen       8 of 8 items passed, 140 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 82 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    PASS  stop-mutants
+
+The sign-off command passed all four configurations. The figures of releases 1.1 to 1.3 were written again unchanged, and release 1.4's fourteen were added. Every figure of release 1.4's run record (runs/eco_metal.rst) comes from this run, and the working tree's trial metal-2 gave the same. Release 1.4's last project check, the read-back of its views, had not ended when the build machine was stopped, and the run's log and build folder were lost with it. The check passed on trial metal-2's views in the working tree (largest difference 10.4 ps), but record-1.4 itself is therefore not a complete pass, and run record-1.4b repeats it.
+
