@@ -2,6 +2,10 @@ EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_NETLIST ?= $(SCAN_NETLIST)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_BUDGET_S ?= 900
+
+# the search is pinned to 8 threads: with 4, on a loaded machine, it found no relation between the registers
+# and gave no answer in 460 s, where 8 proved the same netlists equal
+EQUIV_THREADS := 8
 EQUIV_CLOCKS := core_clk adc_clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3
 EQUIV_REMOVED_PORTS := scan_out
 EQUIV_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -42,7 +46,7 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/1_synth.v
 		"constants: {scan_en: 0}" \
 		"hints: ['in/stages']" \
 		"budget_wall_s: $(EQUIV_BUDGET_S)" \
-		"threads: $(THREADS)" \
+		"threads: $(EQUIV_THREADS)" \
 		>$(EQUIV_DIR)/job.yaml
 
 	cd "$$(realpath $(EQUIV_DIR))" && { eqcheck --config job.yaml >eqcheck.log 2>&1; \
