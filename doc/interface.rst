@@ -450,7 +450,7 @@ Each reset port is asserted asynchronously and released inside the block through
      - Capture stream
      - Registers
    * - core_rst_n
-     - Samples are discarded while the input FIFO is in reset, which lasts until rx_enable is set again.
+     - Samples are discarded while the input FIFO is in reset, which lasts until rx_enable is set again and then takes a few adc_clk cycles to end on both sides of the FIFO. STATUS.fifo_in_reset reads 1 until it has ended.
      - Frames pass as usual. An access to any register but ID completes with status 0x03 and no effect.
      - cap_valid is low. Entries held are lost. cap_ready is ignored.
      - All but ID return to their reset values, so the capture mask enables every channel again. SAMPLE_COUNT restarts at 0.

@@ -387,7 +387,9 @@ The sign-off command allows at most twelve bench runs, so the stop case shares a
 
 Six faults planted by the bench's author in copies of the RTL fail the stop run: capture_stop tied to 0 in the framer, the stop applied to every entry kind, stop_on_loss reset to 1, written from bit 1, taken from the framer's one-cycle loss pulse, and not read back (the last four fail other runs as well). The same faults, with the stop taken without STATUS.loss, are the release's own mutants in eco/stop_mutants; ``make metal-mutants``, which ``make signoff`` runs, applies each to a copy of the patched RTL and requires the stop and config runs to fail, after checking that they pass unmutated.
 
-These are not covered. A START judged in the other lane in the same cycle as a drop is not tried, and the first cycle in which a START can be discarded after a drop (the cycle after STATUS.loss is set) is not pinned; discarding is shown for STARTs judged well after the loss. A segment placed directly after a trial's core reset with adc_clk stopped decoded differently from the model in 7 of 265 entries (error counts, payload bits and one timestamp a frame off), so the stop run lets 200 core cycles of samples run after each trial reset before it places the next segment. Whether the bench's placement of the first sample or the input FIFO's reset handshake with adc_clk stopped causes it was not found. The mask run's trials, which place their segments the same way, pass.
+After a trial's core reset the ADC has been stopped since before the reset, and the input FIFO's reset ends only on adc_clk edges, about eight of them after the clock resumes (interface specification, section Resets). A segment is placed by SAMPLE_COUNT and the sample held at the port, which hold only while the FIFO runs, so after each trial reset the bench plays zeros until STATUS.fifo_in_reset reads 0 and fails the run if it still reads 1 after 100 reads. The first version of this bench placed the segment while the FIFO was still in reset, so the segment's first sample was taken 9 slots early (slot 6135 for 6144) and decisions near a frame boundary fell in the other frame. That version let 200 core cycles of samples run after each reset, which hid the fault before its cause was known. With that wait removed, the first version failed from trial 0 on, and each of the 80 entries that it reported as differing is one that the reference model gives with the segment at slot 6135. The mask case's trials, written for release 1.2, had the same fault and passed because none of their decisions lie near a frame boundary. Release 1.4's bench waits for the FIFO in both cases. The benches of releases 1.2 and 1.3 are left as they were signed off.
+
+These are not covered. A START judged in the other lane in the same cycle as a drop is not tried, and the first cycle in which a START can be discarded after a drop (the cycle after STATUS.loss is set) is not pinned; discarding is shown for STARTs judged well after the loss.
 
 Mutants and coverage
 --------------------
