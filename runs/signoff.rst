@@ -460,5 +460,5 @@ Run record-1.4 was ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of c
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     PASS  stop-mutants
 
-The sign-off command passed all four configurations. The figures of releases 1.1 to 1.3 were written again unchanged, and release 1.4's fourteen were added. Every figure of release 1.4's run record (runs/eco_metal.rst) comes from this run, and the working tree's trial metal-2 gave the same. Release 1.4's last project check, the read-back of its views, had not ended when the build machine was stopped, and the run's log and build folder were lost with it. The check passed on trial metal-2's views in the working tree (largest difference 10.4 ps), but record-1.4 itself is therefore not a complete pass, and run record-1.4b repeats it.
+The sign-off command passed all four configurations. The figures of releases 1.1 to 1.3 were written again unchanged, and release 1.4's fourteen were added. Every figure of release 1.4's run record (runs/eco_metal.rst) comes from this run, and the working tree's trial metal-2 gave the same. Release 1.4's last project check, the read-back of its views, had not ended when the build machine was stopped, and the run's log and build folder were lost with it. The check passed on trial metal-2's views in the working tree (largest difference 10.4 ps), but record-1.4 itself is therefore not a complete pass. A repeat from a clean checkout of bbd5f7e (record-1.4b) passed release 1.1 (SIGNOFF PASS, 11 of 11 project checks) and was stopped during release 1.2's sign-off, when the release 1.4 bench was changed (commit 6c0e6ab). Its remaining checks are run by release-1.4 on the new commit.
 

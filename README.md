@@ -14,7 +14,7 @@ Status
 
 **Release 1.4 is the current hand-off: revision 0x43525803, commit bbd5f7e.** It adds stop on loss, CONTROL bit 2, which discards every START while STATUS.loss is set, so that a protocol analyzer's capture ends cleanly at the first loss (interface specification, section Stop on loss). It was made in metal alone on release 1.3's routed database: nine spare cells of release 1.3 and one revision tie are rewired, and no cell is added, removed, resized or moved (Gatehouse-CRX specification, section ECO of release 1.4; run record Metal-only ECO of release 1.4 on release 1.3). Releases 1.1 to 1.3 are unchanged, and `make` still builds their routed DEFs byte for byte (sha256 8c6ab38f..., 31d36651... and e75afbb6...). The ECO is a script on release 1.3's database, with its RTL and bench changes as patches in eco/, and has its own sign-off configuration, signoff/gatehouse_crx_metal.toml, with the same locked limits, a [frozen] table that keeps ports, pins, pin order, outline, placement, clock tree and base layers, and its own goals.
 
-Run record-1.4 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 59d9668) gave SIGNOFF PASS for release 1.1, release 1.2, release 1.3 and release 1.4, and every project check passed that ended: 11 of 11 on release 1.1, 12 of 12 on release 1.2, 13 of 13 on release 1.3 and 13 of 14 on release 1.4. The fourteenth, the read-back of release 1.4's views, had not ended when the build machine was stopped, and its log was lost; it passed on the same views in the working tree. The run built releases 1.1 to 1.3 byte for byte as their release runs and release 1.4's DEF (sha256 8ce401d7...) as the working tree did twice. Commit bbd5f7e adds its record and run records to 59d9668. **Release 1.4 is therefore not yet signed off:** run record-1.4b repeats the record run from a clean checkout of bbd5f7e, and the run under the release bars, release-1.4, follows it.
+Run record-1.4 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 59d9668) gave SIGNOFF PASS for release 1.1, release 1.2, release 1.3 and release 1.4, and every project check passed that ended: 11 of 11 on release 1.1, 12 of 12 on release 1.2, 13 of 13 on release 1.3 and 13 of 14 on release 1.4. The fourteenth, the read-back of release 1.4's views, had not ended when the build machine was stopped, and its log was lost; it passed on the same views in the working tree. The run built releases 1.1 to 1.3 byte for byte as their release runs and release 1.4's DEF (sha256 8ce401d7...) as the working tree did twice. Commit bbd5f7e adds its record and run records to 59d9668. A repeat of the record run from bbd5f7e was stopped after release 1.1 had passed, once the bench change of 6c0e6ab (the input FIFO's reset after a trial's core reset, doc/verification.rst, section Release 1.4) was made. **Release 1.4 is therefore not yet signed off:** the run under the release bars, release-1.4, is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the commit that adds this paragraph, and it had not ended when this was written.
 
 **Release 1.3, commit e7dd43d**, **release 1.2, commit 4186c2a**, and **release 1.1, commit 15d6e2b**, passed the same way in their own release runs and stay buildable and signed off; release 1.3 added the spare cells, revision ties and decap cells as an ECO on release 1.2, and release 1.2 the capture mask as an ECO on release 1.1. **Release 1.0, commit a654382**, is superseded. Each release is named by its commit alone; no tag marks it.
 
@@ -84,7 +84,7 @@ Nothing is open in any of the four sign-off configurations (signoff/pending is e
 
 * Release 1.4's worst setup path is one of its own: lane 1's channel enable now passes through two spares (a NAND2 and an inverter) on its way to the framer's keep gate, and the path lost about 0.28 ns, which put it 0.143 ns below release 1.3's worst, at +0.249 ns at slow (runs/eco_metal.rst).
 * The project's timing script for the new paths (`make metal-paths`) reads the sign-off's own extraction but times the worst path 0.175 ns below the sign-off (0.074 against 0.249 ns), with every stage about 2% slower; the cause was not found, so its per-net figures are a lower bound.
-* The release 1.4 bench does not try a START of the other lane in the cycle of a drop, nor pin the first cycle in which a START can be discarded after a drop. A segment placed directly after a trial's core reset with adc_clk stopped decoded differently from the model in 7 of 265 entries, so the stop run lets samples run for 200 core cycles after each trial reset; whether the bench's placement or the input FIFO's reset handshake with a stopped adc_clk causes it was not found (doc/verification.rst, section Release 1.4).
+* The release 1.4 bench does not try a START of the other lane in the cycle of a drop, nor pin the first cycle in which a START can be discarded after a drop. The mask case's trials, from release 1.2 on, placed their segments 9 slots early, while the input FIFO was still leaving a core reset; they passed because no decision lay near a frame boundary. Release 1.4's bench waits for STATUS.fifo_in_reset to read 0 in both cases, and the benches of releases 1.2 and 1.3 stay as signed off (doc/verification.rst, section Release 1.4).
 * The new flip-flop's reset comes from a net of the G3 core reset tree that now has 8 pins, the kit's fanout limit; a later metal change needs another net of that tree for its reset.
 * Release 1.3's decap cells raise the extracted capacitance of the wires over them. The skew at the port registers rose from 0.120 to 0.177 ns (cfg_channel_mask[49], head of chain 11, 63 ps later at slow in shift) and the clock skew from 0.278 to 0.315 ns, with the clock wires unchanged; both stay far inside their limits (runs/eco_spare.rst), and release 1.4 leaves them as they are.
 * The spares' tied inputs and open outputs are not listed for the structure check: the check finds nothing on them (their inputs come from tie cells, their outputs have no net), and an [[allow]] entry that matches nothing fails. The configurations say so in a comment.
