@@ -114,4 +114,4 @@ Release 1.4's metal change is checked before any layout is touched. ``eco/metal_
 
 The chain, layout, group spacing and shift IR checks and the power view of release 1.4 take the spare flip-flops in use from the ECO stage's report (``SPARE_TAKEN``, and ``--taken`` for the chain check and the spare reach check) and treat them as ordinary flip-flops; the other spares are left out as in release 1.3. Without that list the chain check fails on release 1.4 ("spare_x06_y07_sdfrbpq_1 is not a scan flip-flop of the layout"), and the reach check fails on a name of a spare that is not in the layout. The reach check counts spares in use as design cells, so it measures the reach of the spares still free.
 
-``make metal-mutants`` applies each of the seven patches in eco/stop_mutants to a copy of the patched RTL and runs the sign-off command's design and bench checks with the stop run (which also runs the mask case) and the config run alone. It requires both runs to pass with no mutant and to fail with each one; every mutant was caught, four by the stop run and three by the config run. ``make metal-paths`` reports the worst setup path at slow and the worst hold path at fast through each new net, in both modes, on the sign-off command's own extraction; it reports and judges nothing.
+``make metal-mutants`` applies each of the seven patches in eco/stop_mutants to a copy of the patched RTL and runs the sign-off command's design and bench checks with the stop run (which also runs the mask case) and the config run alone. It requires both runs to pass with no mutant and to fail with each one; every mutant was caught, four by the stop run and three by the config run. ``make metal-paths`` reports the worst setup path at slow and the worst hold path at fast through each new net, in both modes, on the sign-off command's own extraction, with the flow platform's Liberty files that the sign-off command reads; it reports and judges nothing.

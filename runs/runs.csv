@@ -49,3 +49,4 @@ record-1.3,releases 1.1 and 1.2 and release 1.3's ECO on release 1.2 (commit 291
 release-1.3,as record-1.3 with the views fixes (commit e7dd43d),sign-off PASS under the release bars for all three configurations and every project check (make signoff SIGNOFF_FLAGS=--release from a clean checkout); same DEFs as record-1.3,56547,9661,1075934,52.9,0.392,0.00,,,0.081,,0,signoff.rst
 metal-1,release 1.3 with stop on loss rewired onto lattice islands only (working tree),sign-off of logic layout timing and decks passed but power and IR (release 1.3's bench); lane 0 took spares 78 and 80 um away,56547,9662,1075934,52.9,0.145,0.000,0.322,0.000,,,0,eco_metal.rst
 metal-2,as metal-1 with every island searched and the path slack rule (working tree; same DEF twice),sign-off: every check but record passed once the stop case shared the mask case's run,56547,9662,1075934,52.9,0.249,0.000,0.465,0.000,0.081,,0,eco_metal.rst
+record-1.4,releases 1.1 to 1.3 and release 1.4's metal ECO on release 1.3 (commit 59d9668),"sign-off PASS with --record for all four configurations; 13 of 14 project checks on release 1.4 passed, the views check had not ended when the machine stopped",56547,9662,1075934,52.9,0.249,0.00,,,0.081,,0,signoff.rst

@@ -83,7 +83,7 @@ Open items
 Nothing is open in any of the four sign-off configurations (signoff/pending is empty). These weaknesses are known and written down:
 
 * Release 1.4's worst setup path is one of its own: lane 1's channel enable now passes through two spares (a NAND2 and an inverter) on its way to the framer's keep gate, and the path lost about 0.28 ns, which put it 0.143 ns below release 1.3's worst, at +0.249 ns at slow (runs/eco_metal.rst).
-* The project's timing script for the new paths (`make metal-paths`) reads the sign-off's own extraction but times the worst path 0.175 ns below the sign-off (0.074 against 0.249 ns), with every stage about 2% slower; the cause was not found, so its per-net figures are a lower bound.
+* The layout flow and the project's own timing checks read the kit's Liberty files, whose input pins carry a capacitance range (the late edge sees the top of it, the early edge the bottom); the sign-off command reads the flow platform's copies, which give nominal values. The flow is therefore pessimistic against the sign-off: on release 1.1's worst func path at slow it reads 0.357 ns of setup slack where the sign-off reads 0.471 ns. Releases 1.1 to 1.3 are frozen, so the flow is left as it is. `make metal-paths` now reads the platform's copies and agrees with the sign-off within 2 ps; its first version, which read the kit's, gave release 1.4's per-net slacks 0.175 ns low.
 * The release 1.4 bench does not try a START of the other lane in the cycle of a drop, nor pin the first cycle in which a START can be discarded after a drop. The mask case's trials, from release 1.2 on, placed their segments 9 slots early, while the input FIFO was still leaving a core reset; they passed because no decision lay near a frame boundary. Release 1.4's bench waits for STATUS.fifo_in_reset to read 0 in both cases, and the benches of releases 1.2 and 1.3 stay as signed off (doc/verification.rst, section Release 1.4).
 * The new flip-flop's reset comes from a net of the G3 core reset tree that now has 8 pins, the kit's fanout limit; a later metal change needs another net of that tree for its reset.
 * Release 1.3's decap cells raise the extracted capacitance of the wires over them. The skew at the port registers rose from 0.120 to 0.177 ns (cfg_channel_mask[49], head of chain 11, 63 ps later at slow in shift) and the clock skew from 0.278 to 0.315 ns, with the clock wires unchanged; both stay far inside their limits (runs/eco_spare.rst), and release 1.4 leaves them as they are.
