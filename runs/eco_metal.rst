@@ -149,34 +149,36 @@ Timing
      - 0.313, 0.187, 0.081
      - unchanged paths
 
-The worst setup path at slow lost 0.143 ns, and it is a new path: lane 1's channel from its in_entry register through the mask multiplexer to the channel's enable (eco_mask_net_406), then the two spares of lane 1, spare_x13_y07_nand2_1 (0.086 ns) and spare_x13_y07_inv_0 (0.175 ns, with a 0.29 ns slew at its input), into the keep gate eco_mask_213 and on to the occupancy count. The same path had about 0.28 ns more slack in release 1.3 (0.352 against 0.074 ns in the project's timing script below, which reads this path 0.175 ns lower than the sign-off), so it became the worst. Its two gates are the cost of an AND of the enable with the stop, which the kit's spare kinds give only as a NAND2 and an inverter. No other worst slack moved by more than 2 ps.
+The worst setup path at slow lost 0.143 ns, and it is a new path: lane 1's channel from its in_entry register through the mask multiplexer to the channel's enable (eco_mask_net_406), then the two spares of lane 1, spare_x13_y07_nand2_1 (0.086 ns) and spare_x13_y07_inv_0 (0.175 ns, with a 0.29 ns slew at its input), into the keep gate eco_mask_213 and on to the occupancy count. The same path had about 0.28 ns more slack in release 1.3 (0.352 against 0.074 ns, both read by the first version of the project's timing script below, with the kit's Liberty), so it became the worst. Its two gates are the cost of an AND of the enable with the stop, which the kit's spare kinds give only as a NAND2 and an inverter. No other worst slack moved by more than 2 ps.
 
-.. list-table:: The new paths, worst through each new net (ns), project timing script on the sign-off's extraction of run metal-2
+.. list-table:: The new paths, worst through each new net (ns), ``make metal-paths`` on the sign-off command's extraction of release 1.4
    :header-rows: 1
 
    * - Net
      - Setup, slow, func
      - Hold, fast, func
    * - metal_lane1_disabled, metal_lane1_enabled
-     - 0.074 (channel[7] to occupancy[6])
-     - 0.663
+     - 0.248 (channel[7] to occupancy[6])
+     - 0.700
    * - metal_lane0_enabled, metal_lane0_disabled
-     - 0.259 (cfg_channel_mask[31] to occupancy[7])
-     - 0.798
+     - 0.430 (cfg_channel_mask[31] to occupancy[6])
+     - 0.830
    * - metal_capture_stop_n, metal_stop_on_loss
-     - 0.730 (the new flip-flop to occupancy[6])
-     - 0.854; 0.136 for the chain link to cfg_channel_mask[20]/SCD, in both modes
+     - 0.891 (the new flip-flop to occupancy[6])
+     - 0.900; 0.153 for the chain link to cfg_channel_mask[20]/SCD, in both modes
    * - metal_read_data_2
-     - 2.613
-     - 0.277
+     - 2.697
+     - 0.296
    * - metal_not_control
-     - 4.763
-     - 0.394
+     - 4.829
+     - 0.420
    * - metal_stop_on_loss_next
-     - 4.240
-     - 0.307
+     - 4.344
+     - 0.327
 
-The script (``make metal-paths``, eco/metal_paths.tcl) reads the sign-off's own SPEF of each corner, one corner a session, and times both modes. On the worst path it reads 0.074 ns where the sign-off reads 0.249 ns. Its stage delays run about 2% above the sign-off's, which over this 6.2 ns path is 0.18 ns; the cause was not found, so its figures are a lower bound. In shift the new flip-flop's only timed data path is its scan output, with 18.46 ns of setup slack.
+The script (``make metal-paths``, eco/metal_paths.tcl) reads the sign-off command's own SPEF of each corner, one corner a session, and times both modes with the flow platform's Liberty files, as the sign-off command does. The table comes from the working tree at commit ffa7496: make built release 1.4's DEF again (sha256 8ce401d7..., as record-1.4), and ``signoff run signoff/gatehouse_crx_metal.toml --only parasitics -j 4 --out build/metal_parasitics`` extracted it; ``make metal-paths METAL_SIGNOFF_OUT=build/metal_parasitics`` then read 0.248 ns on the worst path, where record-1.4's sign-off read 0.249 ns. In shift the new flip-flop's only timed data path is its scan output, with 18.49 ns of setup slack.
+
+The script's first version read the kit's Liberty files, as the layout flow does, and gave every slack about 2% of the path's delay lower (0.074 ns on the worst path). The kit's files give each input pin a capacitance range whose top the timer takes for late edges and whose bottom it takes for early edges, while the platform's copies give nominal values; their delay tables agree to the fifth digit. On release 1.1's worst func path at slow the two read 0.357 and 0.471 ns, the latter equal to the sign-off command's figure. A session that loads the design as the flow does (flow/corners.tcl and its read_modes, then the same SPEF) and reports the worst path of each scene, a scratch script not kept in the repository, found positive slack over the whole release 1.4 design with the kit's files: setup +0.074 ns (func) and +1.361 ns (shift) at slow, hold +0.068 ns (func) and +0.056 ns (shift) at fast.
 
 Power, clocks and the project's checks
 --------------------------------------
@@ -227,4 +229,4 @@ The project's checks passed on the release 1.4 design: chains, shift, BIST, rese
 Not checked
 -----------
 
-The kit's extra DRC decks are left out of the sign-off run, as for every release, and were run on their own on this layout (runs, extra DRC decks: all clean). The timing script's 2% offset from the sign-off is not explained. The bench does not try a START of the other lane in the cycle of a drop, nor pin the first cycle in which a START can be discarded after a drop (Verification, section Release 1.4).
+The kit's extra DRC decks are left out of the sign-off run, as for every release, and were run on their own on this layout (runs, extra DRC decks: all clean). The bench does not try a START of the other lane in the cycle of a drop, nor pin the first cycle in which a START can be discarded after a drop (Verification, section Release 1.4).
