@@ -462,3 +462,33 @@ Run record-1.4 was ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of c
 
 The sign-off command passed all four configurations. The figures of releases 1.1 to 1.3 were written again unchanged, and release 1.4's fourteen were added. Every figure of release 1.4's run record (runs/eco_metal.rst) comes from this run, and the working tree's trial metal-2 gave the same. Release 1.4's last project check, the read-back of its views, had not ended when the build machine was stopped, and the run's log and build folder were lost with it. The check passed on trial metal-2's views in the working tree (largest difference 10.4 ps), but record-1.4 itself is therefore not a complete pass. A repeat from a clean checkout of bbd5f7e (record-1.4b) passed release 1.1 (SIGNOFF PASS, 11 of 11 project checks) and was stopped during release 1.2's sign-off, when the release 1.4 bench was changed (commit 6c0e6ab). Its remaining checks are run by release-1.4 on the new commit.
 
+
+Release 1.4 run
+---------------
+
+Run release-1.4 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 30886ba, which holds the record of run record-1.4 and the bench change of 6c0e6ab. On this build machine each release's sign-off and project checks took about 80 minutes, against about 30 on the machine of run release-1.3; the decks alone took 38 minutes on release 1.3's layout.
+
+::
+
+    == release 1.1
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    sign-off command: SIGNOFF PASS gatehouse_crx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    11 passed, 0 failed
+    == revision 0x43525802 (ECO, release 1.2)
+    PASS  frozen       7 of 7 items passed, 606 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 275 s
+    PASS  record       16 of 16 items passed, 0 s
+    sign-off command: SIGNOFF PASS gatehouse_crx_mask: 32 passed; not applicable: rebuilt, levels
+    12 passed, 0 failed
+    == release 1.3 (ECO)
+    PASS  frozen       7 of 7 items passed, 591 s
+    PASS  drc          3 of 3 items passed, 2289 s
+    PASS  routing      6 of 6 items passed, 4560 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 268 s
+    PASS  record       16 of 16 items passed, 0 s
+    PASS  except ... layout (12 of the 13 project checks)
+
+Release 1.3's sign-off command passed every check, with the routing check alone taking 76 minutes on its layout with decap cells. Its views check was running when this record was written, and release 1.4's part of the run had not started. The run cannot end within the working session in which it was started, so release 1.4 is not yet signed off under the release bars; the run is to be repeated whole.
