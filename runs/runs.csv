@@ -50,3 +50,4 @@ release-1.3,as record-1.3 with the views fixes (commit e7dd43d),sign-off PASS un
 metal-1,release 1.3 with stop on loss rewired onto lattice islands only (working tree),sign-off of logic layout timing and decks passed but power and IR (release 1.3's bench); lane 0 took spares 78 and 80 um away,56547,9662,1075934,52.9,0.145,0.000,0.322,0.000,,,0,eco_metal.rst
 metal-2,as metal-1 with every island searched and the path slack rule (working tree; same DEF twice),sign-off: every check but record passed once the stop case shared the mask case's run,56547,9662,1075934,52.9,0.249,0.000,0.465,0.000,0.081,,0,eco_metal.rst
 record-1.4,releases 1.1 to 1.3 and release 1.4's metal ECO on release 1.3 (commit 59d9668),"sign-off PASS with --record for all four configurations; 13 of 14 project checks on release 1.4 passed, the views check had not ended when the machine stopped",56547,9662,1075934,52.9,0.249,0.00,,,0.081,,0,signoff.rst
+release-1.4,as record-1.4 with the release 1.4 bench change (commit 30886ba),"sign-off PASS under the release bars for releases 1.1, 1.2 and 1.3, 11/11 and 12/12 project checks on 1.1 and 1.2 and 12 of 13 on 1.3 (views not ended); stopped with the working session before release 1.4; same DEFs as record-1.4",56547,9661,1075934,52.9,0.392,0.00,,,0.081,,0,signoff.rst

@@ -490,5 +490,6 @@ Run release-1.4 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 
     PASS  faults       1 of 1 items passed, 268 s
     PASS  record       16 of 16 items passed, 0 s
     PASS  except ... layout (12 of the 13 project checks)
+    SIGNOFF PASS gatehouse_crx_spare: 32 passed; not applicable: rebuilt, levels (its own log)
 
-Release 1.3's sign-off command passed every check, with the routing check alone taking 76 minutes on its layout with decap cells. Its views check was running when this record was written, and release 1.4's part of the run had not started. The run cannot end within the working session in which it was started, so release 1.4 is not yet signed off under the release bars; the run is to be repeated whole.
+Release 1.3's sign-off command passed every check, with the routing check alone taking 76 minutes on its layout with decap cells. Its views check had not ended, and release 1.4's part had not started, when the working session in which the run was started ended, and the run stopped with the session. Release 1.4 is therefore not yet signed off under the release bars, and the run is to be repeated whole.

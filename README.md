@@ -16,7 +16,7 @@ Status
 
 Run record-1.4 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 59d9668) gave SIGNOFF PASS for release 1.1, release 1.2, release 1.3 and release 1.4, and every project check passed that ended: 11 of 11 on release 1.1, 12 of 12 on release 1.2, 13 of 13 on release 1.3 and 13 of 14 on release 1.4. The fourteenth, the read-back of release 1.4's views, had not ended when the build machine was stopped, and its log was lost; it passed on the same views in the working tree. The run built releases 1.1 to 1.3 byte for byte as their release runs and release 1.4's DEF (sha256 8ce401d7...) as the working tree did twice. The figures below come from it.
 
-Commit 30886ba adds the record and a change of the release 1.4 bench (6c0e6ab: after a trial's core reset the bench waits for the input FIFO to leave reset, doc/verification.rst, section Release 1.4); the commits after it change the new-path timing script and documents only. The run under the release bars, release-1.4 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 30886ba), gave SIGNOFF PASS for releases 1.1 and 1.2 with 11 of 11 and 12 of 12 project checks, and for release 1.3 with its project checks but the views read-back passing, which was still running; release 1.4's part had not started when this was written, because each release took about 80 minutes on this build machine. **Release 1.4 is therefore not signed off under the release bars.** The rest of that run, release 1.4's sign-off and its fourteen checks, is the next work; on this build machine a whole run takes about five and a half hours.
+Commit 30886ba adds the record and a change of the release 1.4 bench (6c0e6ab: after a trial's core reset the bench waits for the input FIFO to leave reset, doc/verification.rst, section Release 1.4); the commits after it change the new-path timing script and documents only. The run under the release bars, release-1.4 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 30886ba), gave SIGNOFF PASS for releases 1.1, 1.2 and 1.3 (project checks 11 of 11 and 12 of 12 on the first two, and 12 of 13 on release 1.3, whose views read-back had not ended), and built the same DEFs as record-1.4. Its release 1.4 part had not started when the working session ended, because each release took about 80 minutes on this build machine. **Release 1.4 is therefore not signed off under the release bars.** The rest of that run, release 1.4's sign-off and its fourteen checks, is the next work; on this build machine a whole run takes about five and a half hours.
 
 **Release 1.3, commit e7dd43d**, **release 1.2, commit 4186c2a**, and **release 1.1, commit 15d6e2b**, passed the same way in their own release runs and stay buildable and signed off; release 1.3 added the spare cells, revision ties and decap cells as an ECO on release 1.2, and release 1.2 the capture mask as an ECO on release 1.1. **Release 1.0, commit a654382**, is superseded. Each release is named by its commit alone; no tag marks it.
 
