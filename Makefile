@@ -151,6 +151,9 @@ POWER_LOADS := receive shift
 POWER_RUNS := $(foreach load,$(POWER_LOADS),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/power_$(load)_$(corner).txt))
 POWER_VIEW := $(VIEWS)/$(DESIGN)_power.txt
 
+# the six power runs are independent sessions of about one core each, and run side by side
+VIEW_JOBS ?= 6
+
 .PHONY: check-views
 
 views: $(VIEW_FILES) $(POWER_VIEW)
@@ -321,31 +324,78 @@ PROJECT_CHECKS := chains shift bist reset latency context spacing hold-buffers i
 
 # release 1.1, the ECO of revision 0x43525802 on it (release 1.2), release 1.3's ECO on that, and
 # release 1.4's metal change on release 1.3, each whole even when another fails
-.PHONY: signoff-base
+SIGNOFF_RELEASES := base mask spare metal
+SIGNOFF_RUN := build/signoff_run
 
+# one sign-off command at a time, and each release's project checks beside the next release's build
+# and sign-off command, one release's checks at a time
 signoff:
-	@status=0; \
-	echo "== release 1.1"; $(MAKE) --no-print-directory signoff-base || status=1; \
-	echo "== revision 0x43525802 (ECO, release 1.2)"; $(MAKE) --no-print-directory signoff-mask || status=1; \
-	echo "== release 1.3 (ECO)"; $(MAKE) --no-print-directory signoff-spare || status=1; \
-	echo "== release 1.4 (metal ECO)"; $(MAKE) --no-print-directory signoff-metal || status=1; \
+	@rm -rf $(SIGNOFF_RUN); mkdir -p $(SIGNOFF_RUN); \
+	checks=; \
+	for release in $(SIGNOFF_RELEASES); do \
+		if $(MAKE) --no-print-directory signoff-$$release-command >$(SIGNOFF_RUN)/$$release.log 2>&1; then \
+			ready=1; \
+		else \
+			ready=0; \
+		fi; \
+		echo "$$(date +%H:%M) $$release: build and sign-off command ended"; \
+		[ -z "$$checks" ] || wait $$checks; \
+		checks=; \
+		if [ $$ready -eq 1 ]; then \
+			{ $(MAKE) --no-print-directory signoff-$$release-checks >$(SIGNOFF_RUN)/$$release-checks.log 2>&1; \
+				echo $$? >$(SIGNOFF_RUN)/$$release.status; } & \
+			checks=$$!; \
+		else \
+			echo "FAIL  build or sign-off command (see $(SIGNOFF_RUN)/$$release.log)" >$(SIGNOFF_RUN)/$$release-checks.log; \
+			echo 1 >$(SIGNOFF_RUN)/$$release.status; \
+		fi; \
+	done; \
+	wait; \
+	status=0; \
+	for release in $(SIGNOFF_RELEASES); do \
+		case $$release in \
+			base) echo "== release 1.1";; \
+			mask) echo "== revision 0x43525802 (ECO, release 1.2)";; \
+			spare) echo "== release 1.3 (ECO)";; \
+			metal) echo "== release 1.4 (metal ECO)";; \
+		esac; \
+		cat $(SIGNOFF_RUN)/$$release-checks.log; \
+		[ "$$(cat $(SIGNOFF_RUN)/$$release.status)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
-signoff-base: $(BUILD)/final.def $(BUILD)/$(DESIGN).gds $(VIEW_FILES)
+# $(1) configuration, $(2) build folder, $(3) sign-off folder
+define signoff_command
+	@signoff run signoff/$(1).toml --out $(3) $(SIGNOFF_FLAGS) >$(2)/signoff.log 2>&1 || true
+endef
+
+# $(1) build folder, $(2) prefix of the check targets, $(3) checks
+define signoff_checks
 	@passed=0; failed=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) >$(BUILD)/signoff.log 2>&1; \
-	grep -E '^(PASS|OPEN|FAIL|N/A) ' $(BUILD)/signoff.log; \
-	verdict=$$(grep -E '^SIGNOFF ' $(BUILD)/signoff.log | tail -1); \
-	for check in $(PROJECT_CHECKS); do \
-		if $(MAKE) --no-print-directory signoff-$$check >$(BUILD)/signoff-$$check.log 2>&1; then \
+	grep -E '^(PASS|OPEN|FAIL|N/A) ' $(1)/signoff.log; \
+	verdict=$$(grep -E '^SIGNOFF ' $(1)/signoff.log | tail -1); \
+	for check in $(3); do \
+		if $(MAKE) --no-print-directory $(2)-$$check >$(1)/signoff-$$check.log 2>&1; then \
 			echo "PASS  $$check"; passed=$$((passed + 1)); \
 		else \
-			echo "FAIL  $$check (see $(BUILD)/signoff-$$check.log)"; failed=$$((failed + 1)); \
+			echo "FAIL  $$check (see $(1)/signoff-$$check.log)"; failed=$$((failed + 1)); \
 		fi; \
 	done; \
 	echo "sign-off command: $$verdict"; \
 	echo "$$passed passed, $$failed failed"; \
 	case "$$verdict" in "SIGNOFF PASS"*) [ $$failed -eq 0 ];; *) false;; esac
+endef
+
+.PHONY: signoff-base signoff-base-command signoff-base-checks
+
+signoff-base: signoff-base-command
+	@$(MAKE) --no-print-directory signoff-base-checks
+
+signoff-base-command: $(BUILD)/final.def $(BUILD)/$(DESIGN).gds $(VIEW_FILES)
+	$(call signoff_command,$(DESIGN),$(BUILD),$(SIGNOFF_OUT))
+
+signoff-base-checks:
+	$(call signoff_checks,$(BUILD),signoff,$(PROJECT_CHECKS))
 
 signoff-chains: check-chains
 signoff-shift:
@@ -366,7 +416,8 @@ signoff-layout:
 # the power view takes the workload activity of the sign-off run above, so the views are
 # finished and read back here
 signoff-views:
-	$(MAKE) views check-views
+	$(MAKE) -j $(VIEW_JOBS) views
+	$(MAKE) check-views
 
 clean:
 	rm -rf $(BUILD) $(MASK)

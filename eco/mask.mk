@@ -93,23 +93,16 @@ MASK_CHECK_HOSTS := $(MASK_SRC)/tests/checks/ring_host.sv $(MASK_SRC)/tests/chec
 
 MASK_CHECKS := except $(PROJECT_CHECKS)
 
-.PHONY: signoff-mask $(addprefix signoff-mask-,$(MASK_CHECKS))
+.PHONY: signoff-mask signoff-mask-command signoff-mask-checks $(addprefix signoff-mask-,$(MASK_CHECKS))
 
-signoff-mask: $(MASK)/final.def $(MASK)/$(DESIGN).gds mask-views
-	@passed=0; failed=0; \
-	signoff run signoff/$(MASK_NAME).toml --out $(MASK_SIGNOFF_OUT) $(SIGNOFF_FLAGS) >$(MASK)/signoff.log 2>&1; \
-	grep -E '^(PASS|OPEN|FAIL|N/A) ' $(MASK)/signoff.log; \
-	verdict=$$(grep -E '^SIGNOFF ' $(MASK)/signoff.log | tail -1); \
-	for check in $(MASK_CHECKS); do \
-		if $(MAKE) --no-print-directory signoff-mask-$$check >$(MASK)/signoff-$$check.log 2>&1; then \
-			echo "PASS  $$check"; passed=$$((passed + 1)); \
-		else \
-			echo "FAIL  $$check (see $(MASK)/signoff-$$check.log)"; failed=$$((failed + 1)); \
-		fi; \
-	done; \
-	echo "sign-off command: $$verdict"; \
-	echo "$$passed passed, $$failed failed"; \
-	case "$$verdict" in "SIGNOFF PASS"*) [ $$failed -eq 0 ];; *) false;; esac
+signoff-mask: signoff-mask-command
+	@$(MAKE) --no-print-directory signoff-mask-checks
+
+signoff-mask-command: $(MASK)/final.def $(MASK)/$(DESIGN).gds mask-views
+	$(call signoff_command,$(MASK_NAME),$(MASK),$(MASK_SIGNOFF_OUT))
+
+signoff-mask-checks:
+	$(call signoff_checks,$(MASK),signoff-mask,$(MASK_CHECKS))
 
 # the frozen check's list of removed cells is committed; it must be the one that this ECO gives
 signoff-mask-except:
@@ -144,7 +137,8 @@ signoff-mask-layout:
 	LAYOUT_DEF=$(MASK)/final.def $(call run_layout,scripts/check_layout.tcl,$(MASK)/check_layout_final.log)
 	@grep -h -E '^(PASS|FAIL)' $(MASK)/check_layout_final.log
 signoff-mask-views:
-	$(MAKE) views check-views $(MASK_VIEWS)
+	$(MAKE) -j $(VIEW_JOBS) views $(MASK_VIEWS)
+	$(MAKE) check-views $(MASK_VIEWS)
 
 # the ECO's cells on the routed layout
 .PHONY: mask-picture

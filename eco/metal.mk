@@ -91,23 +91,16 @@ METAL_CHECK_HOSTS := $(METAL_SRC)/tests/checks/ring_host.sv $(METAL_SRC)/tests/c
 
 METAL_CHECKS := except reach stop-mutants $(PROJECT_CHECKS)
 
-.PHONY: signoff-metal $(addprefix signoff-metal-,$(METAL_CHECKS))
+.PHONY: signoff-metal signoff-metal-command signoff-metal-checks $(addprefix signoff-metal-,$(METAL_CHECKS))
 
-signoff-metal: metal metal-views
-	@passed=0; failed=0; \
-	signoff run signoff/$(METAL_NAME).toml --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_FLAGS) >$(METAL)/signoff.log 2>&1; \
-	grep -E '^(PASS|OPEN|FAIL|N/A) ' $(METAL)/signoff.log; \
-	verdict=$$(grep -E '^SIGNOFF ' $(METAL)/signoff.log | tail -1); \
-	for check in $(METAL_CHECKS); do \
-		if $(MAKE) --no-print-directory signoff-metal-$$check >$(METAL)/signoff-$$check.log 2>&1; then \
-			echo "PASS  $$check"; passed=$$((passed + 1)); \
-		else \
-			echo "FAIL  $$check (see $(METAL)/signoff-$$check.log)"; failed=$$((failed + 1)); \
-		fi; \
-	done; \
-	echo "sign-off command: $$verdict"; \
-	echo "$$passed passed, $$failed failed"; \
-	case "$$verdict" in "SIGNOFF PASS"*) [ $$failed -eq 0 ];; *) false;; esac
+signoff-metal: signoff-metal-command
+	@$(MAKE) --no-print-directory signoff-metal-checks
+
+signoff-metal-command: metal metal-views
+	$(call signoff_command,$(METAL_NAME),$(METAL),$(METAL_SIGNOFF_OUT))
+
+signoff-metal-checks:
+	$(call signoff_checks,$(METAL),signoff-metal,$(METAL_CHECKS))
 
 # the frozen check's exception is committed; it must name the spare flip-flop that this ECO takes
 signoff-metal-except:
@@ -150,7 +143,8 @@ signoff-metal-layout:
 		$(call run_layout,scripts/check_layout.tcl,$(METAL)/check_layout_final.log)
 	@grep -h -E '^(PASS|FAIL|note)' $(METAL)/check_layout_final.log
 signoff-metal-views:
-	SPARE_TAKEN='$(METAL_TAKEN)' $(MAKE) views check-views $(METAL_VIEWS)
+	SPARE_TAKEN='$(METAL_TAKEN)' $(MAKE) -j $(VIEW_JOBS) views $(METAL_VIEWS)
+	SPARE_TAKEN='$(METAL_TAKEN)' $(MAKE) check-views $(METAL_VIEWS)
 
 # own mutants of release 1.4's logic: each must fail the bench runs aimed at it, which pass unmutated
 METAL_MUTANTS := $(sort $(wildcard eco/stop_mutants/*.patch))

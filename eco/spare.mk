@@ -98,23 +98,16 @@ SPARE_REACH_UM := 150
 
 SPARE_CHECKS := except reach $(PROJECT_CHECKS)
 
-.PHONY: signoff-spare $(addprefix signoff-spare-,$(SPARE_CHECKS))
+.PHONY: signoff-spare signoff-spare-command signoff-spare-checks $(addprefix signoff-spare-,$(SPARE_CHECKS))
 
-signoff-spare: spare spare-views
-	@passed=0; failed=0; \
-	signoff run signoff/$(SPARE_NAME).toml --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) >$(SPARE)/signoff.log 2>&1; \
-	grep -E '^(PASS|OPEN|FAIL|N/A) ' $(SPARE)/signoff.log; \
-	verdict=$$(grep -E '^SIGNOFF ' $(SPARE)/signoff.log | tail -1); \
-	for check in $(SPARE_CHECKS); do \
-		if $(MAKE) --no-print-directory signoff-spare-$$check >$(SPARE)/signoff-$$check.log 2>&1; then \
-			echo "PASS  $$check"; passed=$$((passed + 1)); \
-		else \
-			echo "FAIL  $$check (see $(SPARE)/signoff-$$check.log)"; failed=$$((failed + 1)); \
-		fi; \
-	done; \
-	echo "sign-off command: $$verdict"; \
-	echo "$$passed passed, $$failed failed"; \
-	case "$$verdict" in "SIGNOFF PASS"*) [ $$failed -eq 0 ];; *) false;; esac
+signoff-spare: signoff-spare-command
+	@$(MAKE) --no-print-directory signoff-spare-checks
+
+signoff-spare-command: spare spare-views
+	$(call signoff_command,$(SPARE_NAME),$(SPARE),$(SPARE_SIGNOFF_OUT))
+
+signoff-spare-checks:
+	$(call signoff_checks,$(SPARE),signoff-spare,$(SPARE_CHECKS))
 
 # the frozen check's list of removed cells is committed; it must be the one that this ECO gives
 signoff-spare-except:
@@ -153,7 +146,8 @@ signoff-spare-layout:
 		$(call run_layout,scripts/check_layout.tcl,$(SPARE)/check_layout_final.log)
 	@grep -h -E '^(PASS|FAIL|note)' $(SPARE)/check_layout_final.log
 signoff-spare-views:
-	$(MAKE) views check-views $(SPARE_VIEWS)
+	$(MAKE) -j $(VIEW_JOBS) views $(SPARE_VIEWS)
+	$(MAKE) check-views $(SPARE_VIEWS)
 
 # the ECO's cells and every macro's name on the routed layout
 .PHONY: spare-picture

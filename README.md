@@ -120,7 +120,7 @@ The project needs the IHP SG13G2 kit (`PDK_ROOT`), the synthesis, layout, simula
 | `make spare spare-views spare-picture` | Release 1.3's ECO alone, in the same steps, with its chain and group lists. |
 | `make metal metal-views metal-picture metal-paths metal-mutants` | Release 1.4's metal ECO alone: the patched copy, its synthesis, the proved change list, the rewiring and routing stages, its GDS, views, chain and group lists, the picture of the spares in use, the slack of each new net on the sign-off's extraction, and the release's own mutants. |
 | `make metal-trial metal-trial-fault` | The trial of a metal-only change on a copy of release 1.3, held by the frozen check with the base layers kept, and the same with a planted cell, which must fail it (runs/metal_trial.rst). |
-| `make signoff` | Every stage of release 1.1 and its sign-off with the project's eleven checks, then release 1.2's ECO and its sign-off with twelve, then release 1.3's ECO and its sign-off with thirteen (the spare reach among them), then release 1.4's metal ECO and its sign-off with fourteen (its own mutants among them), on the ECO designs and the patched RTL, the views included; passes only when all four give SIGNOFF PASS and every project check passes. |
+| `make signoff` | Every stage of release 1.1 and its sign-off with the project's eleven checks, then release 1.2's ECO and its sign-off with twelve, then release 1.3's ECO and its sign-off with thirteen (the spare reach among them), then release 1.4's metal ECO and its sign-off with fourteen (its own mutants among them), on the ECO designs and the patched RTL, the views included; passes only when all four give SIGNOFF PASS and every project check passes. One sign-off command runs at a time, and each release's project checks run beside the next release's build and sign-off command. |
 | `make power-report clock-report clock-picture` | After `make signoff`: receive power by class, unit and scan group, each clock tree's levels, cells, gates and latency at slow and fast, and a picture of the clock nets. |
 | `python3 model/make_cases.py` | Regenerates the testbench cases from the reference model. |
 
