@@ -493,3 +493,55 @@ Run release-1.4 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 
     SIGNOFF PASS gatehouse_crx_spare: 32 passed; not applicable: rebuilt, levels (its own log)
 
 Release 1.3's sign-off command passed every check, with the routing check alone taking 76 minutes on its layout with decap cells. Its views check had not ended, and release 1.4's part had not started, when the working session in which the run was started ended, and the run stopped with the session. Release 1.4 is therefore not yet signed off under the release bars, and the run is to be repeated whole.
+
+Release 1.4 run, second attempt
+-------------------------------
+
+Run release-1.4b was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 1ebd308, whose design, scripts and bench are those of 30886ba. It built the same routed DEFs as record-1.4 (sha256 8c6ab38f..., 31d36651... and e75afbb6...).
+
+::
+
+    == release 1.1
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  drc          3 of 3 items passed, 1726 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    sign-off command: SIGNOFF PASS gatehouse_crx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    11 passed, 0 failed
+    == revision 0x43525802 (ECO, release 1.2)
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 642 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 233 s
+    sign-off command: SIGNOFF PASS gatehouse_crx_mask: 32 passed; not applicable: rebuilt, levels
+    12 passed, 0 failed
+    == release 1.3 (ECO)
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 624 s
+    PASS  routing      6 of 6 items passed, 4932 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 310 s
+    sign-off command: SIGNOFF PASS gatehouse_crx_spare: 32 passed; not applicable: rebuilt, levels
+    13 passed, 0 failed
+    == release 1.4 (metal ECO)
+
+The clone was first made in a folder beside which the command found no copy of the locked limits, so release 1.1's lock check was not applicable. The limits file of that commit is byte for byte the locked one, and ``signoff run signoff/gatehouse_crx.toml --only lock`` in the same clone passed (2 of 2 items). The locked limits were made reachable from the clone before release 1.2's sign-off, and releases 1.2 and 1.3 compared them in the run. Release 1.3's views read back within 10.4 ps (shift, slow, scan_out[15]) against 20 ps, so release 1.3 passed every check under the release bars in this run.
+
+The run started at 17:13. Release 1.4's sign-off command started at 22:41, and the working session ends before its fourteen project checks can end, so release 1.4 is again not signed off under the release bars by this run.
+
+Sign-off run time
+-----------------
+
+The times of run release-1.4b, in minutes:
+
+==========  =====  =====================  ===========================  ===========
+release     build  sign-off command       project checks but views     views check
+==========  =====  =====================  ===========================  ===========
+1.1         6      29                     4                            37
+1.2         1      34                     3                            40
+1.3         1      88                     3                            81
+==========  =====  =====================  ===========================  ===========
+
+Release 1.3's sign-off command spends most of its time in the routing check, which routes its tiles one after another. The views check spends most of its time in the six power runs, which ran one after another at about one core each. At about 80 minutes and more a release, a whole run of the four releases takes longer than a working session on this build machine.
+
+Commit 8eefc5b changes only the order of ``make signoff``. One sign-off command still runs at a time, but each release's project checks run beside the next release's build and sign-off command, and the six power runs of a release's views run side by side. On release 1.1 in the working tree the six power runs took 6 minutes side by side in place of 33, and gave the same six tables byte for byte as run release-1.4b's. A stand-in for the sign-off command, with one check per release and release 1.2 set to fail, showed the order, each release's summary and the failed status. From the times above, a whole run should then take about four and a half to five hours here; this is an estimate, and the next whole run measures it.

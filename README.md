@@ -12,11 +12,11 @@ The picture shows release 1.4's routed layout without decap and fill: islands of
 Status
 ------
 
-**Release 1.4 is the current hand-off, not yet signed off under the release bars: revision 0x43525803, commit 30886ba.** It adds stop on loss, CONTROL bit 2, which discards every START while STATUS.loss is set, so that a protocol analyzer's capture ends cleanly at the first loss (interface specification, section Stop on loss). It was made in metal alone on release 1.3's routed database: nine spare cells of release 1.3 and one revision tie are rewired, and no cell is added, removed, resized or moved (Gatehouse-CRX specification, section ECO of release 1.4; run record Metal-only ECO of release 1.4 on release 1.3). Releases 1.1 to 1.3 are unchanged, and `make` still builds their routed DEFs byte for byte (sha256 8c6ab38f..., 31d36651... and e75afbb6...). The ECO is a script on release 1.3's database, with its RTL and bench changes as patches in eco/, and has its own sign-off configuration, signoff/gatehouse_crx_metal.toml, with the same locked limits, a [frozen] table that keeps ports, pins, pin order, outline, placement, clock tree and base layers, and its own goals.
+**Release 1.4 is the current hand-off, not yet signed off under the release bars: revision 0x43525803, commit 8eefc5b (design, scripts and bench as commit 30886ba).** It adds stop on loss, CONTROL bit 2, which discards every START while STATUS.loss is set, so that a protocol analyzer's capture ends cleanly at the first loss (interface specification, section Stop on loss). It was made in metal alone on release 1.3's routed database: nine spare cells of release 1.3 and one revision tie are rewired, and no cell is added, removed, resized or moved (Gatehouse-CRX specification, section ECO of release 1.4; run record Metal-only ECO of release 1.4 on release 1.3). Releases 1.1 to 1.3 are unchanged, and `make` still builds their routed DEFs byte for byte (sha256 8c6ab38f..., 31d36651... and e75afbb6...). The ECO is a script on release 1.3's database, with its RTL and bench changes as patches in eco/, and has its own sign-off configuration, signoff/gatehouse_crx_metal.toml, with the same locked limits, a [frozen] table that keeps ports, pins, pin order, outline, placement, clock tree and base layers, and its own goals.
 
 Run record-1.4 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 59d9668) gave SIGNOFF PASS for release 1.1, release 1.2, release 1.3 and release 1.4, and every project check passed that ended: 11 of 11 on release 1.1, 12 of 12 on release 1.2, 13 of 13 on release 1.3 and 13 of 14 on release 1.4. The fourteenth, the read-back of release 1.4's views, had not ended when the build machine was stopped, and its log was lost; it passed on the same views in the working tree. The run built releases 1.1 to 1.3 byte for byte as their release runs and release 1.4's DEF (sha256 8ce401d7...) as the working tree did twice. The figures below come from it.
 
-Commit 30886ba adds the record and a change of the release 1.4 bench (6c0e6ab: after a trial's core reset the bench waits for the input FIFO to leave reset, doc/verification.rst, section Release 1.4); the commits after it change the new-path timing script and documents only. The run under the release bars, release-1.4 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 30886ba), gave SIGNOFF PASS for releases 1.1, 1.2 and 1.3 (project checks 11 of 11 and 12 of 12 on the first two, and 12 of 13 on release 1.3, whose views read-back had not ended), and built the same DEFs as record-1.4. Its release 1.4 part had not started when the working session ended, because each release took about 80 minutes on this build machine. **Release 1.4 is therefore not signed off under the release bars.** The rest of that run, release 1.4's sign-off and its fourteen checks, is the next work; on this build machine a whole run takes about five and a half hours.
+Commit 30886ba adds the record and a change of the release 1.4 bench (6c0e6ab: after a trial's core reset the bench waits for the input FIFO to leave reset, doc/verification.rst, section Release 1.4). Two runs under the release bars, release-1.4 (clean checkout of 30886ba) and release-1.4b (clean checkout of 1ebd308, the same design, scripts and bench), built the same DEFs as record-1.4. Release-1.4b gave SIGNOFF PASS with every project check for release 1.1 (11 of 11), release 1.2 (12 of 12) and release 1.3 (13 of 13). Neither run reached the end of release 1.4 within its working session, because each release took 80 minutes and more on this build machine (runs/signoff.rst, section Sign-off run time). **Release 1.4 is therefore not signed off under the release bars.** Commit 8eefc5b changes only the order of `make signoff`: one sign-off command still runs at a time, but each release's project checks run beside the next release's sign-off command, and the six power runs of a release's views side by side. The next work is one whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit, estimated at four and a half to five hours here.
 
 **Release 1.3, commit e7dd43d**, **release 1.2, commit 4186c2a**, and **release 1.1, commit 15d6e2b**, passed the same way in their own release runs and stay buildable and signed off; release 1.3 added the spare cells, revision ties and decap cells as an ECO on release 1.2, and release 1.2 the capture mask as an ECO on release 1.1. **Release 1.0, commit a654382**, is superseded. Each release is named by its commit alone; no tag marks it.
 
