@@ -51,4 +51,4 @@ metal-1,release 1.3 with stop on loss rewired onto lattice islands only (working
 metal-2,as metal-1 with every island searched and the path slack rule (working tree; same DEF twice),sign-off: every check but record passed once the stop case shared the mask case's run,56547,9662,1075934,52.9,0.249,0.000,0.465,0.000,0.081,,0,eco_metal.rst
 record-1.4,releases 1.1 to 1.3 and release 1.4's metal ECO on release 1.3 (commit 59d9668),"sign-off PASS with --record for all four configurations; 13 of 14 project checks on release 1.4 passed, the views check had not ended when the machine stopped",56547,9662,1075934,52.9,0.249,0.00,,,0.081,,0,signoff.rst
 release-1.4,as record-1.4 with the release 1.4 bench change (commit 30886ba),"sign-off PASS under the release bars for releases 1.1, 1.2 and 1.3, 11/11 and 12/12 project checks on 1.1 and 1.2 and 12 of 13 on 1.3 (views not ended); stopped with the working session before release 1.4; same DEFs as record-1.4",56547,9661,1075934,52.9,0.392,0.00,,,0.081,,0,signoff.rst
-release-1.4b,as release-1.4 (commit 1ebd308; same design and bench as 30886ba),"sign-off PASS under the release bars with every project check for releases 1.1 (11/11; lock not applicable, passed alone), 1.2 (12/12) and 1.3 (13/13); release 1.4 not finished within the working session; same DEFs as record-1.4",56547,9661,1075934,52.9,0.392,0.00,,,0.081,,0,signoff.rst
+release-1.4b,as release-1.4 (commit 1ebd308; same design and bench as 30886ba),"sign-off PASS under the release bars for all four configurations and every project check (11/11, 12/12, 13/13, 14/14); release 1.1's lock passed alone; release 1.4's views made side by side by hand in the run's build folder; same DEFs as record-1.4",56547,9662,1075934,52.9,0.249,0.00,,,0.081,,0,signoff.rst

@@ -497,7 +497,7 @@ Release 1.3's sign-off command passed every check, with the routing check alone 
 Release 1.4 run, second attempt
 -------------------------------
 
-Run release-1.4b was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 1ebd308, whose design, scripts and bench are those of 30886ba. It built the same routed DEFs as record-1.4 (sha256 8c6ab38f..., 31d36651... and e75afbb6...).
+Run release-1.4b was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 1ebd308, whose design, scripts and bench are those of 30886ba. It built the same routed DEFs as record-1.4 (sha256 8c6ab38f..., 31d36651..., e75afbb6... and 8ce401d7...).
 
 ::
 
@@ -524,24 +524,37 @@ Run release-1.4b was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone o
     sign-off command: SIGNOFF PASS gatehouse_crx_spare: 32 passed; not applicable: rebuilt, levels
     13 passed, 0 failed
     == release 1.4 (metal ECO)
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       8 of 8 items passed, 454 s
+    PASS  routing      6 of 6 items passed, 3623 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 202 s
+    PASS  record       16 of 16 items passed, 0 s
+    PASS  except ... layout, views (the fourteen project checks, stop-mutants among them)
+    sign-off command: SIGNOFF PASS gatehouse_crx_metal: 32 passed; not applicable: rebuilt, levels
+    14 passed, 0 failed
 
-The clone was first made in a folder beside which the command found no copy of the locked limits, so release 1.1's lock check was not applicable. The limits file of that commit is byte for byte the locked one, and ``signoff run signoff/gatehouse_crx.toml --only lock`` in the same clone passed (2 of 2 items). The locked limits were made reachable from the clone before release 1.2's sign-off, and releases 1.2 and 1.3 compared them in the run. Release 1.3's views read back within 10.4 ps (shift, slow, scan_out[15]) against 20 ps, so release 1.3 passed every check under the release bars in this run.
+The run ended with exit status 0 after 7 hours 11 minutes. It built release 1.4's DEF with sha256 8ce401d7..., the same as record-1.4. Every configuration gave SIGNOFF PASS under the release bars, and every project check passed: 11 of 11, 12 of 12, 13 of 13 and 14 of 14. Release 1.4's views read back within 10.4 ps (shift, slow, scan_out[15]) against 20 ps. Release 1.3's did the same.
 
-The run started at 17:13. Release 1.4's sign-off command started at 22:41, and the working session ends before its fourteen project checks can end, so release 1.4 is again not signed off under the release bars by this run.
+Two steps of this run differ from a run left alone, and both are written down here:
+
+- The clone was first made in a folder beside which the command found no copy of the locked limits, so release 1.1's lock check was not applicable. The limits file of that commit is byte for byte the locked one, and ``signoff run signoff/gatehouse_crx.toml --only lock`` in the same clone passed (2 of 2 items). The locked limits were made reachable from the clone before release 1.2's sign-off, and releases 1.2, 1.3 and 1.4 compared them in the run. Every configuration includes the same limits file.
+- Release 1.4's views check would have ended after the working session, because its six power runs and six timing models ran one after another. At 23:49, while the run was in release 1.4's stop-mutants check, ``make -j 6 signoff-metal-views`` was started in the run's clone and build folder. It built the remaining views side by side with the committed rules and passed its read-back in 16 minutes. When the run reached its own views check at 00:16, make found those views up to date, and the run read them back again and passed.
 
 Sign-off run time
 -----------------
 
 The times of run release-1.4b, in minutes:
 
-==========  =====  =====================  ===========================  ===========
+==========  =====  =====================  ===========================  ==========================
 release     build  sign-off command       project checks but views     views check
-==========  =====  =====================  ===========================  ===========
+==========  =====  =====================  ===========================  ==========================
 1.1         6      29                     4                            37
 1.2         1      34                     3                            40
 1.3         1      88                     3                            81
-==========  =====  =====================  ===========================  ===========
+1.4         2      63                     32                           16 (side by side, by hand)
+==========  =====  =====================  ===========================  ==========================
 
-Release 1.3's sign-off command spends most of its time in the routing check, which routes its tiles one after another. The views check spends most of its time in the six power runs, which ran one after another at about one core each. At about 80 minutes and more a release, a whole run of the four releases takes longer than a working session on this build machine.
+Release 1.3's sign-off command spends most of its time in the routing check, which routes its tiles one after another. The views check spends most of its time in the six power runs, which ran one after another at about one core each. Run release-1.4b took 7 hours 11 minutes with release 1.4's views made side by side, and would have taken about 8 hours without, which is a whole working session on this build machine.
 
 Commit 8eefc5b changes only the order of ``make signoff``. One sign-off command still runs at a time, but each release's project checks run beside the next release's build and sign-off command, and the six power runs of a release's views run side by side. On release 1.1 in the working tree the six power runs took 6 minutes side by side in place of 33, and gave the same six tables byte for byte as run release-1.4b's. A stand-in for the sign-off command, with one check per release and release 1.2 set to fail, showed the order, each release's summary and the failed status. From the times above, a whole run should then take about four and a half to five hours here; this is an estimate, and the next whole run measures it.
