@@ -2,7 +2,7 @@ module crx_framer_stream (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [8:0]  write_pointer,
-  output logic        read_issued,
+  output logic        entry_sent,
 
   output logic        buf_rd_en,
   output logic [7:0]  buf_rd_addr,
@@ -11,35 +11,34 @@ module crx_framer_stream (
   output logic [31:0] cap_data,
   output logic        cap_valid,
   output logic        cap_last,
-  input  logic        cap_ready,
-  output logic        idle
+  input  logic        cap_ready
 );
 
-  // read request, one entry in flight or held at a time
+  // a read is issued while fewer than two entries are read and not yet sent, so the place of an entry
+  // whose last word is taken is read out of the buffer within two cycles
   logic [8:0] read_pointer;
-  logic reserved;
-  logic capture;
-  logic held_valid;
-  logic move;
+  logic [1:0] staged;
+  logic       read_issued;
+  logic       capture;
+  logic       held_valid;
+  logic       move;
 
-  assign read_issued = ~reserved & (write_pointer != read_pointer);
+  assign read_issued = (staged != 2'd2) & (write_pointer != read_pointer);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
       buf_rd_en <= 1'b0;
       buf_rd_addr <= '0;
-      reserved <= 1'b0;
+      staged <= '0;
     end else begin
       buf_rd_en <= 1'b0;
       if (read_issued) begin
         buf_rd_en <= 1'b1;
         buf_rd_addr <= read_pointer[7:0];
         read_pointer <= read_pointer + 9'd1;
-        reserved <= 1'b1;
-      end else if (move) begin
-        reserved <= 1'b0;
       end
+      staged <= staged + {1'b0, read_issued} - {1'b0, entry_sent};
     end
   end
 
@@ -62,12 +61,26 @@ module crx_framer_stream (
     end
   end
 
+  // an entry moves into the stream registers at least four cycles after the one before, which keeps the
+  // stream at two words every four cycles although the next entry may already be held
+  logic [1:0] move_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      move_wait <= '0;
+    else if (move)
+      move_wait <= 2'd3;
+    else if (move_wait != 2'd0)
+      move_wait <= move_wait - 2'd1;
+  end
+
   // two words per entry, upper half first
   logic        word_taken;
   logic [31:0] low_word;
 
   assign word_taken = cap_valid & cap_ready;
-  assign move = held_valid & (~cap_valid | (word_taken & cap_last));
+  assign entry_sent = word_taken & cap_last;
+  assign move = held_valid & (move_wait == 2'd0) & (~cap_valid | entry_sent);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,6 +102,7 @@ module crx_framer_stream (
     end
   end
 
-  assign idle = ~reserved & ~cap_valid;
+  // the read data must never meet an entry still waiting in the holding register
+  held_free: assert property (@(posedge clk) disable iff (!rst_n) capture |-> !held_valid || move);
 
 endmodule

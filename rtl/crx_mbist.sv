@@ -26,6 +26,10 @@ module crx_mbist (
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
   localparam logic [7:0] SMALL_WORDS = 8'd64;
 
+  // the fifo stops in the cycle after the start, its last bins reach the lanes a cycle later, and the
+  // o-qpsk lane writes their contexts in the tenth cycle after the start, so capture_empty counts from then
+  localparam logic [3:0] LANE_CYCLES = 4'd9;
+
   typedef enum logic [2:0] {
     RUN_IDLE,
     RUN_DRAIN,
@@ -37,6 +41,7 @@ module crx_mbist (
   } run_state_t;
 
   run_state_t run_state;
+  logic [3:0] lane_wait;
 
   // sequencer position, naming the operation of the next cycle
   logic [2:0] element;
@@ -78,6 +83,7 @@ module crx_mbist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_state <= RUN_IDLE;
+      lane_wait <= '0;
       busy <= 1'b0;
       done <= 1'b0;
       mem_hold <= 1'b0;
@@ -89,13 +95,16 @@ module crx_mbist (
         RUN_IDLE: begin
           if (start) begin
             run_state <= RUN_DRAIN;
+            lane_wait <= LANE_CYCLES;
             busy <= 1'b1;
             done <= 1'b0;
             bist_clear <= 1'b1;
           end
         end
         RUN_DRAIN: begin
-          if (capture_empty) begin
+          if (lane_wait != 4'd0)
+            lane_wait <= lane_wait - 4'd1;
+          else if (capture_empty) begin
             run_state <= RUN_ENTER;
             mem_hold <= 1'b1;
           end

@@ -5,6 +5,8 @@ module crx_pfb_fir #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 bist_en,
+  input  logic                 fifo_in_reset,
 
   input  logic                 sample_valid,
   input  logic [11:0]          sample_data,
@@ -60,8 +62,15 @@ module crx_pfb_fir #(
   logic [7:0] valid_line;
   logic [7:0] first_line;
 
+  logic        reread_pending;
+  logic        reread;
+  logic        drop_write;
+  logic [11:0] pop_sample;
+  logic [5:0]  pop_branch;
+  logic        pop_fresh;
+
   // slot
-  assign slot = sample_valid & ~coef_write;
+  assign slot = sample_valid & ~coef_write & ~reread;
   assign sample_pop = slot;
   assign branch = slot_count[5:0];
 
@@ -106,12 +115,28 @@ module crx_pfb_fir #(
   end
 
   // memory reads
-  assign hist_rd_en = slot;
-  assign hist_rd_addr = {2'b00, branch};
-  assign coef_en = slot | coef_write;
+  assign hist_rd_en = slot | reread;
+  assign hist_rd_addr = {2'b00, reread ? pop_branch : branch};
+  assign coef_en = slot | coef_write | reread;
   assign coef_wr = coef_write;
-  assign coef_addr = coef_write ? coef_wr_branch : branch;
+  assign coef_addr = coef_write ? coef_wr_branch : (reread ? pop_branch : branch);
   assign coef_wr_data = coef_wr_word;
+
+  // read data lost to a bist run
+  // the run replaces the read data that the last popped sample still needs, so its branch is read again
+  // once the fifo runs, after the reload and ahead of the first sample; the write-back due in the next
+  // slot belongs to the sample before, whose history the run has cleared, so it is dropped
+  assign reread = reread_pending & ~fifo_in_reset & ~coef_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reread_pending <= 1'b0;
+      drop_write <= 1'b0;
+    end else begin
+      reread_pending <= (bist_en & valid_line[0]) | (reread_pending & ~reread);
+      drop_write <= bist_en | (drop_write & ~slot);
+    end
+  end
 
   // history since reset
   // a branch's history word is unknown until the branch has been written once, so it reads as zero in the first frame
@@ -137,10 +162,6 @@ module crx_pfb_fir #(
   assign fir_first = first_line[7];
 
   // popped sample
-  logic [11:0] pop_sample;
-  logic [5:0]  pop_branch;
-  logic        pop_fresh;
-
   always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       pop_sample <= '0;
@@ -182,7 +203,7 @@ module crx_pfb_fir #(
 
   assign history = pin_fresh ? '0 : pin_history;
   assign history_next = {history[HISTORY_BITS-13:0], pin_sample};
-  assign hist_wr_en = slot & valid_line[1];
+  assign hist_wr_en = slot & valid_line[1] & ~drop_write;
   assign hist_wr_addr = {2'b00, pin_branch};
   assign hist_wr_data = 96'(history_next);
 

@@ -16,6 +16,7 @@ module crx_register_ring (
   output logic [10:0] cfg_ble_capture_bits,
   output logic [4:0]  cfg_oqpsk_max_errors,
   output logic [10:0] cfg_oqpsk_capture_bits,
+  output logic [55:0] cfg_channel_mask,
   output logic        coef_wr_req,
   output logic [5:0]  coef_wr_branch,
   output logic [95:0] coef_wr_word,
@@ -26,7 +27,8 @@ module crx_register_ring (
   input  logic [12:0] bist_fail,
   input  logic        fifo_in_reset,
   input  logic        fifo_gap,
-  input  logic        capture_loss
+  input  logic        capture_loss,
+  output logic        capture_stop
 );
 
   // crossing between the node and the register file
@@ -75,6 +77,7 @@ module crx_register_ring (
     .cfg_ble_capture_bits   (cfg_ble_capture_bits),
     .cfg_oqpsk_max_errors   (cfg_oqpsk_max_errors),
     .cfg_oqpsk_capture_bits (cfg_oqpsk_capture_bits),
+    .cfg_channel_mask       (cfg_channel_mask),
     .coef_wr_req            (coef_wr_req),
     .coef_wr_branch         (coef_wr_branch),
     .coef_wr_word           (coef_wr_word),
@@ -85,7 +88,8 @@ module crx_register_ring (
     .bist_fail              (bist_fail),
     .fifo_in_reset          (fifo_in_reset),
     .fifo_gap               (fifo_gap),
-    .capture_loss           (capture_loss)
+    .capture_loss           (capture_loss),
+    .capture_stop           (capture_stop)
   );
 
 endmodule

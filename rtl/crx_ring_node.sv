@@ -1,5 +1,5 @@
 module crx_ring_node #(
-  parameter logic [31:0] IDENTITY = 32'h4352_5801
+  parameter logic [31:0] IDENTITY = 32'h4352_5804
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,6 +19,7 @@ module crx_ring_node #(
 );
 
   localparam int STAGES = 15;
+  localparam logic [2:0] ANSWER_LIMIT = 3'd6;
 
   localparam logic [2:0] STATUS_DONE = 3'd1;
   localparam logic [2:0] STATUS_ADDRESS = 3'd2;
@@ -28,6 +29,16 @@ module crx_ring_node #(
   localparam logic [3:0] INDEX_ID = 4'd0;
   localparam logic [3:0] INDEX_BIST_FAIL = 4'd3;
   localparam logic [3:0] INDEX_SAMPLE_COUNT = 4'd12;
+  localparam logic [3:0] INDEX_CHANNEL_MASK1 = 4'd14;
+
+  // revision value from tie cells
+  logic [31:0] revision;
+
+  crx_revision_tie #(
+    .VALUE (IDENTITY)
+  ) u_revision (
+    .value (revision)
+  );
 
   // synchronizers
   logic ack_seen;
@@ -57,22 +68,19 @@ module crx_ring_node #(
   end
 
   // delay line
-  logic [7:0] pipe_byte [STAGES];
-  logic       pipe_valid [STAGES];
+  logic [7:0]        pipe_byte [STAGES];
+  logic [STAGES-1:0] pipe_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < STAGES; i++) begin
+      for (int i = 0; i < STAGES; i++)
         pipe_byte[i] <= '0;
-        pipe_valid[i] <= 1'b0;
-      end
+      pipe_valid <= '0;
     end else begin
       pipe_byte[0] <= take ? ring_in : 8'd0;
-      pipe_valid[0] <= take;
-      for (int i = 1; i < STAGES; i++) begin
+      for (int i = 1; i < STAGES; i++)
         pipe_byte[i] <= pipe_byte[i-1];
-        pipe_valid[i] <= pipe_valid[i-1];
-      end
+      pipe_valid <= {pipe_valid[STAGES-2:0], take};
     end
   end
 
@@ -99,10 +107,15 @@ module crx_ring_node #(
   logic       in_mapped;
   logic       in_writable;
   logic       in_core;
+  logic       cut;
 
   assign in_byte = pipe_byte[0];
   assign in_header = pipe_valid[0] & (in_position == 3'd0);
   assign in_header_exec = in_header & ~in_byte[7] & (in_byte[5:0] == 6'd0);
+
+  // a frame for this node that ends before its last data byte gives its slot back at once, so a
+  // slot is held only by a frame of at least seven bytes and two slots cover any spacing
+  assign cut = in_exec & pipe_valid[1] & ~pipe_valid[0] & (in_position <= 3'd5);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,26 +125,30 @@ module crx_ring_node #(
       in_pointer <= 1'b0;
       in_address_high <= '0;
       in_core <= 1'b0;
-    end else if (pipe_valid[0]) begin
-      if (in_header) begin
-        in_exec <= in_header_exec;
-        in_write <= in_byte[6];
-        in_core <= 1'b0;
-        if (in_header_exec) begin
-          in_slot <= in_pointer;
-          in_pointer <= ~in_pointer;
+    end else begin
+      if (pipe_valid[0]) begin
+        if (in_header) begin
+          in_exec <= in_header_exec;
+          in_write <= in_byte[6];
+          in_core <= 1'b0;
+          if (in_header_exec) begin
+            in_slot <= in_pointer;
+            in_pointer <= ~in_pointer;
+          end
         end
+        if (in_position == 3'd1)
+          in_address_high <= in_byte;
+        if (in_position == 3'd2)
+          in_core <= in_mapped & (in_index != INDEX_ID) & (in_writable | ~in_write);
       end
-      if (in_position == 3'd1)
-        in_address_high <= in_byte;
-      if (in_position == 3'd2)
-        in_core <= in_mapped & (in_index != INDEX_ID) & (in_writable | ~in_write);
+      if (cut)
+        in_pointer <= in_slot;
     end
   end
 
-  // address decode, byte addresses of 32-bit registers up to 0x30
+  // address decode, byte addresses of 32-bit registers up to 0x38
   assign in_index = in_byte[5:2];
-  assign in_mapped = (in_address_high == 8'd0) & (in_byte[7:6] == 2'd0) & (in_byte[1:0] == 2'd0) & (in_index <= INDEX_SAMPLE_COUNT);
+  assign in_mapped = (in_address_high == 8'd0) & (in_byte[7:6] == 2'd0) & (in_byte[1:0] == 2'd0) & (in_index <= INDEX_CHANNEL_MASK1);
   assign in_writable = (in_index != INDEX_ID) & (in_index != INDEX_BIST_FAIL) & (in_index != INDEX_SAMPLE_COUNT);
 
   // input events on the frame's slot
@@ -158,6 +175,7 @@ module crx_ring_node #(
   logic       stage_valid;
   logic       out_header;
   logic       out_header_exec;
+  logic       out_owned;
   logic       out_pointer;
   logic       out_exec;
   logic       out_write;
@@ -170,6 +188,9 @@ module crx_ring_node #(
   assign out_header = stage_valid & (stage_position == 3'd0);
   assign out_header_exec = out_header & ~stage_byte[7] & (stage_byte[5:0] == 6'd0);
 
+  // bytes 1 to 6 behind the leaving header tell whether its frame kept a slot
+  assign out_owned = &pipe_valid[STAGES-2:STAGES-7];
+
   // engine events
   logic        consume;
   logic        launch;
@@ -177,12 +198,12 @@ module crx_ring_node #(
   logic        refuse_launch;
   logic        complete;
   logic        busy_slot;
+  logic        busy_live;
   logic [2:0]  complete_status;
 
-  assign consume = out_header_exec;
+  assign consume = out_header_exec & out_owned;
 
   // slots, one per frame in flight
-  logic        slot_created [2];
   logic        slot_ready [2];
   logic        slot_done [2];
   logic        slot_write [2];
@@ -193,7 +214,6 @@ module crx_ring_node #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
-        slot_created[s] <= 1'b0;
         slot_ready[s] <= 1'b0;
         slot_done[s] <= 1'b0;
         slot_write[s] <= 1'b0;
@@ -204,7 +224,6 @@ module crx_ring_node #(
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (create && in_pointer == 1'(s)) begin
-          slot_created[s] <= 1'b1;
           slot_ready[s] <= 1'b0;
           slot_done[s] <= 1'b0;
           slot_write[s] <= in_byte[6];
@@ -217,7 +236,7 @@ module crx_ring_node #(
           if (decode_local_read) begin
             slot_done[s] <= 1'b1;
             slot_status[s] <= STATUS_DONE;
-            slot_data[s] <= IDENTITY;
+            slot_data[s] <= revision;
           end
           if (decode_error) begin
             slot_done[s] <= 1'b1;
@@ -237,20 +256,20 @@ module crx_ring_node #(
           slot_ready[s] <= 1'b0;
 
         if (refuse_launch && launch_slot == 1'(s)) begin
+          slot_ready[s] <= 1'b0;
           slot_done[s] <= 1'b1;
           slot_status[s] <= STATUS_CORE;
         end
 
-        if (complete && busy_slot == 1'(s)) begin
+        if (complete && busy_live && busy_slot == 1'(s)) begin
           slot_done[s] <= 1'b1;
           slot_status[s] <= complete_status;
           if (!slot_write[s])
             slot_data[s] <= ack_data;
         end
 
-        // a frame that leaves unfinished takes its slot with it
-        if (consume && out_pointer == 1'(s)) begin
-          slot_created[s] <= 1'b0;
+        // a frame that leaves or is cut short takes its slot with it
+        if ((consume && out_pointer == 1'(s)) || (cut && in_slot == 1'(s))) begin
           slot_ready[s] <= 1'b0;
           slot_done[s] <= 1'b0;
         end
@@ -258,7 +277,7 @@ module crx_ring_node #(
     end
   end
 
-  // crossing engine, four-phase handshake with a deadline at the frame's exit
+  // crossing engine, four-phase handshake
   typedef enum logic [1:0] {
     ENGINE_IDLE,
     ENGINE_WAIT,
@@ -267,19 +286,25 @@ module crx_ring_node #(
 
   engine_state_t engine_state;
   logic          candidate;
+  logic [2:0]    wait_cycles;
 
   // the slot the input pointer selects is the older one when both wait
   assign launch_slot = slot_ready[in_pointer] ? in_pointer : ~in_pointer;
-  assign candidate = slot_ready[launch_slot] & (engine_state == ENGINE_IDLE) & ~ack_seen;
+  assign candidate = slot_ready[launch_slot] & ~(cut & (in_slot == launch_slot))
+                   & ~(consume & (out_pointer == launch_slot)) & (engine_state == ENGINE_IDLE) & ~ack_seen;
   assign launch = candidate & core_seen;
   assign refuse_launch = candidate & ~core_seen;
-  assign complete = (engine_state == ENGINE_WAIT) & slot_created[busy_slot] & ack_seen;
+  assign complete = (engine_state == ENGINE_WAIT) & ack_seen;
   assign complete_status = ack_refused ? STATUS_REFUSED : STATUS_DONE;
 
+  // a request is withdrawn only after six cycles without ack, which a running core always answers
+  // sooner, so a withdrawn access had no effect
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_state <= ENGINE_IDLE;
       busy_slot <= 1'b0;
+      busy_live <= 1'b0;
+      wait_cycles <= '0;
       req <= 1'b0;
       req_write <= 1'b0;
       req_index <= '0;
@@ -290,6 +315,8 @@ module crx_ring_node #(
           if (launch) begin
             engine_state <= ENGINE_WAIT;
             busy_slot <= launch_slot;
+            busy_live <= 1'b1;
+            wait_cycles <= 3'd1;
             req <= 1'b1;
             req_write <= slot_write[launch_slot];
             req_index <= slot_index[launch_slot];
@@ -297,7 +324,13 @@ module crx_ring_node #(
           end
         end
         ENGINE_WAIT: begin
-          if (!slot_created[busy_slot] || ack_seen) begin
+          wait_cycles <= wait_cycles + 3'd1;
+
+          // a request whose slot is released meanwhile runs to its end and its result is dropped
+          if ((cut && in_slot == busy_slot) || (consume && out_pointer == busy_slot))
+            busy_live <= 1'b0;
+
+          if (ack_seen || wait_cycles == ANSWER_LIMIT) begin
             engine_state <= ENGINE_RELEASE;
             req <= 1'b0;
           end
@@ -325,10 +358,11 @@ module crx_ring_node #(
         out_exec <= out_header_exec;
         out_write <= stage_byte[6];
       end
-      if (out_header_exec) begin
+      if (consume)
         out_pointer <= ~out_pointer;
-        response_status <= slot_done[out_pointer] ? slot_status[out_pointer] : STATUS_CORE;
-        response_data <= (slot_done[out_pointer] && slot_status[out_pointer] == STATUS_DONE) ? slot_data[out_pointer] : 32'd0;
+      if (out_header_exec) begin
+        response_status <= (consume && slot_done[out_pointer]) ? slot_status[out_pointer] : STATUS_CORE;
+        response_data <= (consume && slot_done[out_pointer] && slot_status[out_pointer] == STATUS_DONE) ? slot_data[out_pointer] : 32'd0;
       end
     end
   end

@@ -19,6 +19,7 @@ module crx_ring_registers (
   output logic [10:0] cfg_ble_capture_bits,
   output logic [4:0]  cfg_oqpsk_max_errors,
   output logic [10:0] cfg_oqpsk_capture_bits,
+  output logic [55:0] cfg_channel_mask,
   output logic        coef_wr_req,
   output logic [5:0]  coef_wr_branch,
   output logic [95:0] coef_wr_word,
@@ -29,7 +30,8 @@ module crx_ring_registers (
   input  logic [12:0] bist_fail,
   input  logic        fifo_in_reset,
   input  logic        fifo_gap,
-  input  logic        capture_loss
+  input  logic        capture_loss,
+  output logic        capture_stop
 );
 
   localparam logic [3:0] INDEX_CONTROL = 4'd1;
@@ -44,6 +46,8 @@ module crx_ring_registers (
   localparam logic [3:0] INDEX_BLE_CONFIG = 4'd10;
   localparam logic [3:0] INDEX_OQPSK_CONFIG = 4'd11;
   localparam logic [3:0] INDEX_SAMPLE_COUNT = 4'd12;
+  localparam logic [3:0] INDEX_CHANNEL_MASK0 = 4'd13;
+  localparam logic [3:0] INDEX_CHANNEL_MASK1 = 4'd14;
 
   // request synchronizer
   logic req_seen;
@@ -65,14 +69,20 @@ module crx_ring_registers (
       core_up <= 1'b1;
   end
 
-  // a request already standing when the core leaves reset is never served
+  // a request already standing at the release is never served, and req_seen counts only once the
+  // synchronizer, which the reset clears, has carried req for two edges
+  logic req_settled;
   logic armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      req_settled <= 1'b0;
       armed <= 1'b0;
-    else if (!req_seen)
-      armed <= 1'b1;
+    end else begin
+      req_settled <= core_up;
+      if (req_settled && !req_seen)
+        armed <= 1'b1;
+    end
   end
 
   // request sequence
@@ -105,7 +115,6 @@ module crx_ring_registers (
       access_state <= ACCESS_IDLE;
       confirm_count <= '0;
       ack <= 1'b0;
-      ack_refused <= 1'b0;
       coef_wr_req <= 1'b0;
     end else begin
       case (access_state)
@@ -130,7 +139,6 @@ module crx_ring_registers (
           end else begin
             access_state <= ACCESS_ACK;
             ack <= 1'b1;
-            ack_refused <= commit;
           end
         end
         ACCESS_COEF: begin
@@ -138,7 +146,6 @@ module crx_ring_registers (
             access_state <= ACCESS_ACK;
             coef_wr_req <= 1'b0;
             ack <= 1'b1;
-            ack_refused <= 1'b0;
           end
         end
         default: begin
@@ -149,6 +156,13 @@ module crx_ring_registers (
         end
       endcase
     end
+  end
+
+  // no reset, because the node may take the result after a core reset has cleared ack, which
+  // qualifies it
+  always_ff @(posedge clk) begin
+    if (access_state == ACCESS_EXECUTE)
+      ack_refused <= commit & bist_busy;
   end
 
   // access fields
@@ -175,6 +189,7 @@ module crx_ring_registers (
 
   // control and coefficient index
   logic done_before;
+  logic cfg_stop_on_loss;
   logic bist_finished;
 
   assign bist_finished = bist_done & ~done_before;
@@ -183,14 +198,17 @@ module crx_ring_registers (
     if (!rst_n) begin
       done_before <= 1'b0;
       cfg_rx_enable <= 1'b0;
+      cfg_stop_on_loss <= 1'b0;
       bist_start <= 1'b0;
       coef_wr_branch <= '0;
     end else begin
       done_before <= bist_done;
       bist_start <= write_strobe & (access_index == INDEX_CONTROL) & access_data[1];
 
-      if (write_strobe && access_index == INDEX_CONTROL)
+      if (write_strobe && access_index == INDEX_CONTROL) begin
         cfg_rx_enable <= access_data[0];
+        cfg_stop_on_loss <= access_data[2];
+      end
       if (bist_finished)
         cfg_rx_enable <= 1'b0;
 
@@ -318,6 +336,43 @@ module crx_ring_registers (
     end
   end
 
+  // capture mask, one bit per channel
+  logic write_channel_mask0;
+  logic write_channel_mask1;
+  logic channel_mask0_clk;
+  logic channel_mask1_clk;
+
+  assign write_channel_mask0 = write_strobe & (access_index == INDEX_CHANNEL_MASK0);
+  assign write_channel_mask1 = write_strobe & (access_index == INDEX_CHANNEL_MASK1);
+
+  crx_clock_gate u_channel_mask0_gate (
+    .clk         (clk),
+    .enable      (write_channel_mask0 | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (channel_mask0_clk)
+  );
+
+  crx_clock_gate u_channel_mask1_gate (
+    .clk         (clk),
+    .enable      (write_channel_mask1 | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (channel_mask1_clk)
+  );
+
+  always_ff @(posedge channel_mask0_clk or negedge rst_n) begin
+    if (!rst_n)
+      cfg_channel_mask[31:0] <= '1;
+    else
+      cfg_channel_mask[31:0] <= access_data;
+  end
+
+  always_ff @(posedge channel_mask1_clk or negedge rst_n) begin
+    if (!rst_n)
+      cfg_channel_mask[55:32] <= '1;
+    else
+      cfg_channel_mask[55:32] <= access_data[23:0];
+  end
+
   // sticky status
   logic status_gap;
   logic status_loss;
@@ -337,12 +392,14 @@ module crx_ring_registers (
     end
   end
 
+  assign capture_stop = cfg_stop_on_loss & status_loss;
+
   // read data
   logic [31:0] read_value;
 
   always_comb begin
     case (access_index)
-      INDEX_CONTROL: read_value = {31'd0, cfg_rx_enable};
+      INDEX_CONTROL: read_value = {29'd0, cfg_stop_on_loss, 1'b0, cfg_rx_enable};
       INDEX_STATUS: read_value = {26'd0, fifo_in_reset, |bist_fail, bist_done, bist_busy, status_loss, status_gap};
       INDEX_BIST_FAIL: read_value = {19'd0, bist_fail};
       INDEX_COEF_INDEX: read_value = {26'd0, coef_wr_branch};
@@ -353,6 +410,8 @@ module crx_ring_registers (
       INDEX_BLE_CONFIG: read_value = {5'd0, cfg_ble_capture_bits, 12'd0, cfg_ble_max_errors};
       INDEX_OQPSK_CONFIG: read_value = {5'd0, cfg_oqpsk_capture_bits, 11'd0, cfg_oqpsk_max_errors};
       INDEX_SAMPLE_COUNT: read_value = slot_count;
+      INDEX_CHANNEL_MASK0: read_value = cfg_channel_mask[31:0];
+      INDEX_CHANNEL_MASK1: read_value = {8'd0, cfg_channel_mask[55:32]};
       default: read_value = 32'd0;
     endcase
   end
@@ -369,11 +428,8 @@ module crx_ring_registers (
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n)
-      ack_data <= '0;
-    else
-      ack_data <= read_value;
-  end
+  // no reset, as for ack_refused
+  always_ff @(posedge read_clk)
+    ack_data <= read_value;
 
 endmodule

@@ -76,6 +76,7 @@ module gatehouse_crx (
   logic [10:0] cfg_ble_capture_bits;
   logic [4:0]  cfg_oqpsk_max_errors;
   logic [10:0] cfg_oqpsk_capture_bits;
+  logic [55:0] cfg_channel_mask;
   logic        coef_wr_req;
   logic [5:0]  coef_wr_branch;
   logic [95:0] coef_wr_word;
@@ -87,6 +88,7 @@ module gatehouse_crx (
   logic        fifo_in_reset;
   logic        fifo_gap;
   logic        capture_loss;
+  logic        capture_stop;
   logic        capture_empty;
 
   // memory blocking and bist controls
@@ -151,6 +153,8 @@ module gatehouse_crx (
     .clk            (clk_g0),
     .rst_n          (rst_g0_n),
     .scan_en        (scan_en),
+    .bist_en        (bist_en),
+    .fifo_in_reset  (fifo_in_reset),
     .sample_valid   (sample_valid),
     .sample_data    (sample_data),
     .sample_pop     (sample_pop),
@@ -337,6 +341,8 @@ module gatehouse_crx (
     .oqpsk_entry_valid (oqpsk_entry_valid),
     .oqpsk_entry       (oqpsk_entry),
     .fifo_gap          (fifo_gap),
+    .channel_mask      (cfg_channel_mask),
+    .capture_stop      (capture_stop),
     .buf_wr_en         (cap_wr_en),
     .buf_wr_addr       (cap_wr_addr),
     .buf_wr_data       (cap_wr_data),
@@ -369,6 +375,7 @@ module gatehouse_crx (
     .cfg_ble_capture_bits   (cfg_ble_capture_bits),
     .cfg_oqpsk_max_errors   (cfg_oqpsk_max_errors),
     .cfg_oqpsk_capture_bits (cfg_oqpsk_capture_bits),
+    .cfg_channel_mask       (cfg_channel_mask),
     .coef_wr_req            (coef_wr_req),
     .coef_wr_branch         (coef_wr_branch),
     .coef_wr_word           (coef_wr_word),
@@ -379,7 +386,8 @@ module gatehouse_crx (
     .bist_fail              (bist_fail),
     .fifo_in_reset          (fifo_in_reset),
     .fifo_gap               (fifo_gap),
-    .capture_loss           (capture_loss)
+    .capture_loss           (capture_loss),
+    .capture_stop           (capture_stop)
   );
 
   // memory bist

@@ -6,7 +6,7 @@ module bist_netlist_tb;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0004;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0008;
   localparam logic [15:0] ADDRESS_BIST_FAIL = 16'h000C;
-  localparam logic [31:0] ID_VALUE = 32'h4352_5801;
+  localparam logic [31:0] ID_VALUE = 32'h4352_5804;
   localparam int STATUS_BUSY = 2;
   localparam int STATUS_DONE = 3;
   localparam int STATUS_FAIL = 4;

@@ -46,6 +46,8 @@ module framer_tb;
     .oqpsk_entry_valid (oqpsk_entry_valid),
     .oqpsk_entry       (oqpsk_entry),
     .fifo_gap          (fifo_gap),
+    .channel_mask      ({56{1'b1}}),
+    .capture_stop      (1'b0),
     .buf_wr_en         (buf_wr_en),
     .buf_wr_addr       (buf_wr_addr),
     .buf_wr_data       (buf_wr_data),
@@ -126,11 +128,43 @@ module framer_tb;
   logic [63:0] gfsk_pending [$];
   logic [63:0] oqpsk_pending [$];
 
+  // an entry driven here is taken at the next rising edge and judged in the cycle that ends at the one after
+  int          edge_count = 0;
+  int          judged_edge [$];
+  logic [63:0] judged_entry [$];
+
   always @(negedge clk) begin
     gfsk_entry_valid = gfsk_pending.size() != 0;
     gfsk_entry = gfsk_entry_valid ? gfsk_pending.pop_front() : '0;
     oqpsk_entry_valid = oqpsk_pending.size() != 0;
     oqpsk_entry = oqpsk_entry_valid ? oqpsk_pending.pop_front() : '0;
+    if (gfsk_entry_valid) begin
+      judged_edge.push_back(edge_count + 2);
+      judged_entry.push_back(gfsk_entry);
+    end
+  end
+
+  // buffer words not yet read, and the edges at which a last word is taken
+  bit unread [256];
+  int departures [$];
+
+  always @(posedge clk) begin
+    edge_count++;
+    if (!rst_n) begin
+      foreach (unread[i])
+        unread[i] = 1'b0;
+    end else begin
+      if (buf_wr_en && unread[buf_wr_addr]) begin
+        $error("entry written over an unread word at address %0d", buf_wr_addr);
+        errors++;
+      end
+      if (buf_rd_en)
+        unread[buf_rd_addr] = 1'b0;
+      if (buf_wr_en)
+        unread[buf_wr_addr] = 1'b1;
+      if (cap_valid && cap_ready && cap_last)
+        departures.push_back(edge_count);
+    end
   end
 
   // one entry each, both lanes in the same cycle when both are given
@@ -165,6 +199,101 @@ module framer_tb;
       $error("buffer did not drain");
       errors++;
     end
+  endtask
+
+  // From an empty receiver, 258 entries with the stream held, then one entry judged in every cycle while
+  // cap_ready follows the pattern from the given cycle on. An entry judged at edge J is stored if fewer
+  // than 258 are held, where an entry whose last word was taken at edge j no longer counts from J = j + 2.
+  // The loss mark left by the last drop carries over to the next call.
+  task automatic freed_place(input string pattern, input int start, inout int value, inout bit loss_left);
+    logic [63:0] expected [$];
+    bit          stored [int];
+    int          held;
+    int          next;
+    int          misses;
+
+    @(negedge clk);
+    cap_ready = 1'b0;
+    judged_edge.delete();
+    judged_entry.delete();
+    departures.delete();
+    received.delete();
+    for (int n = 0; n < KEPT_WHEN_STALLED; n++) begin
+      gfsk_pending.push_back(make_entry(KIND_START, 6'(n % 40), 8'd0, 32'(value)));
+      value++;
+    end
+    while (gfsk_pending.size() != 0)
+      @(posedge clk);
+    repeat (8) @(posedge clk);
+
+    for (int n = 0; n < start + pattern.len() + 6; n++) begin
+      gfsk_pending.push_back(make_entry(KIND_START, 6'(n % 40), 8'd0, 32'(value)));
+      value++;
+    end
+    for (int n = 0; n < start + pattern.len(); n++) begin
+      @(negedge clk);
+      cap_ready = n >= start && pattern[n - start] == "1";
+    end
+    @(negedge clk);
+    cap_ready = 1'b0;
+    while (gfsk_pending.size() != 0)
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+
+    held = 0;
+    next = 0;
+    foreach (judged_entry[m]) begin
+      while (next < departures.size() && departures[next] + 2 <= judged_edge[m]) begin
+        held--;
+        next++;
+      end
+      if (held < KEPT_WHEN_STALLED) begin
+        expected.push_back(judged_entry[m] | {9'd0, loss_left, 54'd0});
+        loss_left = 1'b0;
+        held++;
+      end else begin
+        loss_left = 1'b1;
+      end
+    end
+
+    drain(2000);
+    foreach (received[i])
+      stored[int'(received[i][31:0])] = 1'b1;
+    misses = 0;
+    foreach (judged_entry[m]) begin
+      bit rule;
+      int since;
+      rule = 1'b0;
+      foreach (expected[i])
+        if (unmarked(expected[i]) === judged_entry[m])
+          rule = 1'b1;
+      if (stored.exists(int'(judged_entry[m][31:0])) != rule) begin
+        since = -1;
+        foreach (departures[k])
+          if (departures[k] < judged_edge[m])
+            since = judged_edge[m] - departures[k];
+        if (misses < 4 && since < 0)
+          $error("ready %s from cycle %0d: entry judged before any departure is %s, the rule %s it",
+                 pattern, start, rule ? "dropped" : "stored", rule ? "stores" : "drops");
+        else if (misses < 4)
+          $error("ready %s from cycle %0d: entry judged %0d cycles after the last departure is %s, the rule %s it",
+                 pattern, start, since, rule ? "dropped" : "stored", rule ? "stores" : "drops");
+        misses++;
+      end
+    end
+    if (misses == 0 && received.size() != expected.size()) begin
+      $error("ready %s from cycle %0d: %0d entries out, %0d stored", pattern, start, received.size(), expected.size());
+      misses++;
+    end
+    if (misses == 0)
+      foreach (received[i])
+        if (received[i] !== expected[i]) begin
+          $error("ready %s from cycle %0d: entry %0d is %h, expected %h", pattern, start, i, received[i], expected[i]);
+          misses++;
+          break;
+        end
+    errors += misses;
+    received.delete();
   endtask
 
   // tests
@@ -360,6 +489,49 @@ module framer_tb;
       errors++;
     end
 
+    // the freed place after every pattern of departures, against a full receiver
+    received.delete();
+    begin
+      string patterns [$];
+      string toggling;
+      string random_pattern;
+      bit    loss_left;
+      patterns.push_back("10");
+      for (int high = 1; high <= 12; high++) begin
+        string run;
+        run = "";
+        repeat (high)
+          run = {run, "1"};
+        patterns.push_back(run);
+      end
+      for (int low = 1; low <= 5; low++) begin
+        string gap;
+        gap = "";
+        repeat (low)
+          gap = {gap, "0"};
+        patterns.push_back({"11", gap, "11"});
+        patterns.push_back({"1111", gap, "1111"});
+      end
+      toggling = "";
+      repeat (12)
+        toggling = {toggling, "10"};
+      patterns.push_back(toggling);
+      patterns.push_back({"0", toggling});
+      patterns.push_back("110110110110110110");
+      patterns.push_back("111011101110111011101110");
+      patterns.push_back("100100100100100100100100");
+      for (int n = 0; n < 24; n++) begin
+        random_pattern = "";
+        repeat (8 + $urandom_range(0, 24))
+          random_pattern = {random_pattern, ($urandom % 3) != 0 ? "1" : "0"};
+        patterns.push_back(random_pattern);
+      end
+      value = 20000;
+      loss_left = 1'b0;
+      foreach (patterns[i])
+        freed_place(patterns[i], i % 4, value, loss_left);
+    end
+
     if (errors == 0)
       $display("framer_tb PASS");
     else
@@ -368,7 +540,7 @@ module framer_tb;
   end
 
   initial begin
-    #1ms;
+    #2ms;
     $fatal(1, "framer_tb time-out");
   end
 

@@ -48,6 +48,8 @@ module crx_pfb_fir_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
+    .bist_en        (1'b0),
+    .fifo_in_reset  (1'b0),
     .sample_valid   (sample_valid),
     .sample_data    (sample_data),
     .sample_pop     (sample_pop),
