@@ -5,6 +5,7 @@ ENTRY_DATA = 1
 ENTRY_END = 2
 
 OFFSET_SHIFT = 5
+QUIET_LIMIT = 32
 TIMING_MARGIN = 2
 HISTORY_MASK = (1 << 34) - 1
 
@@ -33,6 +34,11 @@ def phase_of(re, im):
         x = signed(x, 16)
         y = signed(y, 16)
     return (angle & 1023) >> 2
+
+
+def quiet(re, im):
+    """True when both parts lie in -32 to 31, too small for the phase to tell the carrier."""
+    return all(-QUIET_LIMIT <= signed(value, 16) < QUIET_LIMIT for value in (re, im))
 
 
 def sync_pattern(access_address):
@@ -95,7 +101,8 @@ class GfskLane:
         frequency = signed(phase - context.last_phase, 8)
         metric = frequency - (context.offset >> 4)
         bit = 1 if metric >= 0 else 0
-        context.offset += ((frequency << 4) - context.offset) >> OFFSET_SHIFT
+        usable = 0 if quiet(re, im) else frequency
+        context.offset += ((usable << 4) - context.offset) >> OFFSET_SHIFT
         context.last_phase = phase
         parity = context.parity
         context.parity ^= 1

@@ -112,20 +112,28 @@ module crx_gfsk_lane (
     .phase  (phase)
   );
 
+  // quiet sample, both parts within -32 to 31
+  logic input_quiet;
+
+  assign input_quiet = (&input_re[13:3] | ~|input_re[13:3]) & (&input_im[13:3] | ~|input_im[13:3]);
+
   // sample tags alongside the angle stages
   logic [4:1] stage_valid;
   logic [5:0] stage_channel [4:1];
   logic [4:1] stage_tag;
+  logic [4:1] stage_quiet;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_tag <= '0;
+      stage_quiet <= '0;
       for (int stage = 1; stage <= 4; stage++)
         stage_channel[stage] <= '0;
     end else begin
       stage_valid <= {stage_valid[3:1], input_valid};
       stage_tag <= {stage_tag[3:1], input_tag};
+      stage_quiet <= {stage_quiet[3:1], input_quiet};
       stage_channel[1] <= input_channel;
       for (int stage = 2; stage <= 4; stage++)
         stage_channel[stage] <= stage_channel[stage - 1];
@@ -161,12 +169,16 @@ module crx_gfsk_lane (
   logic signed [5:0]  timing_next;
   logic               allowed;
   logic [7:0]         frequency;
+  logic [7:0]         usable_frequency;
 
   assign restored = context_known ? context_t'(context_pins) : '0;
   assign frequency = phase - restored.last_phase;
   assign metric = 9'(signed'(frequency)) - 9'(signed'(restored.offset[11:4]));
   assign bit_value = ~metric[8];
-  assign offset_error = 13'(signed'({frequency, 4'b0000})) - 13'(signed'(restored.offset));
+
+  // a quiet sample draws the offset toward zero
+  assign usable_frequency = stage_quiet[4] ? 8'd0 : frequency;
+  assign offset_error = 13'(signed'({usable_frequency, 4'b0000})) - 13'(signed'(restored.offset));
   assign offset_next = restored.offset + 12'(offset_error >>> 5);
   assign strong_decision = (metric >= 9'sd16) || (metric <= -9'sd16);
 

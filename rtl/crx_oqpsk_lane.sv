@@ -26,6 +26,7 @@ module crx_oqpsk_lane (
   localparam logic [1:0] SEARCH = 2'd0;
   localparam logic [1:0] SYNC = 2'd1;
   localparam logic [1:0] CAPTURE = 2'd2;
+  localparam logic [1:0] CHOICE = 2'd3;
 
   // discriminator chips 31..1 of symbols 0 to 7; symbols 8 to 15 are their complements
   localparam logic [31:0] FREQUENCY_CHIPS [8] = '{
@@ -38,11 +39,11 @@ module crx_oqpsk_lane (
   localparam logic [15:0] LAST_CHIP = 16'b0010011111011000;
 
   typedef struct packed {
-    logic [1:0]  spare;
-    logic [10:0] count;
+    logic [3:0]  timing;
+    logic [8:0]  count;
     logic        sfd_low;
     logic        previous_chip;
-    logic        locked_phase;
+    logic        mark;
     logic [4:0]  chip_index;
     logic [1:0]  state;
     logic        parity;
@@ -170,19 +171,28 @@ module crx_oqpsk_lane (
   context_t   restored;
   logic [7:0] frequency;
   logic       chip;
+  logic       strong_step;
+  logic       searching;
+  logic       move;
+  logic       chip_change;
   logic       locked_turn;
   context_t   shifted;
 
   assign restored = context_known ? context_t'(context_pins) : '0;
   assign frequency = phase - restored.last_phase;
   assign chip = ~frequency[7];
-  assign locked_turn = (restored.state != SEARCH) && (restored.parity == restored.locked_phase);
+  assign strong_step = (frequency[7:4] != 4'b0000) && (frequency[7:4] != 4'b1111);
+  // search and choice both keep a history per phase
+  assign searching = restored.state[1] == restored.state[0];
+  assign move = !searching && (restored.timing == 4'b1000);
+  assign chip_change = chip != restored.history0[31];
+  assign locked_turn = !searching && !restored.parity;
 
   always_comb begin
     shifted = restored;
     shifted.last_phase = phase;
-    shifted.parity = ~restored.parity;
-    if (restored.state == SEARCH) begin
+    shifted.parity = move ? restored.parity : ~restored.parity;
+    if (searching) begin
       if (restored.parity)
         shifted.history1 = {chip, restored.history1[31:1]};
       else
@@ -200,6 +210,8 @@ module crx_oqpsk_lane (
   context_t   chip_context;
   logic       chip_search;
   logic       chip_symbol;
+  logic       chip_strong;
+  logic       chip_changed;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,13 +221,17 @@ module crx_oqpsk_lane (
       chip_context <= '0;
       chip_search <= 1'b0;
       chip_symbol <= 1'b0;
+      chip_strong <= 1'b0;
+      chip_changed <= 1'b0;
     end else begin
       chip_valid <= stage_valid[4];
       chip_channel <= stage_channel[4];
       chip_tag <= stage_tag[4];
       chip_context <= shifted;
-      chip_search <= restored.state == SEARCH;
+      chip_search <= searching;
       chip_symbol <= locked_turn && (restored.chip_index == 5'd31);
+      chip_strong <= strong_step;
+      chip_changed <= chip_change;
     end
   end
 
@@ -272,6 +288,46 @@ module crx_oqpsk_lane (
     end
   end
 
+  // timing vote, a stage after the chip decision to keep it off the context read path
+  logic       moved;
+  logic       middle;
+  logic       voting;
+  logic       vote_late;
+  logic       vote_early;
+  logic       vote_centred;
+  logic [3:0] timing_step;
+  logic       count_mark;
+  logic [3:0] count_timing;
+
+  // the stored parity is the next sample's, which a move leaves as it was
+  assign moved = !chip_search && (chip_context.timing == 4'b1000);
+  assign middle = moved ? chip_context.parity : !chip_context.parity;
+  assign voting = !chip_search && !moved;
+  assign vote_late = voting && middle && chip_strong && chip_changed && chip_context.mark;
+  assign vote_early = voting && !middle && !chip_strong && chip_changed && chip_context.mark;
+  assign vote_centred = voting && middle && !chip_strong && !chip_context.mark;
+
+  always_comb begin
+    timing_step = 4'd0;
+    if (vote_late)
+      timing_step = 4'd1;
+    else if (vote_early)
+      timing_step = 4'b1111;
+    else if (vote_centred && chip_context.timing != 4'd0)
+      timing_step = chip_context.timing[3] ? 4'd1 : 4'b1111;
+  end
+
+  // 7 + 1 and -7 - 1 both wrap to -8, the move mark
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_mark <= 1'b0;
+      count_timing <= '0;
+    end else begin
+      count_mark <= voting && (middle ? chip_strong && !chip_changed : !chip_strong);
+      count_timing <= moved ? 4'd0 : chip_context.timing + timing_step;
+    end
+  end
+
   // symbols s and s + 8 differ in chips 31..1, so the better of each pair follows from one count
   logic [4:0] pair_errors [8];
   logic [3:0] pair_symbol [8];
@@ -305,7 +361,9 @@ module crx_oqpsk_lane (
   logic [31:0] word_mask;
   logic        capture_last;
   logic        accepted;
+  logic [5:0]  preamble_errors;
   logic        preamble;
+  logic        later_phase;
   context_t    cleared;
   context_t    decided;
   logic        emit_start;
@@ -314,10 +372,12 @@ module crx_oqpsk_lane (
 
   assign capture_total = capture_bits == 11'd0 ? 12'd2048 : {1'b0, capture_bits};
   assign last_bit = 5'(capture_total - 12'd1);
-  assign word_index = count_context.count[4:0];
-  assign capture_last = {1'b0, count_context.count} + 12'd4 >= capture_total;
+  assign word_index = {count_context.count[2:0], 2'b00};
+  assign capture_last = {1'b0, count_context.count, 2'b00} + 12'd4 >= capture_total;
   assign accepted = best_errors <= max_errors;
-  assign preamble = 6'(count_errors[0]) + 6'(count_first_miss[0]) <= {1'b0, max_errors};
+  assign preamble_errors = 6'(count_errors[0]) + 6'(count_first_miss[0]);
+  assign preamble = preamble_errors <= {1'b0, max_errors};
+  assign later_phase = preamble_errors < {1'b0, count_context.chip_index};
 
   always_comb begin
     word_next = word_index == 5'd0 ? 32'd0 : count_context.history1;
@@ -337,23 +397,29 @@ module crx_oqpsk_lane (
     cleared.history1 = '0;
     cleared.state = SEARCH;
     cleared.chip_index = '0;
-    cleared.locked_phase = 1'b0;
+    cleared.mark = 1'b0;
     cleared.previous_chip = 1'b0;
     cleared.sfd_low = 1'b0;
     cleared.count = '0;
+    cleared.timing = '0;
   end
 
   always_comb begin
     decided = count_context;
+    decided.mark = count_mark;
+    decided.timing = count_timing;
     emit_start = 1'b0;
     emit_data = 1'b0;
     emit_end = 1'b0;
     if (count_search) begin
-      if (preamble) begin
+      if (count_context.state == CHOICE) begin
         decided = cleared;
         decided.state = SYNC;
-        decided.locked_phase = ~count_context.parity;
+        decided.parity = later_phase;
         decided.previous_chip = LAST_CHIP[0];
+      end else if (preamble) begin
+        decided.state = CHOICE;
+        decided.chip_index = preamble_errors[4:0];
       end
     end else if (count_symbol) begin
       decided.previous_chip = LAST_CHIP[best_symbol];
@@ -377,7 +443,7 @@ module crx_oqpsk_lane (
         emit_end = 1'b1;
       end else begin
         decided.history1 = word_next;
-        decided.count = count_context.count + 11'd4;
+        decided.count = count_context.count + 9'd1;
         emit_data = word_index == 5'd28;
       end
     end
@@ -388,7 +454,7 @@ module crx_oqpsk_lane (
   logic [5:0] sequence_number;
 
   assign entry_channel = 6'd40 + {2'b00, count_channel};
-  assign sequence_number = count_context.count[10:5];
+  assign sequence_number = count_context.count[8:3];
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin

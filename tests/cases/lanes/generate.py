@@ -64,6 +64,21 @@ def oqpsk_baseband(chips, timing, offset_hz, amplitude, noise, rng, lead_in, tai
     return shape(picked, amplitude, noise, rng, lead_in, tail)
 
 
+def oqpsk_drifted(chips, timing, ppm, offset_hz, amplitude, noise, rng, lead_in, tail):
+    """Complex samples at 4 MS/s of half-sine O-QPSK from a chip clock ppm off 2 Mchip/s."""
+    count = 2 * len(chips) + 2
+    position = (timing / 8.0 + np.arange(count) / 2.0) * (1.0 + ppm * 1e-6)
+    levels = np.append(2.0 * np.array(chips) - 1.0, 0.0)
+    newer = np.floor(position).astype(int)
+    older = newer - 1
+    newer_pulse = np.sin(math.pi * (position - newer) / 2.0) * levels[np.minimum(newer, len(chips))]
+    older_pulse = np.sin(math.pi * (position - older) / 2.0) * levels[np.clip(older, -1, len(chips))]
+    even = (newer & 1) == 0
+    signal = np.where(even, newer_pulse, older_pulse) + 1j * np.where(even, older_pulse, newer_pulse)
+    signal *= np.exp(2j * math.pi * offset_hz * np.arange(count) / 4e6)
+    return shape(signal, amplitude, noise, rng, lead_in, tail)
+
+
 def shape(picked, amplitude, noise, rng, lead_in, tail):
     rotation = np.exp(2j * math.pi * rng.random())
     body = amplitude * rotation * picked
@@ -238,6 +253,19 @@ def gfsk_cases():
     inputs = [(3, 5, 0x0100, 0x0000, 0), (2, 5, 0x0000, 0x0100, 0)]
     write_case("gfsk_bad_order", (address, 1, 128), inputs, gfsk.GfskLane(address, 1, 128))
 
+    # strong packets after quiet time, bins of a few lsb, on channels with a carrier offset
+    address = 0x8E89BED6
+    streams = {}
+    expected = {}
+    for channel, offset_hz in ((2, 150e3), (11, 120e3), (18, 100e3), (26, 0.0), (33, -150e3), (38, 150e3)):
+        samples, payload, frames = ble_packet(rng, address, 64, 120, offset_hz, 1280, 2.5)
+        streams[channel] = samples
+        expected[channel] = (payload, frames)
+    inputs = schedule(streams, 70, frame_base, lambda channel: (ble_position(channel),))
+    entries = write_case("gfsk_quiet", (address, 1, 64), inputs, gfsk.GfskLane(address, 1, 64))
+    for channel, (payload, frames) in expected.items():
+        check_capture(entries, channel, payload, 64, [frame_base + 64 * frame for frame in frames], 0)
+
 
 def oqpsk_cases():
     rng = np.random.default_rng(2)
@@ -270,6 +298,20 @@ def oqpsk_cases():
     streams = {channel: wild_samples(rng, 80) for channel in range(16)}
     inputs = schedule(streams, 70, frame_base, oqpsk_positions)
     write_case("oqpsk_random", (31, 128), inputs, oqpsk.OqpskLane(31, 128))
+
+    # chip clocks far off, so that the timing moves both ways within a short capture
+    streams = {}
+    expected = {}
+    for channel, ppm, offset_hz in [(2, -3000.0, -30e3), (11, 3000.0, 30e3)]:
+        payload = [int(value) for value in rng.integers(0, 16, 34)]
+        samples = oqpsk_drifted(oqpsk_chips(payload), int(rng.integers(0, 4)), ppm, offset_hz, 512, 40, rng, 50, 40)
+        streams[channel] = samples
+        expected[channel] = payload
+    inputs = schedule(streams, 70, frame_base, oqpsk_positions)
+    entries = write_case("oqpsk_drift", (6, 128), inputs, oqpsk.OqpskLane(6, 128))
+    for channel, payload in expected.items():
+        if not received(entries_of(entries, 40 + channel), 40 + channel, payload, 128, 4):
+            raise SystemExit(f"oqpsk_drift: channel {channel} not received")
 
     # a channel repeated within the write-back distance
     inputs = [(3, 5, 0x0100, 0x0000, 0), (2, 5, 0x0000, 0x0100, 0)]

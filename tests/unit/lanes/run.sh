@@ -67,7 +67,7 @@ corrupt() {
 }
 
 if build gfsk_lane_tb "$root/rtl/crx_lane_angle.sv" "$root/rtl/crx_gfsk_lane.sv"; then
-  for name in gfsk_single gfsk_multi gfsk_random; do
+  for name in gfsk_single gfsk_multi gfsk_random gfsk_quiet; do
     expect_pass gfsk_lane_tb "$name" "$cases/$name"
   done
   expect_fail gfsk_lane_tb gfsk_bad_order "$cases/gfsk_bad_order" "read while its write-back is pending"
@@ -79,7 +79,7 @@ else
 fi
 
 if build oqpsk_lane_tb "$root/rtl/crx_lane_angle.sv" "$root/rtl/crx_oqpsk_lane.sv"; then
-  for name in oqpsk_single oqpsk_multi oqpsk_random; do
+  for name in oqpsk_single oqpsk_multi oqpsk_drift oqpsk_random; do
     expect_pass oqpsk_lane_tb "$name" "$cases/$name"
   done
   expect_fail oqpsk_lane_tb oqpsk_bad_order "$cases/oqpsk_bad_order" "read while its write-back is pending"
