@@ -22,6 +22,7 @@
     "rtl/crx_oqpsk_lane.sv",
     "rtl/crx_framer_stream.sv",
     "rtl/crx_capture_framer.sv",
+    "rtl/crx_revision_tie.sv",
     "rtl/crx_ring_node.sv",
     "rtl/crx_ring_registers.sv",
     "rtl/crx_register_ring.sv",
@@ -75,16 +76,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ble",
-      "+test=oqpsk",
+      "+test=ble +then=gfsk_quiet",
+      "+test=oqpsk +then=oqpsk_drift",
       "+test=core_reset",
       "+test=adc_reset",
       "+test=ring_reset",
-      "+test=backpressure",
+      "+test=backpressure +then=room",
       "+test=config",
-      "+test=bist",
+      "+test=bist +then=bist_traffic",
       "+test=shift_mode",
-      "+test=chip_errors"
+      "+test=chip_errors",
+      "+test=stop +watchdog_us=12000 +then=mask"
     ],
     "timescale": "1ns/1ps"
   },

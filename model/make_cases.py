@@ -17,10 +17,67 @@ FIRST_SLOT = 96 * FRAME
 SEGMENT_GAP = 150 * FRAME
 TAIL = 24 * FRAME
 
+# samples from the stop of a segment that BIST splits to the earliest start of the next, which cover those
+# that the bench takes while it waits for the input FIFO to run again
+SPLIT_ZEROS = 192
+
 FLAG_GAP = 1
 FLAG_LOSS = 2
 FLAG_TRUNCATED = 4
 FLAG_DISCARDED = 8
+FLAG_TRIAL = 16
+FLAG_HOLD = 32
+FLAG_MARKS = 64
+FLAG_RELOAD = 128
+FLAG_ROOM = 256
+FLAG_TRUTH = 512
+FLAG_SPLIT = 1024
+FLAG_IDLE = 2048
+
+# mask events: a write before the segment, a write once a sample of the segment is played, a write that
+# meets the judgement of a channel's first START in the segment, the measurement of that judgement, and
+# the release of cap_ready in a held segment
+MASK_BEFORE = 0
+MASK_AT_SAMPLE = 1
+MASK_MEET = 2
+MASK_CALIBRATE = 3
+MASK_RELEASE = 4
+
+# stop events: a CONTROL write before the segment, a clear of STATUS.loss, the release of cap_ready and a
+# check of STATUS and CONTROL once a sample of the segment is played, a register write that meets the
+# judgement of a channel's first START or END in a trial, the measurement of that judgement against an
+# earlier one, and the departure of one entry from a full buffer near such a judgement. The model puts the
+# STATUS.loss it expects before each event of a sample into its channel field.
+STOP_CONTROL_BEFORE = 5
+STOP_CLEAR = 6
+STOP_RELEASE = 7
+STOP_CHECK = 8
+STOP_MEET = 9
+STOP_CALIBRATE = 10
+STOP_DEPART = 11
+STOP_SAMPLE_EVENTS = (STOP_CLEAR, STOP_RELEASE, STOP_CHECK)
+
+# room events: the measurement of the judging cycle of a channel's first START after a sample of the segment,
+# cap_ready high for a count of cycles near the measured STARTs of a set of three channels (one in each byte of
+# the channel field), and the release of the held stream at a sample. The bench judges the measured STARTs of
+# that segment by the capture buffer rule itself.
+ROOM_CALIBRATE = 12
+ROOM_DEPART = 13
+ROOM_RELEASE = 14
+
+PLAN_EVENTS = 64
+PLAN_WORDS = 512
+ADC_WORDS = 262144
+TRUTH_WORDS = 1024
+HELD_ENTRIES = crx_model.HELD_ENTRIES
+CONTROL_STOP = crx_model.CONTROL_STOP_ON_LOSS
+
+# slots between a mask write and any START of a channel that the write changes, which covers the write's
+# crossing and the pipeline from a sample to its entry
+MASK_MARGIN = 16 * FRAME
+
+# the bench's write to CHANNEL_MASK1 in the first core cycle after each trial's reset may disable this channel
+FIRST_CYCLE_CHANNEL = 55
 
 BLE_BITS_US = 1.0
 OQPSK_SYMBOL_SAMPLES = 32 * stimulus.CHIP_SAMPLES
@@ -56,12 +113,25 @@ class Case:
         self.ble_config = ble if ble is not None else ble_config()
         self.oqpsk_config = oqpsk if oqpsk is not None else oqpsk_config()
         self.pause = 0
+        self.mask = crx_model.ALL_CHANNELS
         self.segments = []
 
-    def segment(self, flags=0, event=None, noise=0.4):
-        scene = stimulus.Scene(self.seed * 100 + len(self.segments))
-        self.segments.append({"scene": scene, "flags": flags, "event": event, "noise": noise})
+    def segment(self, flags=0, event=None, noise=0.4, masks=(), seed=None, stop=None):
+        scene = stimulus.Scene(self.seed * 100 + (len(self.segments) if seed is None else seed))
+        self.segments.append({"scene": scene, "flags": flags, "event": event, "noise": noise,
+                              "masks": list(masks), "stop": stop})
         return scene
+
+    # the rest of the last segment's air, after the samples missed while the receiver was stopped
+    def resume(self, flags=0, stop=None):
+        self.segments.append(dict(self.segments[-1], flags=flags, stop=stop, resumed=True))
+
+
+def without(*channels):
+    mask = crx_model.ALL_CHANNELS
+    for channel in channels:
+        mask &= ~(1 << channel)
+    return mask
 
 
 def ble_bits(scene, config):
@@ -107,17 +177,23 @@ def oqpsk():
         scene.add_oqpsk(index, start, oqpsk_octets(scene, case.oqpsk_config), amplitude=1.5)
 
     # BLE entries that reach the framer in the same cycle as entries of 802.15.4 channels 18 and 25
-    scene.add_ble(23, 32448, ble_bits(scene, case.ble_config), amplitude=1.5)
+    scene.add_ble(25, 32448, ble_bits(scene, case.ble_config), amplitude=1.5)
     scene.add_ble(17, 37760, ble_bits(scene, case.ble_config), amplitude=1.5)
     return case
 
 
 def core_reset():
-    case = Case("core_reset", 4)
-    scene = case.segment()
-    for channel in (3, 22, 31):
+    case = Case("core_reset", 4, ble=ble_config(1, 224))
+
+    # Stop on loss is set and the stream held, and packets on every BLE channel overflow the buffer ahead of
+    # the core reset. At 224 capture bits a packet has eight entries, so the 38 enabled channels bring more
+    # than the buffer holds. Two channels of the second segment are masked until the core reset returns the
+    # mask to all ones.
+    case.mask = without(4, 37)
+    scene = case.segment(flags=FLAG_DISCARDED | FLAG_HOLD | FLAG_MARKS,
+                         masks=[(STOP_CONTROL_BEFORE, 0, 0, CONTROL_RX_STOP)])
+    for channel in range(40):
         scene.add_ble(channel, 100 * channel, ble_bits(scene, case.ble_config), amplitude=1.5)
-    case.segments[-1]["flags"] = FLAG_DISCARDED
     scene = case.segment(flags=FLAG_GAP, event="core_reset")
     for channel in (4, 22, 37):
         scene.add_ble(channel, 90 * channel, ble_bits(scene, case.ble_config), amplitude=1.5)
@@ -137,6 +213,9 @@ def adc_reset():
 
 def ring_reset():
     case = Case("ring_reset", 6, ble=ble_config(2, 96), oqpsk=oqpsk_config(5, 64))
+
+    # a mask that the ring resets must keep, on channels without traffic
+    case.mask = without(1, 2, 14, 30, 31, 35, 47, 55)
     scene = case.segment()
     for channel in (8, 25):
         scene.add_ble(channel, 300 * channel, ble_bits(scene, case.ble_config), amplitude=1.5)
@@ -223,6 +302,355 @@ def chip_errors(max_errors=6):
     return case
 
 
+BLE_MASKED = (0, 7, 13, 20, 26, 33, 39)
+OQPSK_MASKED = (1, 6, 10, 15)
+MID_KEPT = 5
+MID_DROPPED = 34
+MID_OQPSK_MASKED = 7
+MID_OQPSK_KEPT = 8
+HOLD_MASKED = (3, 17, 29, 38)
+MEET_CHANNEL = 12
+MEET_NEIGHBOUR = 13
+
+
+def mask():
+    case = Case("mask", 12, ble=ble_config(3, 64), oqpsk=oqpsk_config(6, 32))
+    length = ble_length(72) + 10 * SAMPLES_PER_US
+
+    # Workload with seven BLE and four 802.15.4 channels masked, in both registers. The first START of
+    # the segment, on channel 0, is masked, so the gap mark waits for the next one stored.
+    case.mask = without(*BLE_MASKED, *(40 + index for index in OQPSK_MASKED))
+    scene = case.segment()
+    scene.add_ble(0, 0, ble_bits(scene, case.ble_config), amplitude=1.5)
+    for index in range(16):
+        scene.add_oqpsk(index, 29 * index, oqpsk_octets(scene, case.oqpsk_config), amplitude=1.5)
+    ble_start = 345 * SAMPLES_PER_US
+    for channel in range(40):
+        scene.add_ble(channel, ble_start + 131 * channel, ble_bits(scene, case.ble_config), amplitude=1.5)
+
+    # Mid-packet change: the mask swaps two channels while both packets are received, and the next packet
+    # on each follows the new mask. A masked and an enabled 802.15.4 packet run across the second pair, so
+    # that each lane's entries fall inside a discarded packet of the other lane.
+    swap = 75 * SAMPLES_PER_US
+    scene = case.segment(masks=[(MASK_BEFORE, 0, 0, without(MID_DROPPED, 40 + MID_OQPSK_MASKED)),
+                                (MASK_AT_SAMPLE, 0, swap, without(MID_KEPT, 40 + MID_OQPSK_MASKED))])
+    scene.add_ble(MID_KEPT, 0, ble_bits(scene, case.ble_config), amplitude=1.5)
+    scene.add_ble(MID_DROPPED, 300, ble_bits(scene, case.ble_config), amplitude=1.5)
+    second = length + 10 * SAMPLES_PER_US
+    scene.add_ble(MID_DROPPED, second, ble_bits(scene, case.ble_config), amplitude=1.5)
+    scene.add_ble(MID_KEPT, second + 300, ble_bits(scene, case.ble_config), amplitude=1.5)
+
+    # the masked packet's START is the last of its lane before the next entries of the other lane
+    scene.add_oqpsk(MID_OQPSK_KEPT, 20 * SAMPLES_PER_US, oqpsk_octets(scene, case.oqpsk_config), amplitude=1.5)
+    scene.add_oqpsk(MID_OQPSK_MASKED, 25 * SAMPLES_PER_US, oqpsk_octets(scene, case.oqpsk_config), amplitude=1.5)
+
+    # Held stream: the enabled packets fill the capture buffer to exactly 258 entries, masked packets then
+    # meet the full buffer, and a packet after the release must carry no loss mark.
+    enabled = [channel for channel in range(40) if channel not in HOLD_MASKED]
+    rounds = [enabled, enabled, enabled[:HELD_ENTRIES // 3 - 2 * len(enabled)]]
+    masked_start = len(rounds) * length + 20 * SAMPLES_PER_US
+    release = masked_start + length + 4 * SAMPLES_PER_US
+    scene = case.segment(flags=FLAG_HOLD, masks=[(MASK_BEFORE, 0, 0, without(*HOLD_MASKED)),
+                                                 (MASK_RELEASE, 0, release, 0)])
+    for number, channels in enumerate(rounds):
+        for position, channel in enumerate(channels):
+            scene.add_ble(channel, number * length + 128 * position, ble_bits(scene, case.ble_config),
+                          amplitude=1.5)
+    for position, channel in enumerate(HOLD_MASKED):
+        scene.add_ble(channel, masked_start + 128 * position, ble_bits(scene, case.ble_config), amplitude=1.5)
+    scene.add_ble(1, release + 10 * SAMPLES_PER_US, ble_bits(scene, case.ble_config), amplitude=1.5)
+
+    # Trials after a core reset, each with the same stimulus. The first measures the cycle in which the
+    # START of the channel is judged, and each later one writes the mask that disables the channel so that
+    # the write is executed one cycle before, in, or one cycle after that cycle.
+    first = len(case.segments)
+    for delta in (None, -1, 0, 1):
+        if delta is None:
+            event = (MASK_CALIBRATE, MEET_CHANNEL, MEET_NEIGHBOUR, crx_model.ALL_CHANNELS)
+        else:
+            event = (MASK_MEET, MEET_CHANNEL, delta, without(MEET_CHANNEL))
+        scene = case.segment(flags=FLAG_TRIAL | FLAG_GAP, event="core_reset", masks=[event], seed=first)
+        scene.add_ble(MEET_CHANNEL, 0, ble_bits(scene, case.ble_config), amplitude=1.5)
+        scene.add_ble(MEET_NEIGHBOUR, 10 * SAMPLES_PER_US, ble_bits(scene, case.ble_config), amplitude=1.5)
+    return case
+
+
+# the 802.15.4 channel at 2425 MHz sits between BLE channels 11 and 12, which the fill leaves free
+STOP_OQPSK = 4
+STOP_MEET_CHANNEL = 20
+STOP_NEIGHBOUR = 21
+
+# bins of BLE channels 9 and 33 go to the gfsk lane in consecutive slots
+STOP_DROPPED = 9
+STOP_AFTER_DROP = 33
+STOP_FILL = [channel for channel in range(40)
+             if channel not in (11, 12, STOP_MEET_CHANNEL, STOP_NEIGHBOUR, STOP_DROPPED, STOP_AFTER_DROP)]
+STOP_BLE = ble_config(1, 64)
+STOP_OQPSK_CONFIG = oqpsk_config(6, 32)
+CONTROL_RX = 0x1
+CONTROL_BIST = 0x2
+CONTROL_RX_STOP = 0x5
+
+# The specification gives neither the cycle from a CONTROL write to bist_busy nor how long an entry in the
+# lanes still reaches the framer once the input FIFO is held in reset, so BIST starts this many cycles ahead.
+BIST_LEAD = 3
+
+# Nor does it give the cycle from an entry's last word on the stream to the room it leaves. The bench sends
+# that word this many cycles ahead of the edge that ends the dropped START's cycle, and a trial with stop on
+# loss clear checks that the room then goes to the next START alone.
+ROOM_LEAD = 1
+
+
+def stop_fill(scene, case, rounds, channels=STOP_FILL):
+    """BLE packets on the fill channels, round after round, enough to fill the held buffer."""
+    length = ble_length(64) + 2 * SAMPLES_PER_US
+    for number in range(rounds):
+        for position, channel in enumerate(channels):
+            scene.add_ble(channel, number * length + 128 * position, ble_bits(scene, case.ble_config),
+                          amplitude=1.5)
+
+
+def stop():
+    case = Case("stop", 13, ble=STOP_BLE, oqpsk=STOP_OQPSK_CONFIG)
+
+    # Held stream with stop on loss. The fill overflows the buffer, and an 802.15.4 packet whose START was
+    # stored before the loss keeps its END, which finds room after the release while the STARTs of other
+    # packets are discarded. Capture resumes once loss is cleared.
+    scene = case.segment(flags=FLAG_HOLD | FLAG_MARKS, masks=[
+        (STOP_CONTROL_BEFORE, 0, 0, CONTROL_RX_STOP), (STOP_RELEASE, 0, 48000, 0), (STOP_CLEAR, 0, 66000, 0),
+        (STOP_CHECK, 0, None, CONTROL_RX_STOP)])
+    stop_fill(scene, case, 3)
+    scene.add_oqpsk(STOP_OQPSK, 15000, oqpsk_octets(scene, case.oqpsk_config), amplitude=1.5)
+    for position, channel in enumerate((13, 30, 3, 19)):
+        scene.add_ble(channel, 44000 + 2000 * position, ble_bits(scene, case.ble_config), amplitude=1.5)
+    for position, channel in enumerate((22, 20, 7)):
+        scene.add_ble(channel, 62000 + 2000 * position, ble_bits(scene, case.ble_config), amplitude=1.5)
+
+    # Trials after a core reset, each with the same stimulus and the same accesses ahead of it: the fill
+    # overflows the buffer, the END of an 802.15.4 packet stored before that is dropped, and the stream is
+    # released before two BLE STARTs. The first trial releases the stream before that END and measures the
+    # three judging cycles. Each later one has a CONTROL or STATUS write executed at a chosen cycle from one
+    # of them.
+    end = 40 + STOP_OQPSK | crx_model.KIND_END << 8
+    late = (STOP_RELEASE, 0, 56000, 0)
+    running = (STOP_CONTROL_BEFORE, 0, 0, CONTROL_RX)
+    stopped = (STOP_CONTROL_BEFORE, 0, 0, CONTROL_RX_STOP)
+    clear = stop_write(crx_model.STATUS_LOSS, crx_model.ADDRESS_STATUS)
+    enabled = (MASK_BEFORE, 0, 0, crx_model.ALL_CHANNELS)
+    trials = [
+        ([running, (STOP_RELEASE, 0, 48000, 0), (STOP_CALIBRATE, end, 0, 0),
+          (STOP_CALIBRATE, STOP_MEET_CHANNEL, 0, 0), (STOP_CALIBRATE, STOP_NEIGHBOUR, 0, 0),
+          (STOP_CALIBRATE, STOP_DROPPED, 0, 0)], CONTROL_RX),
+        ([running, late, (STOP_MEET, STOP_MEET_CHANNEL, -1, stop_write(CONTROL_RX_STOP))], CONTROL_RX_STOP),
+        ([running, late, (STOP_MEET, STOP_MEET_CHANNEL, 0, stop_write(CONTROL_RX_STOP))], CONTROL_RX_STOP),
+        ([stopped, late, (STOP_MEET, STOP_MEET_CHANNEL, 0, stop_write(CONTROL_RX))], CONTROL_RX),
+        ([stopped, late, (STOP_MEET, STOP_MEET_CHANNEL, 0, clear)], CONTROL_RX_STOP),
+        ([stopped, (STOP_MEET, end, 1, clear), late], CONTROL_RX_STOP),
+        ([stopped, (STOP_MEET, end, 2, clear), late], CONTROL_RX_STOP),
+
+        # With loss cleared and the buffer full, a START is dropped and one entry leaves, which makes room for
+        # the START of the next cycle. That START sees loss as before the drop and is stored.
+        ([running, (STOP_CLEAR, 0, 70500, 0), (STOP_DEPART, STOP_DROPPED, -ROOM_LEAD, 0),
+          (STOP_RELEASE, 0, 75000, 0)], CONTROL_RX),
+        ([stopped, (STOP_CLEAR, 0, 70500, 0), (STOP_DEPART, STOP_DROPPED, -ROOM_LEAD, 0),
+          (STOP_RELEASE, 0, 75000, 0)], CONTROL_RX_STOP),
+
+        # the last calibration: the second START is judged in the cycle after the first, with that one masked
+        ([running, (MASK_BEFORE, 0, 0, without(STOP_DROPPED)), (STOP_RELEASE, 0, 48000, 0),
+          (STOP_CALIBRATE, STOP_AFTER_DROP, 1, 1 << 16 | STOP_DROPPED)], CONTROL_RX),
+
+        # BIST started a few cycles before the START, which arrives while it runs and sets loss again, and
+        # rx_enable cleared at its end
+        ([stopped, late, (STOP_CLEAR, 0, 57000, 0),
+          (STOP_MEET, STOP_MEET_CHANNEL, -BIST_LEAD, stop_write(CONTROL_RX_STOP | CONTROL_BIST))], CONTROL_STOP),
+    ]
+    # a stimulus in which the two STARTs of consecutive slots decode and reach an idle stream
+    first = 2
+    for events, control in trials:
+        if not any(event[0] == MASK_BEFORE for event in events):
+            events = [enabled] + events
+        scene = case.segment(flags=FLAG_TRIAL | FLAG_GAP | FLAG_HOLD | FLAG_MARKS, event="core_reset",
+                             seed=first, masks=events + [(STOP_CHECK, 0, None, control)])
+        stop_fill(scene, case, 3)
+        scene.add_oqpsk(STOP_OQPSK, 15000, oqpsk_octets(scene, case.oqpsk_config), amplitude=1.5)
+        scene.add_ble(STOP_MEET_CHANNEL, 53000, ble_bits(scene, case.ble_config), amplitude=1.5)
+        scene.add_ble(STOP_NEIGHBOUR, 55000, ble_bits(scene, case.ble_config), amplitude=1.5)
+        scene.add_ble(STOP_DROPPED, 67000, ble_bits(scene, case.ble_config), amplitude=1.5)
+        scene.add_ble(STOP_AFTER_DROP, 67000, ble_bits(scene, case.ble_config), amplitude=1.5)
+
+    # after that BIST the coefficients are loaded again and capture stays stopped until loss is cleared
+    scene = case.segment(flags=FLAG_GAP | FLAG_MARKS | FLAG_RELOAD, event="bist", masks=[
+        (STOP_CONTROL_BEFORE, 0, 0, CONTROL_RX_STOP), (STOP_CLEAR, 0, 12000, 0),
+        (STOP_CHECK, 0, None, CONTROL_RX_STOP)])
+    scene.add_ble(STOP_MEET_CHANNEL, 0, ble_bits(scene, case.ble_config), amplitude=1.5)
+    scene.add_oqpsk(STOP_OQPSK, 1000, oqpsk_octets(scene, case.oqpsk_config), amplitude=1.5)
+    scene.add_ble(STOP_NEIGHBOUR, 16000, ble_bits(scene, case.ble_config), amplitude=1.5)
+    return case
+
+
+# BLE channels whose bins reach the gfsk lane in three consecutive slots, one set for each count of cycles
+# with cap_ready high
+ROOM_TRIPLES = [(35, 3, 27), (39, 7, 31), (37, 5, 29), (9, 33, 1), (8, 32, 0)]
+ROOM_READY_CYCLES = (2, 3, 4, 5, 6)
+ROOM_BLE = ble_config(1, 32)
+ROOM_BURST_SPACING = 8 * FRAME
+ROOM_CLEAR_SLOTS = 2 * FRAME
+ROOM_LENGTH = ble_length(40) + 2 * SAMPLES_PER_US
+ROOM_BURST = 4 * ROOM_LENGTH + 20 * SAMPLES_PER_US
+
+
+def room():
+    case = Case("room", 14, ble=ROOM_BLE)
+
+    # 129 packets of two entries fill the held receiver to exactly 258, and all of them end before the sets
+    fill = [(number, channel) for number in range(3) for channel in range(40)]
+    fill += [(3, channel) for channel in range(9)]
+
+    # Three passes measure the judging cycles, each with one channel of every set enabled so that its START
+    # reaches an idle stream. The last trial holds the stream and lets entries leave near each set.
+    passes = []
+    for member in range(3):
+        enabled = 0
+        events = []
+        for number, triple in enumerate(ROOM_TRIPLES):
+            enabled |= 1 << triple[member]
+            events.append((ROOM_CALIBRATE, triple[member], ROOM_BURST + number * ROOM_BURST_SPACING, 0))
+        passes.append((FLAG_TRIAL | FLAG_GAP, [(MASK_BEFORE, 0, 0, enabled)] + events))
+    departures = [(ROOM_DEPART, triple[0] | triple[1] << 8 | triple[2] << 16, cycles, 0)
+                  for triple, cycles in zip(ROOM_TRIPLES, ROOM_READY_CYCLES)]
+    passes.append((FLAG_TRIAL | FLAG_GAP | FLAG_HOLD | FLAG_TRUNCATED | FLAG_ROOM,
+                   [(MASK_BEFORE, 0, 0, crx_model.ALL_CHANNELS)] + departures
+                   + [(ROOM_RELEASE, 0, None, 0)]))
+
+    for flags, events in passes:
+        scene = case.segment(flags=flags, event="core_reset", masks=events, seed=0)
+        for number, channel in fill:
+            scene.add_ble(channel, number * ROOM_LENGTH + 128 * channel, ble_bits(scene, case.ble_config),
+                          amplitude=1.5)
+        for number, triple in enumerate(ROOM_TRIPLES):
+            for channel in triple:
+                scene.add_ble(channel, ROOM_BURST + number * ROOM_BURST_SPACING, ble_bits(scene, case.ble_config),
+                              amplitude=2.0)
+    return case
+
+
+def check_room(name, segment, slot, log):
+    """The fill holds exactly 258 entries ahead of the sets, the STARTs of each set are judged in three
+    consecutive slots with no other entry near them, and the rest of their packets comes before the release."""
+    starts = {}
+    for start, entry, _ in log:
+        channel = (entry >> 56) & 63
+        if entry >> 62 == crx_model.KIND_START and start > slot + ROOM_BURST and channel not in starts:
+            starts[channel] = start
+    channels = sorted(channel for triple in ROOM_TRIPLES for channel in triple)
+    if sorted(starts) != channels:
+        raise RuntimeError(f"{name}: STARTs of channels {sorted(starts)} after the fill, {channels} needed")
+    for triple in ROOM_TRIPLES:
+        slots = [starts[channel] for channel in triple]
+        if slots != [slots[0], slots[0] + 1, slots[0] + 2]:
+            raise RuntimeError(f"{name}: STARTs of channels {triple} judged in slots {slots}")
+        for start, entry, _ in log:
+            if abs(start - slots[1]) < ROOM_CLEAR_SLOTS and start not in slots:
+                raise RuntimeError(f"{name}: an entry of channel {(entry >> 56) & 63} near the set {triple}")
+    held = [kept for start, _, kept in log if start < min(starts.values())]
+    if segment["flags"] & FLAG_HOLD and (len(held) != HELD_ENTRIES or not all(held)):
+        raise RuntimeError(f"{name}: {len(held)} entries ahead of the sets, {HELD_ENTRIES} needed")
+    release = next((event[2] for event in segment["masks"] if event[0] == ROOM_RELEASE), None)
+    if release is not None and max(start for start, _, _ in log) > slot + release - MASK_MARGIN:
+        raise RuntimeError(f"{name}: entries near or after the release of the held stream")
+
+
+# Strong packets on channels that carried only noise before them, with carrier offsets across the range that
+# BLE allows, one packet on the air at a time so that the ADC does not clip. Every packet must be captured with
+# its sent bits.
+QUIET_AMPLITUDE = 20.0
+QUIET_FAINT = [(3, 0.0), (8, 100e3), (13, 150e3), (18, -150e3)]
+QUIET_NOISY = [(23, 100e3), (28, 120e3), (33, 150e3)]
+
+
+def gfsk_quiet():
+    case = Case("gfsk_quiet", 31, ble=ble_config(1, 32))
+    length = ble_length(32 + 8) + 2 * SAMPLES_PER_US
+    for noise, lead_us, plan in ((0.3, 50, QUIET_FAINT), (1.0, 150, QUIET_NOISY)):
+        scene = case.segment(flags=FLAG_TRUTH, noise=noise)
+        for position, (channel, carrier) in enumerate(plan):
+            scene.add_ble(channel, lead_us * SAMPLES_PER_US + position * length, ble_bits(scene, case.ble_config),
+                          amplitude=QUIET_AMPLITUDE, carrier_hz=carrier)
+    return case
+
+
+# Frames from a transmitter whose crystal runs 40 ppm slow (-96 kHz at 2.4 GHz), on all 16 channels at once.
+# The starts lie 66 samples apart, which puts a chip edge next to a lane sample on channel indices 3 and 13.
+DRIFT_PPM = -40.0
+DRIFT_CARRIER_HZ = -96e3
+DRIFT_OCTETS = 24
+DRIFT_SPACING = 66
+DRIFT_FIRST = 14
+
+
+def oqpsk_drift():
+    case = Case("oqpsk_drift", 2, oqpsk=oqpsk_config(6, 8 * (DRIFT_OCTETS + 1)))
+    scene = case.segment(flags=FLAG_TRUTH, noise=1.0)
+    for index in range(16):
+        scene.add_oqpsk(index, DRIFT_FIRST + DRIFT_SPACING * index, scene.random_octets(DRIFT_OCTETS),
+                        amplitude=2.5, carrier_hz=DRIFT_CARRIER_HZ, chip_ppm=DRIFT_PPM)
+    return case
+
+
+# BIST stops the receiver twice amid BLE traffic, once started from a running receiver and once after
+# rx_enable is cleared. The packets of each half start so that their access addresses are decided in the
+# first frames after the receiver runs again.
+SPLIT_FIRST = 40 * SAMPLES_PER_US + 23
+SPLIT_SECOND = 100 * SAMPLES_PER_US + 41
+SPLIT_PACKETS = 20
+
+# other BLE packets in capture while BIST starts in the trials
+BIST_BACKGROUND = (2, 14, 21, 27, 36)
+
+# A BLE bin reaches the GFSK lane in the cycle after its slot, and its entry is judged six or seven cycles
+# later (dispatch and GFSK lane documents). A START judged 8 cycles after a CONTROL write that starts BIST
+# therefore comes from a bin that reaches the lane after the write, from a slot no later than the cycle after
+# the write, the last in which the FIFO can give a sample.
+BIST_INPUT_LEAD = 8
+
+
+def bist_traffic():
+    case = Case("bist_traffic", 15, ble=ble_config(1, 32))
+    scene = case.segment(flags=FLAG_SPLIT, stop=SPLIT_FIRST)
+    resumed = ceil_frame(FIRST_SLOT + SPLIT_FIRST + SPLIT_ZEROS) - FIRST_SLOT
+    for half, stop in enumerate((SPLIT_FIRST, resumed + SPLIT_SECOND)):
+        for number in range(SPLIT_PACKETS):
+            start = stop - 6 * SAMPLES_PER_US + (number * 3 - 20) * SAMPLES_PER_US // 10
+            scene.add_ble(half * SPLIT_PACKETS + number, start, ble_bits(scene, case.ble_config), amplitude=1.5)
+    case.resume(flags=FLAG_GAP | FLAG_SPLIT | FLAG_IDLE, stop=SPLIT_SECOND)
+    case.resume(flags=FLAG_GAP)
+
+    # Trials after a core reset with the same stimulus: STARTs of channels 9 and 33 judged a few cycles apart
+    # amid other packets. The first trial measures the judging cycle of channel 9. The second starts BIST in
+    # the cycle before that START, which is stored while the next is dropped. The third starts it early
+    # enough that the START's bin reaches its lane after the write, and the START must be dropped.
+    running = (STOP_CONTROL_BEFORE, 0, 0, CONTROL_RX)
+    bist = stop_write(CONTROL_RX | CONTROL_BIST)
+    trials = [
+        [running, (STOP_CALIBRATE, STOP_DROPPED, 0, 0)],
+        [running, (STOP_MEET, STOP_DROPPED, -1, bist), (STOP_CHECK, 0, None, 0)],
+        [running, (STOP_MEET, STOP_DROPPED, -BIST_INPUT_LEAD, bist), (STOP_CHECK, 0, None, 0)],
+    ]
+    first = len(case.segments)
+    for number, events in enumerate(trials):
+        flags = FLAG_TRIAL | FLAG_GAP | FLAG_MARKS | (FLAG_RELOAD if number == len(trials) - 1 else 0)
+        scene = case.segment(flags=flags, event="core_reset", seed=first, masks=events)
+        for position, channel in enumerate(BIST_BACKGROUND):
+            scene.add_ble(channel, 300 * position, ble_bits(scene, case.ble_config), amplitude=1.5)
+        for channel in (STOP_DROPPED, STOP_AFTER_DROP):
+            scene.add_ble(channel, 2000, ble_bits(scene, case.ble_config), amplitude=1.5)
+    return case
+
+
+def stop_write(value, address=crx_model.ADDRESS_CONTROL):
+    return address << 32 | value
+
+
 def received_channels(result):
     return set(crx_model.entries_by_channel(result[3]))
 
@@ -248,7 +676,7 @@ def check_chip_errors(result):
 
 
 CASES = [workload, ble, oqpsk, core_reset, adc_reset, ring_reset, backpressure, config, bist, shift_mode,
-         chip_errors]
+         chip_errors, mask, stop, room, gfsk_quiet, oqpsk_drift, bist_traffic]
 
 
 def watch_lanes(receiver):
@@ -293,10 +721,13 @@ def simulate(case):
     expected = []
     slot = FIRST_SLOT
     report = []
+    played = {}
+    truth = []
 
     # every run starts from BIST, which leaves the memories at zero
     receiver.clear_memories()
     receiver.load_coefficients()
+    receiver.mask.write(case.mask)
 
     for index, segment in enumerate(case.segments):
         if segment["event"] == "core_reset":
@@ -306,8 +737,12 @@ def simulate(case):
             receiver.clear_memories()
             receiver.load_coefficients()
         scene = segment["scene"]
-        in_phase, quadrature = scene.quantize(ceil_frame(scene.length + TAIL), segment["noise"])
-        words = stimulus.adc_words(in_phase, quadrature)
+        if segment.get("resumed"):
+            air = air[slot - split_slot:]
+        else:
+            in_phase, quadrature = scene.quantize(ceil_frame(scene.length + TAIL), segment["noise"])
+            air = stimulus.adc_words(in_phase, quadrature)
+        words = air[:segment["stop"]] if segment["stop"] else air + [0] * (-len(air) % FRAME)
 
         # samples before the segment are the zeros the bench drives while it waits
         entries = receiver.run([0] * (slot - receiver.slot))
@@ -315,18 +750,146 @@ def simulate(case):
             raise RuntimeError(f"{case.name}: entries outside a segment")
         for slots in lanes.values():
             slots.clear()
-        entries = receiver.run(words)
+        receiver.mask.log = []
         flags = segment["flags"] | (FLAG_GAP if index == 0 else 0)
-        plan.append((slot, len(adc), len(words), flags))
-        adc.extend(words)
+        if segment["stop"]:
+
+            # BIST runs between the last two samples, and the next segment starts on a frame once the
+            # receiver runs again
+            receiver.bist_between(slot + len(words) - 1)
+            split_slot = slot
+            following = ceil_frame(slot + len(words) + SPLIT_ZEROS)
+            entries = run_masked(case.name, receiver, segment, slot, words + [0] * (following - slot - len(words)),
+                                 flags & FLAG_GAP)
+        else:
+            entries = run_masked(case.name, receiver, segment, slot, words, flags & FLAG_GAP)
+
+        # segments with the same samples, such as the mask run's trials, share them in the file
+        shared = played.get(tuple(words))
+        if shared is None:
+            shared = played[tuple(words)] = len(adc)
+            adc.extend(words)
+        plan.append((slot, shared, len(words), flags))
         expected.extend((index, entry) for _, entry in entries)
+        if segment["flags"] & FLAG_TRUTH:
+            truth.extend(sent_packets(case, index, scene))
         report.append(summary(case.name, index, scene, entries, meetings(lanes)))
-        slot += len(words) + SEGMENT_GAP
+        slot = following if segment["stop"] else slot + len(words) + SEGMENT_GAP
 
     entries = receiver.run([0] * (4 * FRAME))
     if entries:
         raise RuntimeError(f"{case.name}: entries after the last segment")
-    return case, adc, plan, expected, report
+    return case, adc, plan, expected, report, truth
+
+
+def capture_bits(config):
+    return ((config >> 16) & 0x7FF) or 2048
+
+
+# the bits that each packet of a segment must be captured with, as the transmitter sent them
+def sent_packets(case, index, scene):
+    packets = []
+    for packet in scene.packets:
+        if packet["kind"] == "oqpsk":
+            channel = 40 + packet["channel"]
+            bits = packet["bits"][:capture_bits(case.oqpsk_config)]
+        else:
+            channel = packet["channel"]
+            bits = packet["bits"][:capture_bits(case.ble_config)]
+        packets.append((index, channel, packet["start"], bits))
+    return packets
+
+
+def run_masked(name, receiver, segment, slot, words, gap):
+    """Runs a segment with its mask and stop events and checks that the bench can place each one as the
+    model does."""
+    mask = receiver.mask
+    marks = bool(segment["flags"] & FLAG_MARKS)
+    mask.marks = marks
+    mask.gap_mark = 1 if marks and gap else 0
+    mask.room = HELD_ENTRIES if marks and segment["flags"] & FLAG_HOLD else None
+    mask.busy = False
+    changes = []
+    for number, (kind, channel, argument, value) in enumerate(segment["masks"]):
+        if kind in (STOP_CHECK, ROOM_RELEASE) and argument is None:
+            argument = len(words)
+            segment["masks"][number] = (kind, channel, argument, value)
+        if kind in STOP_SAMPLE_EVENTS and not 0 <= argument <= len(words):
+            raise RuntimeError(f"{name}: stop event at sample {argument} of a segment of {len(words)}")
+        if kind == MASK_BEFORE:
+            mask.write(value)
+        elif kind == MASK_MEET:
+            mask.meet(channel, value, argument < 0)
+        elif kind == MASK_AT_SAMPLE:
+            changes.append((argument // FRAME * FRAME, number))
+        elif kind == STOP_CONTROL_BEFORE:
+            mask.write_control(value)
+        elif kind == STOP_MEET:
+            mask.meet_register(channel & 63, channel >> 8, value >> 32, value & 0xFFFFFFFF, argument)
+        elif kind == STOP_DEPART:
+            mask.meet_register(channel & 63, channel >> 8, None, 0, 0)
+        elif kind in STOP_SAMPLE_EVENTS:
+            changes.append((argument // FRAME * FRAME, number))
+    entries = []
+    done = 0
+    writes = []
+    stops = []
+    for offset, number in sorted(changes):
+        kind, channel, argument, value = segment["masks"][number]
+        entries += receiver.run(words[done:offset])
+        done = offset
+        if kind == MASK_AT_SAMPLE:
+            writes.append((offset, mask.mask ^ value))
+            mask.write(value)
+            continue
+
+        # the bench checks the model's STATUS.loss before the event
+        mask.settle()
+        segment["masks"][number] = (kind, mask.loss, argument, value)
+        stops.append((offset, kind))
+        if kind == STOP_CLEAR:
+            mask.clear_loss()
+        elif kind == STOP_RELEASE:
+            mask.room = None
+        elif kind == STOP_CHECK and bool(value & CONTROL_STOP) != bool(mask.stop_on_loss):
+            raise RuntimeError(f"{name}: CONTROL checked as {value:#x}, the model has stop_on_loss "
+                               f"{mask.stop_on_loss}")
+    entries += receiver.run(words[done:])
+    mask.settle()
+    for start, entry, _ in mask.log:
+        channel = (entry >> 56) & 63
+        if entry >> 62 == crx_model.KIND_START and any(
+                changed >> channel & 1 and abs(start - slot - offset) < MASK_MARGIN for offset, changed in writes):
+            raise RuntimeError(f"{name}: a START of channel {channel} too near a mask write")
+        for offset, kind in stops:
+            near = abs(start - slot - offset) < MASK_MARGIN
+            if near:
+                raise RuntimeError(f"{name}: an entry of channel {channel} near a stop event at sample {offset}")
+    if mask.meeting is not None:
+        raise RuntimeError(f"{name}: no START met the mask write")
+    if segment["flags"] & FLAG_TRIAL and any(packet["channel"] == FIRST_CYCLE_CHANNEL - 40
+                                             for packet in segment["scene"].packets if packet["kind"] == "oqpsk"):
+        raise RuntimeError(f"{name}: a trial has traffic on channel {FIRST_CYCLE_CHANNEL}")
+    if segment["flags"] & FLAG_TRIAL and any(event[0] in (ROOM_CALIBRATE, ROOM_DEPART) for event in segment["masks"]):
+        check_room(name, segment, slot, mask.log)
+    elif segment["flags"] & FLAG_HOLD and not marks:
+        check_held(name, segment, slot, mask.log)
+    return entries
+
+
+def check_held(name, segment, slot, log):
+    """The enabled entries before the masked packets fill the buffer exactly, and every masked entry falls
+    between the last of them and the release."""
+    release = slot + next(argument for kind, _, argument, _ in segment["masks"] if kind == MASK_RELEASE)
+    masked = [start for start, _, kept in log if not kept]
+    if not masked:
+        raise RuntimeError(f"{name}: no masked entry in the held segment")
+    held = [start for start, _, kept in log if kept and start < masked[0]]
+    late = [start for start, _, kept in log if kept and start > masked[0]]
+    if len(held) != HELD_ENTRIES or held[-1] + MASK_MARGIN > masked[0] or masked[-1] + MASK_MARGIN > release:
+        raise RuntimeError(f"{name}: {len(held)} entries held before the masked packets, {HELD_ENTRIES} needed")
+    if not late or late[0] < release + MASK_MARGIN:
+        raise RuntimeError(f"{name}: no entry after the release of the held segment")
 
 
 def summary(name, index, scene, entries, met):
@@ -364,14 +927,31 @@ def write_memh(path, words, digits):
 
 
 def write_case(folder, result):
-    case, adc, plan, expected, _ = result
+    case, adc, plan, expected, _, truth = result
     base = os.path.join(folder, case.name)
-    plan_words = [len(plan), case.access_address, case.ble_config, case.oqpsk_config, case.pause, 0, 0, 0]
+    plan_words = [len(plan), case.access_address, case.ble_config, case.oqpsk_config, case.pause,
+                  case.mask & 0xFFFFFFFF, case.mask >> 32, 0]
     for slot, offset, length, flags in plan:
         plan_words.extend([slot, offset, length, flags])
+    plan_words.extend([0] * (PLAN_EVENTS - len(plan_words)))
+    events = [(index, event) for index, segment in enumerate(case.segments) for event in segment["masks"]]
+    plan_words.append(len(events))
+    for index, (kind, channel, argument, value) in events:
+        plan_words.extend([index, kind, channel, argument & 0xFFFFFFFF, value & 0xFFFFFFFF, value >> 32])
+    if len(plan_words) > PLAN_WORDS or len(adc) > ADC_WORDS:
+        raise RuntimeError(f"{case.name}: plan of {len(plan_words)} words, {len(adc)} samples")
     write_memh(base + "_plan.memh", plan_words, 8)
     write_memh(base + "_adc.memh", adc, 3)
     write_memh(base + "_expect.memh", [len(expected)] + [(index << 64) | entry for index, entry in expected], 18)
+    if truth:
+        words = [len(truth)]
+        for index, channel, start, bits in truth:
+            words.extend([index << 24 | channel << 16 | len(bits), start])
+            for first in range(0, len(bits), 32):
+                words.append(sum(bit << k for k, bit in enumerate(bits[first:first + 32])))
+        if len(words) > TRUTH_WORDS:
+            raise RuntimeError(f"{case.name}: {len(words)} words of sent packets")
+        write_memh(base + "_truth.memh", words, 8)
 
 
 def main():

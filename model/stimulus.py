@@ -35,9 +35,9 @@ def prototype_filter(branches=BRANCHES, taps=TAPS):
     return np.sinc(n / branches) * window
 
 
-def coefficient_table(branches=BRANCHES, taps=TAPS):
+def coefficient_table(branches=BRANCHES, taps=TAPS, peak=2047.0):
     prototype = prototype_filter(branches, taps)
-    scaled = np.round(prototype / np.max(np.abs(prototype)) * 2047.0).astype(int)
+    scaled = np.round(prototype / np.max(np.abs(prototype)) * peak).astype(int)
     table = np.zeros((branches, taps), dtype=int)
 
     # branch b tap t weights x[n - 64 t], so the oldest sample meets the start of the prototype
@@ -54,8 +54,8 @@ def coefficient_word(row):
     return word
 
 
-def coefficient_words(branches=BRANCHES, taps=TAPS):
-    return [coefficient_word(row) for row in coefficient_table(branches, taps)]
+def coefficient_words(branches=BRANCHES, taps=TAPS, peak=2047.0):
+    return [coefficient_word(row) for row in coefficient_table(branches, taps, peak)]
 
 
 def bits_lsb_first(value, count):
@@ -126,6 +126,27 @@ def oqpsk_waveform(symbols, phase=0.0, flips=()):
     return (in_phase + 1j * quadrature) * np.exp(1j * phase)
 
 
+# a transmitter whose chip clock is off by chip_ppm, each chip a half sine of two of its chip periods
+def oqpsk_waveform_clocked(symbols, phase, chip_ppm):
+    chips = []
+    for symbol in symbols:
+        chips.extend(oqpsk_chips(symbol))
+    values = 2.0 * np.asarray(chips, dtype=float) - 1.0
+    chip_samples = CHIP_SAMPLES / (1.0 + chip_ppm * 1e-6)
+    length = int(np.ceil((len(chips) + 1) * chip_samples))
+    time = np.arange(length) / chip_samples
+    signal = np.zeros(length, dtype=complex)
+
+    # every sample lies under two chips, one on I and one on Q
+    for back in (0, 1):
+        index = np.floor(time).astype(int) - back
+        valid = (index >= 0) & (index < len(chips))
+        pulse = np.sin(np.pi * (time - index) / 2.0)
+        value = np.where(valid, values[np.clip(index, 0, len(chips) - 1)] * pulse, 0.0)
+        signal += np.where(index % 2 == 0, value, 1j * value)
+    return signal * np.exp(1j * phase)
+
+
 def mix(waveform, offset_hz, start):
     n = start + np.arange(len(waveform))
     return waveform * np.exp(2j * np.pi * offset_hz * n / SAMPLE_RATE)
@@ -144,20 +165,25 @@ class Scene:
     def add(self, waveform, offset_hz, start, amplitude):
         self.parts.append((start, amplitude * mix(waveform, offset_hz, start)))
 
-    def add_ble(self, rf_channel, start, payload_bits, amplitude=1.5, access_address=BLE_ACCESS_ADDRESS):
+    def add_ble(self, rf_channel, start, payload_bits, amplitude=1.5, access_address=BLE_ACCESS_ADDRESS,
+                carrier_hz=0.0):
         air = ble_air_bits(payload_bits, access_address)
         phase = self.rng.uniform(0.0, 2.0 * np.pi)
-        self.add(gfsk_waveform(air, phase), ble_offset_hz(rf_channel), start, amplitude)
-        self.packets.append({"kind": "ble", "channel": rf_channel, "bits": list(payload_bits)})
+        self.add(gfsk_waveform(air, phase), ble_offset_hz(rf_channel) + carrier_hz, start, amplitude)
+        self.packets.append({"kind": "ble", "channel": rf_channel, "start": start, "bits": list(payload_bits)})
 
-    def add_oqpsk(self, index, start, psdu, amplitude=1.5, flips=()):
+    def add_oqpsk(self, index, start, psdu, amplitude=1.5, flips=(), carrier_hz=0.0, chip_ppm=0.0):
         symbols = oqpsk_air_symbols(psdu)
         phase = self.rng.uniform(0.0, 2.0 * np.pi)
-        self.add(oqpsk_waveform(symbols, phase, flips), oqpsk_offset_hz(index), start, amplitude)
+        if chip_ppm:
+            waveform = oqpsk_waveform_clocked(symbols, phase, chip_ppm)
+        else:
+            waveform = oqpsk_waveform(symbols, phase, flips)
+        self.add(waveform, oqpsk_offset_hz(index) + carrier_hz, start, amplitude)
         bits = []
         for symbol in symbols[10:]:
             bits.extend(bits_lsb_first(symbol, 4))
-        self.packets.append({"kind": "oqpsk", "channel": index, "bits": bits})
+        self.packets.append({"kind": "oqpsk", "channel": index, "start": start, "bits": bits})
 
     def random_bits(self, count):
         return [int(bit) for bit in self.rng.integers(0, 2, count)]
