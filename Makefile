@@ -10,7 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 PYTHON_EXE ?= python3
 
-# release 1.1's routed design and GDS, and the ECO of revision 0x43525802 on it
+# the routed design, its GDS and the chain and group lists
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -30,10 +30,10 @@ include tools/bist.mk
 include tools/equiv.mk
 include tools/ir.mk
 
-.PHONY: all synth floorplan scan pdn place picture cts route eco gds views routed-picture check-spacing \
+.PHONY: all synth floorplan scan pdn place picture cts route eco spare gds views routed-picture check-spacing \
 	check-hold-buffers signoff clean FORCE
 
-all: $(BUILD)/final.def gds mask spare metal
+all: $(BUILD)/final.def gds $(SCAN_DIR)/scan_chains.txt $(SCAN_DIR)/scan_groups.txt
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -43,7 +43,8 @@ place: $(BUILD)/5_place.def
 picture: runs/placed.png
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb $(BUILD)/7_route.def
-eco: $(BUILD)/8_eco.odb $(BUILD)/final.def
+eco: $(BUILD)/8_eco.odb
+spare: $(BUILD)/9_2_route.odb $(BUILD)/final.def
 gds: $(BUILD)/$(DESIGN).gds
 routed-picture: runs/routed.png
 
@@ -77,7 +78,7 @@ $(BUILD)/4_pdn.odb: $(BUILD)/pdn.stamp
 	STAGE_INPUT=$(BUILD)/3_scan.odb STAGE_OUTPUT=$@ $(call run_layout,flow/pdn.tcl,$(BUILD)/4_pdn.log)
 
 $(BUILD)/place.stamp: $(BUILD)/4_pdn.odb FORCE
-	@scripts/stamp $@ $< flow/place.tcl $(SETTINGS) $(FUNC_SDC) -- $(TOOL_VERSIONS)
+	@scripts/stamp $@ $< flow/place.tcl flow/free_sites.tcl $(SETTINGS) $(FUNC_SDC) -- $(TOOL_VERSIONS)
 
 $(BUILD)/5_place.odb $(BUILD)/5_place.def &: $(BUILD)/place.stamp
 	STAGE_INPUT=$(BUILD)/4_pdn.odb STAGE_OUTPUT=$(BUILD)/5_place.odb $(call run_layout,flow/place.tcl,$(BUILD)/5_place.log)
@@ -118,21 +119,36 @@ $(BUILD)/8_eco.odb $(BUILD)/8_eco.def &: $(BUILD)/eco.stamp
 	CORNERS="slow fast" STAGE_INPUT=$(BUILD)/7_route.odb STAGE_OUTPUT=$(BUILD)/8_eco.odb \
 		$(call run_layout,flow/eco.tcl,$(BUILD)/8_eco.log)
 
+# spare islands, decap and fill on the repaired design, with global routes for the islands' tie nets
+$(BUILD)/spare.stamp: $(BUILD)/8_eco.odb FORCE
+	@scripts/stamp $@ $< flow/spare.tcl flow/free_sites.tcl $(SETTINGS) $(FUNC_SDC) -- $(TOOL_VERSIONS)
+
+$(BUILD)/9_1_spare.odb: $(BUILD)/spare.stamp
+	STAGE_INPUT=$(BUILD)/8_eco.odb STAGE_OUTPUT=$@ $(call run_layout,flow/spare.tcl,$(BUILD)/9_1_spare.log)
+
+# detailed route of the new nets, and timing on the extracted design
+$(BUILD)/spare_route.stamp: $(BUILD)/9_1_spare.odb FORCE
+	@scripts/stamp $@ $< flow/spare_route.tcl flow/corners.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) -- $(TOOL_VERSIONS)
+
+$(BUILD)/9_2_route.odb $(BUILD)/9_2_route.def &: $(BUILD)/spare_route.stamp
+	CORNERS="slow fast" STAGE_INPUT=$(BUILD)/9_1_spare.odb STAGE_OUTPUT=$(BUILD)/9_2_route.odb \
+		$(call run_layout,flow/spare_route.tcl,$(BUILD)/9_2_route.log)
+
 # the sign-off configuration reads the routed design under this name
-$(BUILD)/final.def: $(BUILD)/8_eco.def
+$(BUILD)/final.def: $(BUILD)/9_2_route.def
 	cp $< $@
 
-$(BUILD)/gds.stamp: $(BUILD)/8_eco.def FORCE
+$(BUILD)/gds.stamp: $(BUILD)/9_2_route.def FORCE
 	@scripts/stamp $@ $< flow/gds.py design.json
 
 $(BUILD)/$(DESIGN).gds: $(BUILD)/gds.stamp
-	$(PYTHON_EXE) flow/gds.py $(BUILD)/8_eco.def $@ >$(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/9_2_route.def $@ >$(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@tail -1 $(BUILD)/gds.log
 
 # hand-off views
 VIEWS := $(BUILD)/views
 VIEW_WORK := $(BUILD)/views_work
-VIEW_INPUT ?= $(BUILD)/8_eco.odb
+VIEW_INPUT ?= $(BUILD)/9_2_route.odb
 VIEW_DEF ?= $(BUILD)/final.def
 VIEW_GDS ?= $(BUILD)/$(DESIGN).gds
 VIEW_MODES := func shift
@@ -197,7 +213,7 @@ $(POWER_ACTIVITY):
 POWER_VIEW_SCRIPT ?= flow/power_view.tcl
 $(VIEW_WORK)/power_%.txt: $(VIEW_SPEF) $(POWER_ACTIVITY) $(POWER_VIEW_SCRIPT)
 	CORNERS=$(lastword $(subst _, ,$*)) POWER_LOAD=$(firstword $(subst _, ,$*)) POWER_ACTIVITY=$(POWER_ACTIVITY) \
-		TAP_CONFIG=$(TAP_CONFIG) VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_DEF=$(VIEW_DEF) \
+		TAP_CONFIG=$(TAP_CONFIG) VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_DEF=$(VIEW_DEF) SPARE_CELLS='$(SPARE_CELLS)' \
 		$(OPENROAD) $(POWER_VIEW_SCRIPT) >$(VIEW_WORK)/power_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/power_$*.log; exit 1; }
 
 $(POWER_VIEW): $(POWER_RUNS) scripts/power_table.py
@@ -232,14 +248,16 @@ check-views: $(VIEW_FILES) $(VIEW_GDS)
 		>$(VIEW_CHECKS)/check_cdl.log 2>&1 || { cat $(VIEW_CHECKS)/check_cdl.log; exit 1; }
 	@grep -h -E '^(PASS|FAIL)' $(VIEW_CHECKS)/check_cdl.log
 
-# the checks of the routed design read these; an ECO names its own
-FINAL_ODB ?= $(BUILD)/8_eco.odb
+# the checks of the routed design read these
+# spare flip-flops sit on no chain and in no group until a metal change takes them
+SPARE_CELLS := spare_x*
+FINAL_ODB ?= $(BUILD)/9_2_route.odb
 CHECK_LOGS ?= $(BUILD)
 
 # group edge spacing in shift at every corner, on the routed design and its parasitics
 check-spacing: $(VIEW_SPEF)
 	for corner in $(VIEW_CORNERS); do \
-		CORNERS=$$corner SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef STAGE_INPUT=$(FINAL_ODB) \
+		CORNERS=$$corner SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef STAGE_INPUT=$(FINAL_ODB) SPARE_CELLS='$(SPARE_CELLS)' \
 			$(call run_layout,scripts/group_spacing.tcl,$(CHECK_LOGS)/spacing_$$corner.log); \
 	done
 	@grep -h -E '^(PASS|FAIL)' $(foreach corner,$(VIEW_CORNERS),$(CHECK_LOGS)/spacing_$(corner).log)
@@ -248,17 +266,17 @@ check-hold-buffers: $(FINAL_ODB)
 	CORNERS=slow STAGE_INPUT=$< $(call run_layout,scripts/hold_buffers.tcl,$(CHECK_LOGS)/hold_buffers.log)
 	@grep -h -E '^(PASS|FAIL)' $(CHECK_LOGS)/hold_buffers.log
 
-$(BUILD)/routed_picture.stamp: $(BUILD)/8_eco.def FORCE
+$(BUILD)/routed_picture.stamp: $(BUILD)/9_2_route.def FORCE
 	@scripts/stamp $@ $< flow/picture.tcl flow/settings.tcl
 
 runs/routed.png: $(BUILD)/routed_picture.stamp
-	PICTURE_DEF=$(BUILD)/8_eco.def PICTURE_FILE=$@ $(VIEWER) flow/picture.tcl >$(BUILD)/routed_picture.log 2>&1
+	PICTURE_DEF=$(BUILD)/9_2_route.def PICTURE_FILE=$@ $(VIEWER) flow/picture.tcl >$(BUILD)/routed_picture.log 2>&1
 
 # continuous integration
 # a step on the stitched layout is counted as failed, without running, when the flow stops short of it
 CI_BUILD := build/ci
 CI_GROUPS ?= lock,design,bench,mutants,coverage
-CI_STEPS := function flow equivalence early layout chains mask spare metal
+CI_STEPS := function flow equivalence early layout chains
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -267,7 +285,7 @@ ci:
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; \
 		start=$$(date +%s); \
-		if [ $$placed = no ] && [ $$step != function ] && [ $$step != mask ] && [ $$step != spare ] && [ $$step != metal ]; then \
+		if [ $$placed = no ] && [ $$step != function ]; then \
 			verdict="FAIL  $$step: no stitched layout"; \
 		elif $(MAKE) --no-print-directory ci-$$step; then \
 			verdict="PASS  $$step"; \
@@ -299,105 +317,45 @@ ci-layout: $(SCAN_DIR)/5_stitch.def
 
 ci-chains: check-chains
 
-# the ECO's patched copy: its bench on the patched rtl
-ci-mask:
-	$(MAKE) --no-print-directory $(MASK)/design.json
-	signoff run signoff/$(MASK_NAME).toml --only lock,design,bench --out $(CI_BUILD)/mask
-
-# release 1.3's patched copy: its bench on the patched rtl
-ci-spare:
-	$(MAKE) --no-print-directory $(SPARE)/design.json
-	signoff run signoff/$(SPARE_NAME).toml --only lock,design,bench --out $(CI_BUILD)/spare
-
-# release 1.4's patched copy: its bench on the patched rtl
-ci-metal:
-	$(MAKE) --no-print-directory $(METAL)/design.json
-	signoff run signoff/$(METAL_NAME).toml --only lock,design,bench --out $(CI_BUILD)/metal
-
 # sign-off: the command's own run, then the project's checks of the targets that it does not measure
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOG := $(BUILD)/signoff.log
 FINAL_NETLIST := $(BUILD)/views/$(DESIGN).v
-PROJECT_CHECKS := chains shift bist reset latency context spacing hold-buffers ir-shift layout views
+PROJECT_CHECKS := chains shift bist reset latency context spacing hold-buffers ir-shift layout views reach
 
-.PHONY: $(addprefix signoff-,$(PROJECT_CHECKS))
+# the plan's reach for every kind of spare
+SPARE_KINDS := sdfrbpq mux2 nand2 nor2 inv a22oi a21oi o21ai xnor2 buf tielo
+SPARE_REACH_UM := 150
 
-# release 1.1, the ECO of revision 0x43525802 on it (release 1.2), release 1.3's ECO on that, and
-# release 1.4's metal change on release 1.3, each whole even when another fails
-SIGNOFF_RELEASES := base mask spare metal
-SIGNOFF_RUN := build/signoff_run
+.PHONY: signoff-command $(addprefix signoff-,$(PROJECT_CHECKS))
 
-# one sign-off command at a time, and each release's project checks beside the next release's build
-# and sign-off command, one release's checks at a time
+# every project check runs, whatever the command or another check gives
 signoff:
-	@rm -rf $(SIGNOFF_RUN); mkdir -p $(SIGNOFF_RUN); \
-	checks=; \
-	for release in $(SIGNOFF_RELEASES); do \
-		if $(MAKE) --no-print-directory signoff-$$release-command >$(SIGNOFF_RUN)/$$release.log 2>&1; then \
-			ready=1; \
-		else \
-			ready=0; \
-		fi; \
-		echo "$$(date +%H:%M) $$release: build and sign-off command ended"; \
-		[ -z "$$checks" ] || wait $$checks; \
-		checks=; \
-		if [ $$ready -eq 1 ]; then \
-			{ $(MAKE) --no-print-directory signoff-$$release-checks >$(SIGNOFF_RUN)/$$release-checks.log 2>&1; \
-				echo $$? >$(SIGNOFF_RUN)/$$release.status; } & \
-			checks=$$!; \
-		else \
-			echo "FAIL  build or sign-off command (see $(SIGNOFF_RUN)/$$release.log)" >$(SIGNOFF_RUN)/$$release-checks.log; \
-			echo 1 >$(SIGNOFF_RUN)/$$release.status; \
-		fi; \
-	done; \
-	wait; \
-	status=0; \
-	for release in $(SIGNOFF_RELEASES); do \
-		case $$release in \
-			base) echo "== release 1.1";; \
-			mask) echo "== revision 0x43525802 (ECO, release 1.2)";; \
-			spare) echo "== release 1.3 (ECO)";; \
-			metal) echo "== release 1.4 (metal ECO)";; \
-		esac; \
-		cat $(SIGNOFF_RUN)/$$release-checks.log; \
-		[ "$$(cat $(SIGNOFF_RUN)/$$release.status)" = 0 ] || status=1; \
-	done; \
-	exit $$status
-
-# $(1) configuration, $(2) build folder, $(3) sign-off folder
-define signoff_command
-	@signoff run signoff/$(1).toml --out $(3) $(SIGNOFF_FLAGS) >$(2)/signoff.log 2>&1 || true
-endef
-
-# $(1) build folder, $(2) prefix of the check targets, $(3) checks
-define signoff_checks
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory signoff-command >$(BUILD)/signoff_build.log 2>&1 || \
+		{ echo "FAIL  build or sign-off command (see $(BUILD)/signoff_build.log)"; exit 1; }
 	@passed=0; failed=0; \
-	grep -E '^(PASS|OPEN|FAIL|N/A) ' $(1)/signoff.log; \
-	verdict=$$(grep -E '^SIGNOFF ' $(1)/signoff.log | tail -1); \
-	for check in $(3); do \
-		if $(MAKE) --no-print-directory $(2)-$$check >$(1)/signoff-$$check.log 2>&1; then \
+	grep -E '^(PASS|OPEN|FAIL|N/A) ' $(SIGNOFF_LOG); \
+	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOG) | tail -1); \
+	for check in $(PROJECT_CHECKS); do \
+		if $(MAKE) --no-print-directory signoff-$$check >$(BUILD)/signoff-$$check.log 2>&1; then \
 			echo "PASS  $$check"; passed=$$((passed + 1)); \
 		else \
-			echo "FAIL  $$check (see $(1)/signoff-$$check.log)"; failed=$$((failed + 1)); \
+			echo "FAIL  $$check (see $(BUILD)/signoff-$$check.log)"; failed=$$((failed + 1)); \
 		fi; \
 	done; \
 	echo "sign-off command: $$verdict"; \
 	echo "$$passed passed, $$failed failed"; \
 	case "$$verdict" in "SIGNOFF PASS"*) [ $$failed -eq 0 ];; *) false;; esac
-endef
 
-.PHONY: signoff-base signoff-base-command signoff-base-checks
+signoff-command: $(BUILD)/final.def $(BUILD)/$(DESIGN).gds $(VIEW_FILES)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOG) 2>&1 || true
 
-signoff-base: signoff-base-command
-	@$(MAKE) --no-print-directory signoff-base-checks
-
-signoff-base-command: $(BUILD)/final.def $(BUILD)/$(DESIGN).gds $(VIEW_FILES)
-	$(call signoff_command,$(DESIGN),$(BUILD),$(SIGNOFF_OUT))
-
-signoff-base-checks:
-	$(call signoff_checks,$(BUILD),signoff,$(PROJECT_CHECKS))
-
-signoff-chains: check-chains
+signoff-chains: $(SCAN_CHAINS) $(BUILD)/final.def
+	python3 scripts/check_chains.py --chains $(SCAN_CHAINS) --def $(BUILD)/final.def --spares '$(SPARE_CELLS)' \
+		>$(BUILD)/check_chains_final.log 2>&1 || { cat $(BUILD)/check_chains_final.log; exit 1; }
+	@tail -1 $(BUILD)/check_chains_final.log
 signoff-shift:
 	$(MAKE) check-shift SCAN_NETLIST=$(FINAL_NETLIST) SHIFT_DIR=build/netsim
 signoff-bist:
@@ -408,10 +366,15 @@ signoff-latency: check-latency
 signoff-context: check-context
 signoff-spacing: check-spacing
 signoff-hold-buffers: check-hold-buffers
-signoff-ir-shift: check-ir-shift
+signoff-ir-shift:
+	SPARE_CELLS='$(SPARE_CELLS)' $(MAKE) check-ir-shift
 signoff-layout:
-	LAYOUT_DEF=$(BUILD)/final.def $(call run_layout,scripts/check_layout.tcl,$(BUILD)/check_layout_final.log)
-	@grep -h -E '^(PASS|FAIL)' $(BUILD)/check_layout_final.log
+	SPARE_CELLS='$(SPARE_CELLS)' LAYOUT_DEF=$(BUILD)/final.def \
+		$(call run_layout,scripts/check_layout.tcl,$(BUILD)/check_layout_final.log)
+	@grep -h -E '^(PASS|FAIL|note)' $(BUILD)/check_layout_final.log
+signoff-reach:
+	python3 scripts/spare_reach.py --def $(BUILD)/final.def --kinds $(SPARE_KINDS) --limit $(SPARE_REACH_UM) \
+		--report $(BUILD)/spare_reach.txt
 
 # the power view takes the workload activity of the sign-off run above, so the views are
 # finished and read back here
@@ -420,7 +383,7 @@ signoff-views:
 	$(MAKE) check-views
 
 clean:
-	rm -rf $(BUILD) $(MASK)
+	rm -rf $(BUILD)
 
 FORCE:
 
@@ -465,7 +428,3 @@ clock-picture: $(ANALYSIS_DEF)
 	PICTURE_DEF=$(ANALYSIS_DEF) PICTURE_FILE=$(CLOCK_PICTURE) $(VIEWER) flow/clock_picture.tcl \
 		>$(ANALYSIS_DIR)/clock_picture.log 2>&1 || { tail -20 $(ANALYSIS_DIR)/clock_picture.log; exit 1; }
 
-include eco/mask.mk
-include eco/spare.mk
-include eco/metal_trial.mk
-include eco/metal.mk

@@ -40,7 +40,6 @@ foreach net [$block getNets] {
 # the margins hold the slow-corner setup and fast-corner hold of the earlier release (0.315 and
 # 0.049 ns) with room for the sign-off's extraction, which read the coefficient read path 8 ps worse
 # than this one; the last gasp is left out so that no clock cell changes
-remove_fillers
 global_route -start_incremental
 # a net that detailed routing takes round a macro row can leave its driver over the slew limit,
 # which the global routes did not show, so slew and capacitance are repaired on the extracted wires
@@ -104,8 +103,7 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
   -output_drc $::env(REPORT_DIR)/eco_drc.rpt
 check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt
 
-# filler and supplies
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# supplies
 global_connect
 check_placement -verbose
 

@@ -3,6 +3,24 @@ source [file dirname [info script]]/common.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers
 
+# revision ties by ID bit
+# they are held untouched from the start, because repair removes a tie cell whose loads a
+# neighbouring tie can serve, and a bit would then lose its pair
+set block [ord::get_db_block]
+set db [ord::get_db]
+set revision_bits 32
+set pairs [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *.u_revision.g_bit* $name] && [regsub {\.u_(high|low)$} $name {} bit]} {
+    dict lappend pairs $bit $inst
+    $inst setDoNotTouch 1
+  }
+}
+if {[dict size $pairs] != $revision_bits} {
+  error "revision ties: [dict size $pairs] bits found, $revision_bits expected"
+}
+
 # port buffers
 # func defines no scan clock, so the scan clock wires are held out of buffering, and scan_mode,
 # which func holds by case analysis, gets its buffer by hand
@@ -24,6 +42,36 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# revision ties
+# each ID bit's tie-high and tie-low cell go side by side in one row, where the placer put the one
+# that drives the bit, so that a metal change moves the bit by one short net; they are fixed from
+# here on, so that no later legalization parts them
+source [file dirname [info script]]/free_sites.tcl
+read_free_sites
+set pair_width [expr {[[$db findMaster sg13g2_tiehi] getWidth] + [[$db findMaster sg13g2_tielo] getWidth]}]
+dict for {bit ties} $pairs {
+  set drivers [list]
+  foreach tie $ties {
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        lappend drivers $tie
+      }
+    }
+  }
+  if {[llength $ties] != 2 || [llength $drivers] != 1} {
+    error "revision bit $bit: [llength $ties] tie cells, [llength $drivers] driving the bit"
+  }
+  lassign [free_place {*}[center [lindex $drivers 0]] $pair_width] x y orient
+  foreach tie [lsort -command {apply {{a b} {string compare [[$a getMaster] getName] [[$b getMaster] getName]}}} $ties] {
+    $tie setOrient $orient
+    $tie setLocation $x $y
+    $tie setPlacementStatus FIRM
+    occupy $tie
+    set x [expr {$x + [[$tie getMaster] getWidth]}]
+  }
+}
+puts "place: [dict size $pairs] revision tie pairs side by side"
 check_placement -verbose
 
 estimate_parasitics -placement

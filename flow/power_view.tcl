@@ -61,7 +61,10 @@ if {$load eq "receive"} {
     puts "group [get_full_name $clock]: [llength $flops] scan flip-flops"
     incr grouped [llength $flops]
   }
-  set scan_flops [llength [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]]
+  # the spare flip-flops have their clock tied low and never toggle
+  set spare_flops [llength [get_cells -quiet $::env(SPARE_CELLS) -filter "ref_name =~ sg13g2_sdf*"]]
+  puts "$spare_flops spare flip-flops, unclocked, left out"
+  set scan_flops [expr {[llength [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]] - $spare_flops}]
   if {$grouped != $scan_flops} {
     error "$grouped scan flip-flops in the groups, $scan_flops in the design"
   }

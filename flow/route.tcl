@@ -43,9 +43,7 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
   -output_drc $::env(REPORT_DIR)/route_drc.rpt
 check_antennas -report_file $::env(REPORT_DIR)/route_antennas.rpt
 
-# filler and supplies
-# plain fill only, because the kit's decap cells break the Metal1 spacing rule M1.b
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# supplies; decap and fill follow the spare islands
 global_connect
 check_placement -verbose
 

@@ -89,7 +89,10 @@ reason = "the core's reset state, seen by the ring node through its synchronizer
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_ring.u_node.req_write", "u_register_ring.u_node.req_index", "u_register_ring.u_node.req_data", "u_register_ring.u_registers.ack_refused", "u_register_ring.u_registers.ack_data"]
-reason = "held from before the request or acknowledge level rises until after it is seen to fall"
+reason = "held from before the request or acknowledge level rises until after it is seen to fall. ack_refused and ack_data have no reset and load only when the core carries out an access, so a core reset that clears ack while the node takes the result leaves them unchanged, and only the next access, which the node raises after it has taken them, loads them again"
+
+# the spare islands need no [[allow]]: their inputs are tied low by tie cells and their outputs have
+# no net, so the structure check finds nothing on them, and an entry that matches nothing fails
 
 # release 1.1: receive power 10% under release 1.0's 119.36 mW, and the clock structure's targets
 [[goal]]
@@ -104,8 +107,7 @@ max = 16.8
 figure = "clock_latency_ns"
 max = 2.5
 
-# the kit's extra rule decks run on one core each and at this size take over an hour; five of the six
-# were clean on the layout before the outline was fixed (runs/signoff.rst), and a release leaves
-# them out above 10,000 cells
+# the kit's extra rule decks run on one core each and at this size take over an hour; a release
+# leaves them out above 10,000 cells
 [decks]
 extra_rules = false
