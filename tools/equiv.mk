@@ -30,7 +30,9 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/1_synth.v
 		$(EQUIV_NETLIST) $(EQUIV_DIR)/in/$(DESIGN).v
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 
-# scan_en low, so every flip-flop takes its functional input
+# scan_en low, so every flip-flop takes its functional input; the run starts from the three resets, and
+# the register file's ack_refused and ack_data, which have none, may hold any value after them, since
+# without both the search paired no register
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/$(DESIGN).ref.v', 'in/$(DESIGN).ref.v.boxes']" \
@@ -44,6 +46,9 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/1_synth.v
 		"clock:" $(foreach clock,$(EQUIV_CLOCKS),"  - '$(clock)'") \
 		"control_rule: off" \
 		"constants: {scan_en: 0}" \
+		"reset: {core_rst_n: 0, adc_rst_n: 0, ring_rst_n: 0}" \
+		"reset_cycles: 2" \
+		"unset_registers: chosen_after_reset" \
 		"hints: ['in/stages']" \
 		"budget_wall_s: $(EQUIV_BUDGET_S)" \
 		"threads: $(EQUIV_THREADS)" \
