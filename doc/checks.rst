@@ -110,6 +110,8 @@ Hand-off views
 Release 1.4
 -----------
 
+The checks of this section belong to release 1.4's metal ECO and run with the Makefile of commit 1ebd308. Release 1.5 is laid out from synthesis, so none of them applies to it; its spare flip-flops are all free, and the chain, spacing, IR and layout checks and the power view leave them out as release 1.3's did.
+
 Release 1.4's metal change is checked before any layout is touched. ``eco/metal_changes.py`` decides the changed sinks of the capture framer and the register ring with the solver z3, finds the nets that the change reads by their function, makes the change on release 1.3's layout netlist in memory and proves the 2,402 sinks of those two units and the new register's D input equal to the patched synthesis; it stops otherwise. With the revision tie's move left out of the edit it stopped on the two slot data registers of the ring node that read ID bit 0.
 
 The chain, layout, group spacing and shift IR checks and the power view of release 1.4 take the spare flip-flops in use from the ECO stage's report (``SPARE_TAKEN``, and ``--taken`` for the chain check and the spare reach check) and treat them as ordinary flip-flops; the other spares are left out as in release 1.3. Without that list the chain check fails on release 1.4 ("spare_x06_y07_sdfrbpq_1 is not a scan flip-flop of the layout"), and the reach check fails on a name of a spare that is not in the layout. The reach check counts spares in use as design cells, so it measures the reach of the spares still free.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan and the requirements added cases S1 to S3. The later changes to the architecture (clock gates on the channelizer, the FFT's group split, the synthesis filter's interpolator, the FIFO reset handshake and the BIST comparators) were reviewed in the same way and gave C1 to C4. The tester's stagger of 2.5 ns in place of 2.0 ns was reviewed in the same way and gave C5 to C8. The clock distribution of release 1.1 and the clock gates on rarely loaded registers were read by one reviewer against the requirements and the plan, with a four-state simulation of the old and new RTL side by side, and gave C9 to C13. The capture mask of revision 0x43525802 (the interface specification) and the plan's ECO section were read by one reviewer against the requirements, with no RTL, scripts or runs, and gave M1 to M7. The plan's section ECO of release 1.3 (spare cells, revision ties and decoupling) was read by one reviewer against the requirements, with release 1.2's layout and a first trial layout of the ECO at hand, and gave P1 to P6. The plan's section ECO of release 1.4 (stop on loss in metal alone) was read by one reviewer against the requirements and the interface specification, with the change list, the scripts and the first trial layout and partial sign-off at hand, and gave L1 to L10. Every finding changed the plan or the specification, and each is covered by the test or run named below.
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan and the requirements added cases S1 to S3. The later changes to the architecture (clock gates on the channelizer, the FFT's group split, the synthesis filter's interpolator, the FIFO reset handshake and the BIST comparators) were reviewed in the same way and gave C1 to C4. The tester's stagger of 2.5 ns in place of 2.0 ns was reviewed in the same way and gave C5 to C8. The clock distribution of release 1.1 and the clock gates on rarely loaded registers were read by one reviewer against the requirements and the plan, with a four-state simulation of the old and new RTL side by side, and gave C9 to C13. The capture mask of revision 0x43525802 (the interface specification) and the plan's ECO section were read by one reviewer against the requirements, with no RTL, scripts or runs, and gave M1 to M7. The plan's section ECO of release 1.3 (spare cells, revision ties and decoupling) was read by one reviewer against the requirements, with release 1.2's layout and a first trial layout of the ECO at hand, and gave P1 to P6. The plan's section ECO of release 1.4 (stop on loss in metal alone) was read by one reviewer against the requirements and the interface specification, with the change list, the scripts and the first trial layout and partial sign-off at hand, and gave L1 to L10. Every finding changed the plan or the specification, and each is covered by the test or run named below. The specification changes of the repair release (revision 0x43525804: the ring node's slots, withdrawal and core-side reset rules, the capture framer's occupancy and read ahead, the BIST start, the GFSK lane's quiet samples and the O-QPSK lane's timing) were read by one reviewer against the requirements and the specification, with no RTL, runs or tests, and gave Q1 to Q5. Q1, Q2, Q3 and Q5 changed the specification, and Q4 is left as it is, for the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +259,31 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The section Stop on loss and the meeting requests state it, and say when software clears STATUS.loss.
      - The stop run's clear cases.
+   * - Q1
+     - The repair changes what the ports show and cannot be a metal change. BIST now takes the macros from the eleventh cycle after the CONTROL write and counts bist_done from there, the FIR filters its last sample again after a run, and the GFSK and O-QPSK lanes capture different packets, while the ring node grows from 333 to 335 flip-flops, the GFSK lane from 657 to 661 and the FIR gains two ports. The plan holds the base layers from release 1.3 on and has no section for this release. The interface specification still ends at revision 0x43525803 (release 1.4), gives that value as the ID's reset, and states the new rules with no revision, so they read as true of releases 1.1 to 1.4 too. A host that reads 0x43525803 cannot tell which BIST timing applies, and the integration notes' power-up still expects 0x43525801.
+     - serious
+     - The repair is release 1.5, revision 0x43525804, laid out anew from synthesis (Gatehouse-CRX specification, section Release 1.5). The interface specification's revision paragraph and ID row name it and say that its rules are those of revision 0x43525804, and the integration notes list where the earlier revisions differ and give the new ID at power-up.
+     - Every bench run reads ID as 0x43525804, and so do the unit ring bench and the netlist BIST check.
+   * - Q2
+     - The interface allows a ring clock below 25 MHz, and a withdrawn access is said to have had no effect. With ring_clk at 5 MHz and nothing held, a CONTROL write of 0x00000002 is executed in core cycle X and ack rises at its end. BIST samples capture_empty from X + 11, switches in X + 13 and writes word 0 of every macro, coef0 and coef1 included, in X + 14. A core_rst_n assertion in X + 15, about 100 ns after ack rose and before the next ring_clk edge 200 ns after the last, clears ack before the node's synchronizer takes it, so the node withdraws the request and the frame returns status 0x03. The interface reads 0x03 as no effect except for a coefficient commit, and the integration notes reload no coefficients after a core reset alone, so branch 0 keeps a zero coefficient word. The window opens below about 10 MHz, because BIST writes 14 core cycles (100 ns) after ack.
+     - minor
+     - The interface specification's section Resets says that a CONTROL write with bist_start = 1 answered 0x03 may have started a run that the reset ended, and a core reset during a run leaves the coefficient memory undefined until it is reloaded.
+     - None: the ring benches run the ring clock at 25 MHz, where the window does not open.
+   * - Q3
+     - The interface says that the data bytes of a cut read are replaced as in a whole frame, which gives the register's value when the status is 0x01, but it gives no status for a cut frame. A read of ID cut after five bytes is answered in its slot once the address is complete, so by the interface its bytes 3 and 4 leave as 0x43 and 0x52, and a read of CONTROL cut after six bytes is launched in cycle 4 and answered by cycle 12, so its data would be CONTROL's value. The control units give every frame cut short status 0x03 and data 0.
+     - minor
+     - The interface specification's section Frames says that a read cut before its last data byte carries 0 in the data bytes that it has, and one that lacks only the status byte carries the register's value.
+     - ring_tb's cut frames, whose data bytes are now compared (cut reads of BLE_ACCESS_ADDRESS and COEF_DATA0 after 1 to 7 bytes).
+   * - Q4
+     - The quiet rule also catches packets, not only noise. A BLE packet whose bins stay within -32 to 31 (amplitude 24 to 30 at the lane, about half an LSB at the ADC by the gain of the lane's quiet case) is quiet in every sample, so the offset never follows its carrier. Worked through the lane specification's phase, decision, offset and timing-score arithmetic at the lane input (GFSK with BT 0.5 at two samples per bit, random phase and sampling instant, default access address, one error allowed, 128 bits, 80 packets a cell), with a script written for this review and not the model or the channelizer, the packets received with the right payload at amplitude 30 were 65 before and 0 after at +150 kHz and 61 before and 11 after at -150 kHz without noise. With the noise of the lane's quiet case (2.5) they were 14 before and 0 after at +150 kHz and 38 before and 0 after at -150 kHz. From amplitude 40 on the two agree within a few packets without noise, and the new rule gains with noise. The lane specification's reason, that such a sample says nothing of the carrier, does not hold for a weak packet, and its tables test strong packets only.
+     - minor
+     - None. Such a packet is about half an LSB at the ADC, far below the lane's detection table (amplitude 2^9 against noise 30 and 60), and a lower quiet bound would let idle-channel quantization pull the offset again. The README lists it as a known weakness.
+     - None.
+   * - Q5
+     - The Memory BIST table of the control units gives 256 cycles to the last element (up, read 0), which idles in place of its write and so takes 512. Its rows then add up to 2,568 cycles, where the text gives bist_en high for 2,822 and done at edge 2,825, which the interface and integration notes repeat as 2,824 cycles after the first empty cycle (20.2 us). A checker built from the table expects done 256 cycles early.
+     - minor
+     - The table gives the last element 512 cycles, so its rows add up to 2,824, with bist_en high for 2,822.
+     - mbist_tb's run length (done at edge 2,825).
 
 The reviewers also checked and found sound the macro area (1.16 mm\ :sup:`2`) and the row stack (1600 um), the pin edges and orientations, the pin counts against the row gaps, the SRAM read path (about 1.2 ns left at the slow corner), the 92-slot BLE path, the context write-back against 16 and 64 cycles of recurrence, the throughput of the FIFO and the framer, the channel grids, the 1.6% IR figure and the uncertainty figures.
 
@@ -269,3 +294,5 @@ The reviewer of M1 to M7 also found sound the mapping of channels to mask bits, 
 The reviewer of P1 to P6 also found sound the counts of release 1.2's cells by kind, the island's tie fanout (36 inputs on five tie cells), the utilization of about 53% and the decap leakage against the power goal, the decap cells placed ahead of the detailed route (the trial's router check ended with no violation), the spare flip-flops' tied pins against the constrained, crossings and structure checks, the 64 revision ties through synthesis, the clock leaves with room, and the chain length after a stitch (606 at most).
 
 The reviewer of L1 to L10 also found sound the specification's cycle rules against the RTL patch (the loss set the cycle after a drop, a CONTROL write, a STATUS clear, BIST, core reset, both lanes in one cycle, a packet in progress as the stop begins or ends, mask and stop together), the mapping of every changed function onto spares with its polarity, the revision tie, the chain link hold (0.151 and 0.199 ns at the fast corner), the new flip-flop's recovery and removal, its clock leaf (free-running G3, no port register on it), the reset and shift enable nets within the fanout limit, the chain order and lengths (602 to 605), and the frozen check of the first trial.
+
+The reviewer of Q1 to Q5 also found sound the two ring slots for every cut length from one to seven bytes and every spacing down to a header in every second cycle, back-to-back frames of reads and writes with a cut read of four to six bytes launched between them (a kept frame is launched by its cycle 8 and the engine is free by cycle 7 of the next frame), the output end's test of the six stages behind a header, the withdrawal at 6 ring cycles against a handshake of 4 (a launch by cycle 8 is withdrawn by cycle 14, before the deadline in cycle 15), core resets falling and rising around a crossing at 25 MHz (a request that stands through the reset is withdrawn, and one that starts 4 ring periods after the release is served, with core_up seen by about 2.5 ring periods), ack_refused and ack_data held through a reset that clears ack after the node's first stage, the occupancy count of 258 with the freed place under cap_ready high, single and back-to-back departures and slow second words (departures at least 3 cycles apart, the read in e + 1 before a write at the end of e + 3, and the holding register emptied at or before the edge that refills it), the BIST start with the last slot in X + 2, the lanes' last inputs in X + 3 and the O-QPSK lane's last context write in X + 11, before the hold in X + 12, the FIR's repeated read and its dropped write-back for a run with the FIFO stopped earlier, with a coefficient write in the first free cycle, and with a core reset after the run, the CONTROL writes at the end of a run, the write-back distances of 4 and 5 cycles, the BLE path of 92 slots, which the repeated read does not change, quiet channels with noise of 2.5 to 8 at the lane before packets of amplitude 40 and more, where the old and new arithmetic agree or the new one gains, and the O-QPSK lane's timing. Its choice compares two phases that decide the same chip, its votes fire beyond about 0.375 chip of error on both sides and move the locked phase the right way without a lost or repeated chip, the vote one stage later keeps the write-back at 5 cycles and the BIST wait at ten, and a frame that starts on the worst phase (a tie at a quarter chip) with a chip clock 40 ppm slow reaches the voting range long before the decisions fail. The drift table's figures (96 kHz for 40 ppm of 2.4 GHz, 0.34 chip over a 127-octet PSDU) agree with the arithmetic, and the table itself was not rerun.

@@ -1,12 +1,28 @@
 Gatehouse-CRX integration
 =========================
 
-Gatehouse-CRX is handed to the chip as one hard block, ``gatehouse_crx``, in IHP SG13G2. It holds 13 SRAM macros and about 52,600 cells on Metal1 to TopMetal1, takes its supplies from the chip's TopMetal2 at six taps per net, and has three functional clocks, which are asynchronous to each other, and four scan clocks for the tester. The block was signed off in both modes by the recorded sign-off run named in the README, and figures below name their run. Port behaviour and the register map are specified in the Gatehouse-CRX interface specification, and the design in the Gatehouse-CRX specification.
+Gatehouse-CRX is handed to the chip as one hard block, ``gatehouse_crx``, in IHP SG13G2. It holds 13 SRAM macros and about 56,600 cells besides decap and fill on Metal1 to TopMetal1, takes its supplies from the chip's TopMetal2 at six taps per net, and has three functional clocks, which are asynchronous to each other, and four scan clocks for the tester. The block was signed off in both modes by the recorded sign-off run named in the README, and figures below name their run. Port behaviour and the register map are specified in the Gatehouse-CRX interface specification, and the design in the Gatehouse-CRX specification.
 
 Releases
 --------
 
-Release 1.4 is the current hand-off. It was made by a change in metal alone on release 1.3's routed design, and it keeps release 1.3's cells, every one in its place with its master, so its base layers are release 1.3's (Gatehouse-CRX specification, section ECO of release 1.4). For the chip, it differs from release 1.3 in these points:
+Release 1.5 (revision 0x43525804) is the current hand-off. It is laid out anew from synthesis, with the registers and functions of release 1.4, and corrects seven faults that releases 1.1 to 1.4 share (Gatehouse-CRX specification, section Release 1.5). The interface specification gives the rules of revision 0x43525804. Software that drives releases 1.1 to 1.4 must allow for their faults, which are these:
+
+* A frame for this node cut after one to five bytes, and followed within a few cycles by whole frames for this node, can make a later write take effect although it is answered with status 0x03. A driver that retries a refused COEF_COMMIT then loads the next branch.
+* An access whose crossing starts while core_rst_n is low, or within about 5.5 ring cycles after its release, can be answered 0x03 and still take effect, and a refused COEF_COMMIT can advance COEF_INDEX.
+* A read that meets the assertion of core_rst_n can return status 0x01 with data 0, and a commit refused with 0x04 can return 0x01.
+* When two entries leave a full receiver back to back, entries judged two and three cycles after the second one's last word are dropped, set STATUS.loss, and drop the rest of their packets.
+* BIST started while samples flow filters the last sample before the stop with a coefficient word of zero, and leaves two pre-run samples in the cleared history for five frames. Entries of lane inputs that arrive just after the CONTROL write can be lost without setting STATUS.loss, or entries can be dropped that the arithmetic does not give.
+* On a BLE channel that carries only noise for 50 us or more, the GFSK lane's offset estimate settles near -200 kHz, so a strong packet that follows can be missed, most often at positive carrier offsets.
+* The O-QPSK lane keeps the first timing phase that passes the preamble check, so long frames from a transmitter whose chip clock is slow (-20 ppm and beyond) can be captured with wrong bits toward their end.
+
+Release 1.5 differs from release 1.4 for the chip in these points:
+
+* ID reads 0x43525804.
+* BIST waits ten core cycles after its start for the lanes' last memory accesses, so bist_done is set at the end of the 2,824th core cycle after the first cycle, from the eleventh after the CONTROL write on, in which no entry is held or judged (interface specification, section BIST).
+* The layout is new: every cell is placed and routed again by the flow, which also places the revision ties, spare islands and decap cells. The outline, the pins and their order, and the taps come from the same floorplan and power grid scripts as before. The chain and group lists come from the new scan stitch.
+
+Release 1.4 was made by a change in metal alone on release 1.3's routed design, and it keeps release 1.3's cells, every one in its place with its master, so its base layers are release 1.3's (Gatehouse-CRX specification, section ECO of release 1.4). For the chip, it differs from release 1.3 in these points:
 
 * ID reads 0x43525803, and CONTROL bit 2 is stop_on_loss, which stops capture while STATUS.loss is set (interface specification, sections Register map and Stop on loss). With the bit at its reset value of 0 the block behaves as release 1.3.
 * Nine spare cells are in use: the flip-flop spare_x06_y07_sdfrbpq_1 holds stop_on_loss, and eight gates of islands (6, 7), (7, 7), (13, 7) and (13, 7)c form its write, read-back and the stop of each lane. Revision bit 0 is taken from its tie-high cell.
@@ -210,7 +226,7 @@ Clocks
      - asynchronous to core_clk and ring_clk
    * - ring_clk
      - the chip's register ring
-     - 25 MHz
+     - up to 25 MHz
      - 40.0
      - 1.2 / 0.05
      - asynchronous to core_clk and adc_clk
@@ -337,7 +353,7 @@ Each reset port is active low, asserted asynchronously and released through a tw
      - Unaffected
    * - core_rst_n
      - Every register but ID returns to its reset value (rx_enable 0, SAMPLE_COUNT 0). The lanes take every channel's context as zero until it is written again, and the entries held for the stream are lost. The input FIFO stays in reset until rx_enable is set again.
-     - the coefficient memory, and the ring, whose frames pass as usual (an access to any register but ID answers status 0x03 during the reset)
+     - the coefficient memory, except during a BIST run, and the ring, whose frames pass as usual (an access to any register but ID answers status 0x03 during the reset)
    * - adc_rst_n
      - The input FIFO is held in reset on both sides until the reset has ended on both. Samples are discarded and STATUS.gap is set.
      - the configuration, the entries held, which continue on the stream, and the ring. SAMPLE_COUNT holds while no samples arrive.
@@ -350,11 +366,11 @@ The port behaviour in and after each reset, including the first cycles after it,
 1. Start core_clk, adc_clk and ring_clk, and hold scan_mode and scan_en at 0.
 2. Assert core_rst_n, adc_rst_n and ring_rst_n, and release them in any order.
 3. Send the first ring frame no earlier than 4 ring_clk cycles after the later of ring_rst_n and core_rst_n rises, with ring_in_valid low in the cycle before its header. An access sent earlier can be dropped or answered with status 0x03.
-4. Read ID (0x43525801).
+4. Read ID (0x43525804 in release 1.5).
 5. Run BIST as below when the memories are to be tested. The receiver itself does not need it, because the FIR and the lanes take a history or context that was never written as zero, and step 6 writes every coefficient word.
 6. Load the 64 coefficient words, write BLE_ACCESS_ADDRESS, BLE_CONFIG and OQPSK_CONFIG if their reset values do not serve, set CONTROL.rx_enable and clear STATUS.gap.
 
-After a core reset alone, steps 3 and 6 are repeated without the coefficient load, which the reset leaves in place.
+After a core reset alone, steps 3 and 6 are repeated without the coefficient load, which the reset leaves in place unless it fell during a BIST run.
 
 BIST
 ----
@@ -367,7 +383,7 @@ The memory BIST runs March C- on all 13 macros at core_clk (addresses 0 to 255, 
 4. Read BIST_FAIL. STATUS.bist_fail (bit 4) is the OR of its bits.
 5. Reload all 64 coefficient words (COEF_INDEX 0, then COEF_DATA0, COEF_DATA1, COEF_DATA2 and COEF_COMMIT for each branch), set rx_enable and clear STATUS.gap.
 
-A write reaches the core within the node's deadline, ring_clk cycle 15 of its frame. From the first core cycle in which the drained stream is seen, bist_done is set after 2,825 core cycles (20.2 us at 140 MHz), and the memories are in test for 2,822 of them. During the run a coefficient commit is refused with status 0x04, a second bist_start is ignored, and every other register can be accessed. At the end rx_enable is cleared, whatever was written during the run.
+A write reaches the core within the node's deadline, ring_clk cycle 15 of its frame. bist_done is set at the end of the 2,824th core cycle after the first cycle, from the eleventh after the write on, in which the stream is drained and no entry is judged (20.2 us at 140 MHz), and the memories are in test for 2,822 of those cycles. During the run a coefficient commit is refused with status 0x04, a second bist_start is ignored, and every other register can be accessed. At the end rx_enable is cleared, whatever was written during the run.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Gatehouse-CRX interface specification
 
 Gatehouse-CRX takes 6-bit complex samples from an ADC on adc_clk, is configured over a register ring on ring_clk, and sends capture entries for every detected BLE and IEEE 802.15.4 packet as a 32-bit valid/ready stream on core_clk. This document gives everything that can be seen at the ports and in the registers. Internal timing is given only where the ports depend on it.
 
-Two revisions are specified. Revision 0x43525801 is release 1.1. Revision 0x43525802 (release 1.2) adds a capture mask with one bit per channel, in the registers CHANNEL_MASK0 and CHANNEL_MASK1, and changes nothing else. With the mask at its reset value of all ones, revision 0x43525802 gives the same stream as revision 0x43525801 for the same input, so software written for revision 0x43525801 sees no difference except the ID value. Revision 0x43525803 (release 1.4) adds stop on loss, CONTROL bit 2, which lets the receiver stop capture at the first loss, so that what it has captured has no hole in it. With that bit at its reset value of 0, revision 0x43525803 behaves exactly as revision 0x43525802. Where this document gives a rule for one revision alone, it says so. Release 1.3 adds spare cells and decoupling and keeps revision 0x43525802 with no change of function, and release 1.4 is made from release 1.3 by a change in metal alone.
+Four revisions are specified. Revision 0x43525801 is release 1.1. Revision 0x43525802 (release 1.2) adds a capture mask with one bit per channel, in the registers CHANNEL_MASK0 and CHANNEL_MASK1, and changes nothing else. With the mask at its reset value of all ones, revision 0x43525802 gives the same stream as revision 0x43525801 for the same input, so software written for revision 0x43525801 sees no difference except the ID value. Revision 0x43525803 (release 1.4) adds stop on loss, CONTROL bit 2, which lets the receiver stop capture at the first loss, so that what it has captured has no hole in it. With that bit at its reset value of 0, revision 0x43525803 behaves exactly as revision 0x43525802. Where this document gives a rule for one revision alone, it says so. Release 1.3 adds spare cells and decoupling and keeps revision 0x43525802 with no change of function, and release 1.4 is made from release 1.3 by a change in metal alone. Revision 0x43525804 (release 1.5) is laid out anew and has the registers and functions of revision 0x43525803. It corrects faults of the earlier revisions in the register ring, the capture buffer, the start of BIST and both lanes, and the rules below are those of revision 0x43525804. The integration notes list where revisions 0x43525801 to 0x43525803 differ from them.
 
 Ports
 -----
@@ -36,7 +36,7 @@ Every input is sampled, and every output changes, on the rising edge of the cloc
      - 1
      -
      - north
-     - ring clock, 25 MHz
+     - ring clock, up to 25 MHz
    * - ring_rst_n
      - in
      - 1
@@ -182,7 +182,7 @@ A frame is eight bytes on eight consecutive ring_clk cycles with ring_in_valid h
 
 The host sends a frame with done = 0, status 0x00 and the hop count of the target node, which is 0 for the first node after the host. A node passes on a frame whose done bit is set without change. It passes on a frame with done = 0 and a hop count above zero with the hop count decremented by one. It executes a frame with done = 0 and hop count zero, and passes it on with done = 1, the status filled in and, for a read, the data replaced by the register's value (0 when the status is not 0x01). A write frame keeps its data.
 
-Every byte leaves on ring_out exactly 16 ring_clk cycles after it was presented on ring_in, and ring_out_valid is ring_in_valid delayed by the same 16 cycles. The delay does not depend on the command, the address or the status, so frames can be sent back to back without limit. A write takes effect once its last data byte (byte 6) has been received, and a frame that ends before that byte has no effect and is passed on as far as it came.
+Every byte leaves on ring_out exactly 16 ring_clk cycles after it was presented on ring_in, and ring_out_valid is ring_in_valid delayed by the same 16 cycles. The delay does not depend on the command, the address or the status, so frames can be sent back to back without limit. A write takes effect once its last data byte (byte 6) has been received, and a frame that ends before that byte has no effect and is passed on as far as it came. A cut frame for this node leaves with done = 1. A read cut before its last data byte carries 0 in the data bytes that it has, as a whole frame with status 0x03 does, and one that lacks only the status byte carries the register's value.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +205,7 @@ The ID register is held on ring_clk and can be read at any time. Every other reg
 Register map
 ------------
 
-Addresses are byte addresses of 32-bit registers. Unlisted bits read as 0 and are ignored on write. Every register except ID is reset by core_rst_n alone, so the receiver keeps its configuration through a ring reset.
+Addresses are byte addresses of 32-bit registers. An address that the table does not list, including one with bits 1:0 or 15:8 set, is not mapped. Unlisted bits read as 0 and are ignored on write. Every register except ID is reset by core_rst_n alone, so the receiver keeps its configuration through a ring reset.
 
 .. list-table::
    :header-rows: 1
@@ -220,14 +220,14 @@ Addresses are byte addresses of 32-bit registers. Unlisted bits read as 0 and ar
      - ID
      - read
      - 31:0
-     - 0x43525803
-     - revision: 0x43525801 in release 1.1, 0x43525802 in releases 1.2 and 1.3, 0x43525803 in release 1.4; from release 1.3 on each bit comes from a tie cell, so a metal change can set a new value
+     - 0x43525804
+     - revision: 0x43525801 in release 1.1, 0x43525802 in releases 1.2 and 1.3, 0x43525803 in release 1.4, 0x43525804 in release 1.5; from release 1.3 on each bit comes from a tie cell, so a metal change can set a new value
    * - 0x04
      - CONTROL
      - read, write
      - 0 rx_enable, 1 bist_start, 2 stop_on_loss
      - 0
-     - rx_enable = 1 lets the input FIFO run. Writing 1 to bist_start starts BIST, and bist_start reads 0. Revision 0x43525803 only: stop_on_loss = 1 stops capture while STATUS.loss is set (Stop on loss below). Revision 0x43525802 reads bit 2 as 0 and ignores writes to it.
+     - rx_enable = 1 lets the input FIFO run. Writing 1 to bist_start starts BIST, and bist_start reads 0. From revision 0x43525803 on: stop_on_loss = 1 stops capture while STATUS.loss is set (Stop on loss below). Revision 0x43525802 reads bit 2 as 0 and ignores writes to it.
    * - 0x08
      - STATUS
      - read, write 1 to clear bits 1:0
@@ -320,15 +320,17 @@ STATUS.gap is set each time the input FIFO has been held in reset, whatever the 
 BIST
 ~~~~
 
-Writing CONTROL with bist_start = 1 starts a run when none is running, and is ignored otherwise. A run goes through these steps:
+bist_start = 1 starts a run when none is running and is ignored otherwise. The write's other bits take effect in either case. A run goes through these steps:
 
-1. STATUS.bist_busy is set, STATUS.bist_done and BIST_FAIL are cleared, and the input FIFO is held in reset, so samples from the ADC are discarded and the gap is marked.
-2. The run waits until every stored capture entry has been taken from the stream. It waits as long as cap_ready is held low.
+1. From the second core cycle after the cycle in which the CONTROL write is executed, STATUS.bist_busy is set, STATUS.bist_done and BIST_FAIL are cleared, and the input FIFO is held in reset, so samples from the ADC are discarded and the gap is marked. An entry judged in the cycle directly after the write therefore follows the capture buffer rules.
+2. The run waits until the lanes have finished with the samples taken before the FIFO stopped and every stored capture entry has been taken from the stream. It waits as long as cap_ready is held low.
 3. Every memory enable is held low for one core cycle before and one after the memories switch to test, and the same again when they switch back.
 4. March C- runs over all 13 macros at core_clk (addresses 0 to 255, and 0 to 63 for coef0 and coef1).
 5. BIST_FAIL is loaded, CONTROL.rx_enable is cleared, bist_busy is cleared and bist_done is set.
 
-The memories are in test for 2,822 core cycles, and bist_done is set 2,825 core cycles after the last stored entry has left on the stream. Every memory holds zero afterwards, so software reloads all 64 coefficient words before it sets rx_enable again. A write of rx_enable = 1 during a run is overwritten at its end.
+The memories are in test for 2,822 core cycles. bist_done is set at the end of the 2,824th core cycle after the first cycle, from the eleventh after the CONTROL write on, in which no entry is held or judged. The lanes still give entries for their inputs from the last slots before the FIFO stopped, up to the twelfth cycle after the write, and those judged while bist_busy is set are dropped as if the buffer were full.
+
+Every memory holds zero afterwards, so software reloads all 64 coefficient words before it sets rx_enable again. A write of rx_enable = 1 during a run is overwritten at its end. The run acts on the receive path as if it came between the last two samples taken before the FIFO stopped. The last of them is filtered once the FIFO runs again, from the memories as they stand then, and every earlier one from the memories as they stood before the run.
 
 Capture stream
 --------------
@@ -339,6 +341,8 @@ Capture entries
 ~~~~~~~~~~~~~~~
 
 A packet is sent as a START entry, then DATA entries of 32 payload bits each, then an END entry with the last 1 to 32 bits. The number of payload bits is the capture bits field of the lane's configuration register.
+
+Which BLE packets are detected, and with which bits, follows from the arithmetic of the GFSK lane specification. Its frequency offset estimate counts a channel's bin whose real and imaginary parts both lie in -32 to 31 as carrying no frequency, so on a quiet channel the estimate returns to the nominal carrier and the next packet is decided from there.
 
 .. list-table::
    :header-rows: 1
@@ -391,12 +395,14 @@ A packet is sent as a START entry, then DATA entries of 32 payload bits each, th
 
 The channel is the BLE RF channel (0 to 39) or 40 + i for IEEE 802.15.4 channel 11 + i (i = 0 to 15). Payload bits are in the order received, the first in bit 0. The timestamp is the SAMPLE_COUNT value of the slot that took branch 0 of the frame in which the last access-address bit (BLE) or the SFD (802.15.4) was decided.
 
+The O-QPSK lane follows the chip timing of an IEEE 802.15.4 packet from its preamble to its last captured bit, for any chip clock and carrier within the 40 ppm that the standard allows and a PSDU of up to 127 octets. The O-QPSK lane specification, section Timing, gives the rule and section Detection the figures.
+
 The gap mark is set on the first entry stored after the input FIFO leaves a reset. The loss mark is set on the first entry stored after an entry was dropped for lack of room.
 
 Capture buffer
 ~~~~~~~~~~~~~~
 
-The receiver keeps up to 258 entries that have not yet been sent (256 in the capture buffer and two in the stream stage). When the last word of an entry is taken at the edge that ends core cycle e, an entry judged in cycle e + 2 or later can take its place, while one judged in cycle e + 1 still finds the receiver full. It stores at most one entry per core cycle, and an entry that arrives while two others wait to be stored is treated as if the buffer were full. An entry that arrives when 258 are held is dropped whole, and every later entry of the same packet (the same channel, up to and including its END) is dropped too. STATUS.loss is set, and the next entry stored carries the loss mark. A stored entry is never overwritten. A START entry always starts a new packet, so a packet whose START is stored after a drop is kept in full if space allows.
+The receiver keeps up to 258 entries that have not yet been sent (256 in the capture buffer and two in the stream stage). When the last word of an entry is taken at the edge that ends core cycle e, an entry judged in cycle e + 2 or later can take its place, while one judged in cycle e + 1 still finds the receiver full. It stores at most one entry per core cycle, and an entry that arrives while two others wait to be stored is treated as if the buffer were full. An entry waits from the cycle after the one in which it is judged, so an entry judged in the cycle after a kept same-cycle pair is treated so. An entry that arrives when 258 are held is dropped whole, and every later entry of the same packet (the same channel, up to and including its END) is dropped too. STATUS.loss is set, and the next entry stored carries the loss mark. A stored entry is never overwritten. A START entry always starts a new packet, so a packet whose START is stored after a drop is kept in full if space allows.
 
 Capture mask
 ~~~~~~~~~~~~
@@ -405,14 +411,14 @@ This section applies from revision 0x43525802 on. Channel c (c = 0 to 55, number
 
 Each entry reaches the capture framer in one core cycle, the cycle in which it is judged. A START entry is judged by the mask as it stands in that cycle. A packet whose START finds its channel disabled is discarded whole: none of its entries is stored, it takes no buffer space, it does not set STATUS.loss, and it puts no loss mark on any entry. Discarding is not a drop for lack of room. A packet whose START finds its channel enabled is handled as in the capture buffer rules above, whatever the mask does before its END. A change of the mask therefore takes effect at the next START of each channel. A discarded packet does not start a drop under those rules, and a gap mark that is waiting goes on the next entry that is stored.
 
-A write to CHANNEL_MASK0 or CHANNEL_MASK1 takes effect at a core_clk rising edge, and is said to be executed in the core cycle that ends at that edge. Counting the ring_clk rising edge that takes the frame's header from ring_in as edge 0, the crossing of the write starts at ring_clk edge 8, and the register holds the new value from the seventh core_clk rising edge at the ports after that ring_clk edge. An access holds the crossing for at most 5 ring_clk cycles, so a write's crossing is never delayed by the frame before it, and a read that directly follows a write starts its crossing at most 2 cycles late. The count of 7 is exact in a simulation without delays in which no core_clk edge coincides with ring_clk edge 8. In silicon the clock trees' latencies (about 1.9 ns for core_clk and 1.1 ns for ring_clk at the slow corner) and the synchronizer can move it by one core cycle either way when a core_clk edge falls within about 2 ns of ring_clk edge 8 at the ports.
+A write to CHANNEL_MASK0 or CHANNEL_MASK1 takes effect at a core_clk rising edge, and is said to be executed in the core cycle that ends at that edge. Counting the ring_clk rising edge that takes the frame's header from ring_in as edge 0, the crossing of the write starts at ring_clk edge 8, and the register holds the new value from the seventh core_clk rising edge at the ports after that ring_clk edge. An access holds the crossing for 7 or 8 ring_clk cycles, so a write's crossing is never delayed by the frame before it, and a read that directly follows a write starts its crossing up to 4 cycles late. A read is executed in the core cycle that ends at the seventh core_clk rising edge after the ring_clk edge at which its own crossing starts. The count of 7 is exact in a simulation without delays in which no core_clk edge coincides with ring_clk edge 8. In silicon the clock trees' latencies (about 1.9 ns for core_clk and 1.1 ns for ring_clk at the slow corner) and the synchronizer can move it by one core cycle either way when a core_clk edge falls within about 2 ns of ring_clk edge 8 at the ports.
 
-When the receiver holds no entry and the stream stage is idle, an entry (a START or any other kind) that is judged alone in its cycle and stored is presented on cap_data, with cap_valid high, from the fifth core_clk rising edge after the edge that ends the cycle in which it was judged. Of two entries judged in the same cycle, the second stored follows the first one's last word.
+When the receiver holds no entry and the stream stage is idle, an entry (a START or any other kind) that is judged alone in its cycle and stored is presented on cap_data, with cap_valid high, from the fifth core_clk rising edge after the edge that ends the cycle in which it was judged. Of two entries judged in the same cycle, the second stored follows the first one's last word. The number of core cycles from the slot that delivers a bin to a lane to the cycle in which its entry is judged is fixed for each lane, and not specified.
 
 Stop on loss
 ~~~~~~~~~~~~
 
-This section applies to revision 0x43525803. While CONTROL.stop_on_loss and STATUS.loss are both 1, capture is stopped: every START that is judged is discarded whole, exactly as a START of a disabled channel is (Capture mask above). None of its entries is stored, it takes no buffer space, it does not set STATUS.loss, and it puts no loss mark on any entry. A packet whose START was stored, or dropped for lack of room, before capture stopped keeps the capture buffer rules up to its END, and a loss mark that is waiting goes on the next entry that is stored. Capture resumes with the first START judged after stop_on_loss or STATUS.loss has been cleared. A protocol analyzer sets stop_on_loss, and everything stored up to the first loss then has no hole in it.
+This section applies from revision 0x43525803 on. While CONTROL.stop_on_loss and STATUS.loss are both 1, capture is stopped: every START that is judged is discarded whole, exactly as a START of a disabled channel is (Capture mask above). None of its entries is stored, it takes no buffer space, it does not set STATUS.loss, and it puts no loss mark on any entry. A packet whose START was stored, or dropped for lack of room, before capture stopped keeps the capture buffer rules up to its END, and a loss mark that is waiting goes on the next entry that is stored. Capture resumes with the first START judged after stop_on_loss or STATUS.loss has been cleared. A protocol analyzer sets stop_on_loss, and everything stored up to the first loss then has no hole in it.
 
 A START is judged by the values that CONTROL.stop_on_loss and STATUS.loss hold in the cycle in which it is judged, and a register written or set at the edge that ends that cycle does not count. This gives the following cases.
 
@@ -434,7 +440,7 @@ A START is judged by the values that CONTROL.stop_on_loss and STATUS.loss hold i
 
 Every later entry of a packet that was dropped for lack of room is dropped too, up to its END, and each such drop sets STATUS.loss again. A clear of STATUS.loss while such a packet is still arriving therefore stops capture again at that packet's next entry, with no new overflow. Software clears STATUS.loss once the packets in progress at the loss have ended, or clears it again after they end.
 
-A CONTROL write sets rx_enable, starts BIST and sets stop_on_loss in one access, so software writes stop_on_loss together with the other two bits. Writes and reads of CONTROL and STATUS are executed in the core cycle defined for mask writes above.
+A CONTROL write sets rx_enable, starts BIST and sets stop_on_loss in one access, so software writes stop_on_loss together with the other two bits. Writes and reads of CONTROL and STATUS are executed in the core cycles defined above.
 
 Resets
 ------
@@ -450,12 +456,12 @@ Each reset port is asserted asynchronously and released inside the block through
      - Capture stream
      - Registers
    * - core_rst_n
-     - Samples are discarded while the input FIFO is in reset, which lasts until rx_enable is set again and then takes a few adc_clk cycles to end on both sides of the FIFO. STATUS.fifo_in_reset reads 1 until it has ended.
-     - Frames pass as usual. An access to any register but ID completes with status 0x03 and no effect.
+     - Samples are discarded while the input FIFO is in reset, which lasts until rx_enable is set again and then takes a few adc_clk cycles to end on both sides of the FIFO. STATUS.fifo_in_reset reads 1 until it has ended. STATUS.fifo_in_reset reads 0 no later than 10 core_clk cycles after the cycle in which the CONTROL write that sets rx_enable is executed, or in which adc_rst_n rises. Which sample is taken first is free.
+     - Frames pass as usual. An access to any register but ID completes with status 0x03 and no effect. An unmapped address, or a write to a read-only register, completes with status 0x02.
      - cap_valid is low. Entries held are lost. cap_ready is ignored.
      - All but ID return to their reset values, so the capture mask enables every channel again. SAMPLE_COUNT restarts at 0.
    * - adc_rst_n
-     - Samples are discarded until the reset has ended on both sides of the FIFO.
+     - Samples are discarded until the reset has ended on both sides of the FIFO. STATUS.fifo_in_reset reads 0 no later than 10 core_clk cycles after the cycle in which the CONTROL write that sets rx_enable is executed, or in which adc_rst_n rises. Which sample is taken first is free.
      - Frames are executed as usual.
      - Entries continue. The first entry stored after the FIFO restarts carries the gap mark.
      - STATUS.gap is set. SAMPLE_COUNT holds while no samples arrive.
@@ -465,9 +471,11 @@ Each reset port is asserted asynchronously and released inside the block through
      - Entries continue.
      - Every register keeps its value.
 
-Counting the ring_clk cycle in which ring_rst_n rises as cycle 0, the node takes a header in cycle 4 or later if ring_in_valid was low in the cycle before it. Bytes that arrive earlier are dropped. An access that was crossing into the core domain when ring_rst_n fell is either carried out whole or not at all, and its frame is lost.
+A core reset during a BIST run ends the run and leaves the coefficient memory undefined until it is reloaded.
 
-Counting the cycle in which the header is on ring_in as cycle 0, the crossing of an access starts in cycle 4 for a read and cycle 8 for a write, or later while an earlier access is still crossing. An access whose crossing starts while core_rst_n is low completes with status 0x03 and no effect. One that starts within 4 ring_clk cycles after core_rst_n rises completes either that way or normally, and one that starts later completes normally. An access that meets the assertion of core_rst_n may complete with either status. With status 0x03 it had no effect, except that a coefficient commit may have reached the coefficient memory.
+Counting the ring_clk cycle in which ring_rst_n rises as cycle 0, the node takes a header in cycle 3 or later if ring_in_valid was low in the cycle before it. Bytes that arrive earlier are dropped. In silicon the synchronizer can add one cycle when ring_rst_n rises close to a ring_clk edge. An access that was crossing into the core domain when ring_rst_n fell is either carried out whole or not at all, and its frame is lost.
+
+Counting the cycle in which the header is on ring_in as cycle 0, the crossing of an access starts in cycle 4 for a read and cycle 8 for a write, or later while an earlier access is still crossing. An access whose crossing starts while core_rst_n is low completes with status 0x03 and no effect. One whose crossing starts less than 4 ring_clk periods after core_rst_n rises completes either that way or normally, and one that starts later completes normally. An access that meets the assertion of core_rst_n may complete with either status. With status 0x03 it had no effect, except that a coefficient commit may have reached the coefficient memory, and that a CONTROL write with bist_start = 1 may have started a run that the reset then ended.
 
 Meeting requests
 ----------------
@@ -494,7 +502,7 @@ Meeting requests
    * - Entries from both lanes in the same cycle
      - Both are kept, and their order is free. A gap or loss mark goes on whichever is stored first.
    * - A CONTROL write while a BIST run ends
-     - rx_enable is 0 after the run, whatever the write held. bist_start = 1 in that write starts a new run if it reaches the core after the run has ended, and is ignored otherwise.
+     - bist_start = 1 in a CONTROL write executed in the cycle at whose end bist_done is set, or later, starts a new run. rx_enable is 0 after the run for any CONTROL write executed up to the cycle after that one.
    * - A STATUS clear in the same cycle as a new gap or loss event
      - The bit stays set.
    * - A mask write executed in the cycle in which a START of that channel is judged (from revision 0x43525802 on)
@@ -503,17 +511,17 @@ Meeting requests
      - The packet is discarded, as any masked packet. STATUS.loss is not set and no loss mark follows.
    * - A mask change while a packet of that channel is being received (from revision 0x43525802 on)
      - The packet is kept or discarded whole, as its START was judged.
-   * - A START judged while stop_on_loss and STATUS.loss are both 1 (revision 0x43525803)
+   * - A START judged while stop_on_loss and STATUS.loss are both 1 (from revision 0x43525803 on)
      - The packet is discarded whole, as a packet of a disabled channel is. It takes no buffer space and sets neither STATUS.loss nor a loss mark.
-   * - A START judged in the cycle in which STATUS.loss is set, or in the cycle of the drop that sets it (revision 0x43525803)
+   * - A START judged in the cycle in which STATUS.loss is set, or in the cycle of the drop that sets it (from revision 0x43525803 on)
      - The START sees STATUS.loss as before and follows the capture buffer rules.
-   * - A CONTROL write that changes stop_on_loss, executed in the cycle in which a START is judged (revision 0x43525803)
+   * - A CONTROL write that changes stop_on_loss, executed in the cycle in which a START is judged (from revision 0x43525803 on)
      - The START is judged by the value before the write.
-   * - A STATUS clear of bit 1 executed in the cycle in which a START is judged, with stop_on_loss = 1 (revision 0x43525803)
+   * - A STATUS clear of bit 1 executed in the cycle in which a START is judged, with stop_on_loss = 1 (from revision 0x43525803 on)
      - The START is discarded. Capture resumes from the next START, unless a drop sets STATUS.loss in the same cycle as the clear.
-   * - Entries that arrive while BIST runs, with stop_on_loss = 1 (revision 0x43525803)
+   * - Entries that arrive while BIST runs, with stop_on_loss = 1 (from revision 0x43525803 on)
      - The first entry dropped sets STATUS.loss at the end of the next cycle. A START judged in that next cycle is still dropped, and every START judged after it is discarded.
-   * - A STATUS clear of bit 1 while a packet dropped for lack of room is still arriving, with stop_on_loss = 1 (revision 0x43525803)
+   * - A STATUS clear of bit 1 while a packet dropped for lack of room is still arriving, with stop_on_loss = 1 (from revision 0x43525803 on)
      - That packet's next entry is dropped and sets STATUS.loss again, so capture stops again.
-   * - A packet whose START was stored before capture stopped (revision 0x43525803)
+   * - A packet whose START was stored before capture stopped (from revision 0x43525803 on)
      - Its later entries follow the capture buffer rules up to its END, so they are stored while there is room and dropped after that.

@@ -222,7 +222,7 @@ Memories
 
 Every macro sits behind a wrapper (crx_sram_2p256x32, crx_sram_1p64x64) that ties A_DLY and B_DLY high, writes full words, blocks every enable while the BIST unit switches BIST_EN or while the tester shifts, and holds a sticky comparator for the BIST read data. The comparator keeps one fail bit per four data bits. The BIST unit never reads in the cycle between a read and its comparison, and an assertion in each wrapper checks that rule. The path from the data pins to a comparator flip-flop is timed in one cycle like every other read path. Up to release 1.0 the constraints held a two-cycle exception for it, but the exception named the read data pins, which start no timing path, so it never took effect and the paths were always timed and met in one cycle. The macros hold their read data until the next read, and a read issued in one slot is taken from the pins by a register in the next slot.
 
-The datasheet allows no access in the cycle before or after BIST_EN changes, so the BIST unit holds every functional and BIST enable low for one cycle on each side of its start and its end. BIST runs March C- over 256 addresses at core_clk; the coefficient macros take part at addresses 0 to 63 only.
+The datasheet allows no access in the cycle before or after BIST_EN changes, so the BIST unit holds every functional and BIST enable low for one cycle on each side of its start and its end. It switches only after the lanes have written the contexts of their last bins, and the FIR reads the branch of its last sample again once the input FIFO runs again, so the receive path resumes from the cleared memories. BIST runs March C- over 256 addresses at core_clk; the coefficient macros take part at addresses 0 to 63 only.
 
 Size
 ----
@@ -445,10 +445,91 @@ The builder balances the functional tree over all four groups by feeding each gr
 
 The sign-off's clock latency is then about 1.9 ns for core_clk and 1.1 ns for adc_clk and ring_clk at the slow corner, against at most 2.5 ns, and the group edges lie 2.0 to 2.2 ns apart there. The measured figures of each run are in the run records (clock structure).
 
+Layout stages
+-------------
+
+The layout is built from synthesis in the stages below. Each stage is a script that reads the database of the one before and writes its own, and runs again only when the content of its inputs changes. The revision ties, spare islands and decap cells that release 1.3 added as an ECO (section ECO of release 1.3) are placed by the flow itself, so every layout of the design carries them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Database
+     - Work
+   * - Floorplan
+     - 2_floorplan
+     - die and core, tracks, macros by row and slot, soft blockages in the row gaps, pins by edge
+   * - Scan swap
+     - 3_scan
+     - every flip-flop replaced by its scan twin, SCE on scan_en
+   * - Power grid
+     - 4_pdn
+     - rails, Metal5 and TopMetal1 straps, core ring, macro grids
+   * - Placement
+     - 5_place
+     - port buffers, global placement, electrical and setup repair, legalization, revision tie pairs
+   * - Scan stitch
+     - 5_stitch
+     - 16 chains by placement, chain and group lists
+   * - Clock tree
+     - 6_1_tree, 6_2_balance, 6_cts
+     - trees below the multiplexers, group edges padded in shift, repair at slow and fast
+   * - Routing
+     - 7_route
+     - global route, repair on the global routes, antennas, detailed route
+   * - Timing ECO
+     - 8_eco
+     - repair on extracted wires, with only the changed nets routed again
+   * - Spare islands
+     - 9_1_spare
+     - spare islands, decap and fill, global routes of the islands' tie nets
+   * - Spare route
+     - 9_2_route
+     - detailed route of the new nets, extraction and timing of the final design
+
+The revision ties are held untouched from the start of placement, because repair removes a tie cell whose loads a neighbouring tie can serve, and a bit would then lose its pair. Once the placement is legal, each bit's tie-high and tie-low cell are set side by side in one row where the placer put the tie that drives the bit, which lies among the ring node's slot data registers, and are fixed there.
+
+The spare islands follow section Spare cells of the ECO of release 1.3: one island on each lattice square of about 120 um that holds standard cells, at the cell nearest the square's centre, and further islands at the farthest cells until every cell lies within 140 um of an island's centre plus that island's spread. They are placed after the timing ECO, on the sites that placement, the clock tree and repair left free, so that they take no room from the design and every repair buffer counts for reach. Decap and fill then take every free site before the detailed route of the islands' tie nets, so that the router sees the decap cells' Metal1. Routing and the timing ECO place no fill.
+
+Release 1.5
+-----------
+
+Release 1.5 (revision 0x43525804) corrects seven faults that releases 1.1 to 1.4 share, and it is laid out anew from synthesis. The corrections change the ring node, the register file, the capture framer, the BIST unit, the FIR and both lanes, which is more than the spare cells of release 1.3 can carry in metal, so release 1.3's base layers are not kept. The sources hold release 1.4's RTL, model, cases and bench with the corrections, and the flow places the revision ties, spare islands and decap cells itself (section Layout stages). The registers and functions are those of revision 0x43525803.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault of releases 1.1 to 1.4
+     - Correction
+     - Specified in
+   * - A frame for this node cut after one to five bytes, followed closely by whole frames, let a third header take the cut frame's slot, so a later write was carried out but answered 0x03.
+     - A cut frame frees its slot in the cycle after the gap, and a request with no acknowledge 6 ring cycles after it rose is withdrawn.
+     - Control units, sections Register ring node and Crossing
+   * - A request that stood through a core reset was served after the release, although it had been answered 0x03.
+     - The core side takes a request only from the third core edge after its release, once its synchronizer has carried req for two edges.
+     - Control units, section Crossing
+   * - A read that met a core reset assertion could return status 0x01 with data 0.
+     - ack_refused and ack_data have no reset, and load only when an access is carried out.
+     - Control units, section Register file
+   * - After two entries left a full receiver back to back, the freed place was counted two cycles late.
+     - The occupancy count covers the stream stage and falls at the edge that takes an entry's last word, and the stream reads the buffer ahead.
+     - Interface specification, section Capture buffer; control units, capture framer
+   * - BIST took the memories while the FIR and the lanes still had accesses pending, so samples from before the run came out wrong after it.
+     - BIST waits ten cycles for the lanes' last accesses, and the FIR filters its last sample again once the FIFO leaves reset.
+     - Interface specification, section BIST; control units, section Memory BIST; Polyphase FIR, section BIST
+   * - The GFSK lane's offset estimate drifted to about -200 kHz on a quiet channel, so strong packets after quiet time were lost.
+     - A quiet sample feeds zero frequency to the offset update.
+     - GFSK lane, section Bit decision
+   * - The O-QPSK lane kept the first timing phase that passed the preamble check, so a slow chip clock carried long frames past it.
+     - The lane locks on the better of the two timing phases at the preamble, and tracks timing through sync and capture by moving the locked phase one sample after a net count of eight early or late votes.
+     - O-QPSK lane, sections States and Timing
+
+The ECO sections below record how releases 1.2 to 1.4 were made on release 1.1. Their scripts and patches stay in eco/, and they run with the Makefile of commit 1ebd308, which builds releases 1.1 to 1.4 and their sign-off; the current Makefile builds release 1.5 alone.
+
 ECO of revision 0x43525802
 --------------------------
 
-Revision 0x43525802 adds the capture mask (interface specification, section Capture mask) as an ECO on the routed and repaired database of release 1.1. It also corrects the ring node, which in release 1.1 could still carry out an access that it had refused with status 0x03 near the end of a core reset. The release's RTL, constraints and flow stay as they are, so make still builds the release's database, and the ECO builds on it. The RTL, model, case and bench changes are patches in eco/, which make applies to a copy of the sources under build/.
+Revision 0x43525802 adds the capture mask (interface specification, section Capture mask) as an ECO on the routed and repaired database of release 1.1. It also corrects the ring node, which in release 1.1 could still carry out an access that it had refused with status 0x03 near the end of a core reset. The release's RTL, constraints and flow stayed as they were, so make built the release's database and the ECO on it. The RTL, model, case and bench changes are patches in eco/, which make applies to a copy of the sources under build/.
 
 The patched RTL is synthesized with the release's script and settings. It gives 39,864 cells, 670 more than release 1.1's 39,194. The two netlists are then compared sink by sink, where a sink is an input of a register, clock gate or macro, or an output port. Registers, gates, macros and ports keep their names, but synthesis renames and restructures the logic between them, even in units that the patch does not touch. A sink counts as changed when its fan-in cone differs in structure and holds logic of a patched unit (the capture framer or the register ring), and a solver finds values at which the two cones differ. A cone that differs in structure outside those units has the same function, because their RTL is unchanged. The equivalence check of the final netlist against the patched synthesis proves the result as a whole.
 
@@ -522,7 +603,7 @@ The 1,970 cells of the changed cones are counted in the patched netlist, each co
 ECO of release 1.3
 ------------------
 
-Release 1.3 prepares the block for fixes in metal alone. It adds spare cells, moves the ID register's revision value onto tie cells, and fills the free sites with decoupling cells, as an ECO on the routed database of release 1.2. It changes no function and moves no cell of release 1.2. From release 1.3 on, the base layers are held, so a later fix can only rewire what this release places. The revision stays 0x43525802. Releases 1.1 and 1.2 are built as before, and this ECO builds on release 1.2's routed database.
+Release 1.3 prepares the block for fixes in metal alone. It adds spare cells, moves the ID register's revision value onto tie cells, and fills the free sites with decoupling cells, as an ECO on the routed database of release 1.2. It changes no function and moves no cell of release 1.2. From release 1.3 on, the base layers are held, so a later fix can only rewire what this release places. The revision stays 0x43525802. Releases 1.1 and 1.2 were built as before, and this ECO built on release 1.2's routed database.
 
 Spare cells
 ~~~~~~~~~~~
@@ -654,7 +735,7 @@ The ECO's sign-off configuration keeps ports, pins, pin order, outline, placemen
 ECO of release 1.4
 ------------------
 
-Release 1.4 adds stop on loss (CONTROL bit 2, revision 0x43525803) as a change in metal alone on the routed database of release 1.3. It rewires spare cells and one revision tie of release 1.3, and it adds, moves, resizes or removes no cell. Releases 1.1 to 1.3 are built as before.
+Release 1.4 adds stop on loss (CONTROL bit 2, revision 0x43525803) as a change in metal alone on the routed database of release 1.3. It rewires spare cells and one revision tie of release 1.3, and it adds, moves, resizes or removes no cell. Releases 1.1 to 1.3 were built as before.
 
 Patched RTL
 ~~~~~~~~~~~

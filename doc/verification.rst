@@ -19,6 +19,8 @@ The ring host sends frames on ring_in and collects them from ring_out. Every fra
 
 The capture monitor takes words on core_clk edges with cap_valid and cap_ready both high. It checks that a word that is not taken holds its value, that the two words of an entry come in order with cap_last low and then high, and that cap_valid is low during a core reset. cap_ready follows a pseudo-random pattern that is high three cycles in four, or is held low where a run says so. Each entry is compared with the next expected entry of its channel, with the gap and loss marks masked. The order across channels is free. The marks are checked separately: the first entry received from a segment that follows a FIFO reset must carry the gap mark, the first entry of a segment that follows a drop must carry the loss mark, and every other entry carries neither.
 
+In a segment whose plan flags have bit 8 set, the monitor also joins each packet's payload from its DATA and END entries and compares it, at the END, with the bits sent on that channel in that segment. Every packet sent there must be captured once with all its bits. These segments therefore do not rest on the reference model alone, where the model and the design could share a fault of the lane arithmetic.
+
 A run passes when it ends with every expected entry received, no entry left unexpected and no error, and prints BENCH PASS as its last line. It prints BENCH FAIL otherwise, and a watchdog ends it with BENCH FAIL after 4 ms of simulated time.
 
 Memory model
@@ -92,14 +94,14 @@ Runs
    * - +test=workload
      - All 16 802.15.4 channels receive a packet at once, then all 40 BLE channels, 270 entries in all. SAMPLE_COUNT is read at the start and end of a window of about 125,000 core cycles and the bench prints FIGURE samples_per_140_cycles, which must reach the specification's 127.9.
      - R5, C2
-   * - +test=ble
-     - Ten BLE packets on eight channels, including RF channels 0 and 39 and bin 0, two packets in turn on channel 19 and one packet with an access-address error. Payload, timestamps and error counts are compared.
+   * - +test=ble +then=gfsk_quiet
+     - Ten BLE packets on eight channels, including RF channels 0 and 39 and bin 0, two packets in turn on channel 19 and one packet with an access-address error. Payload, timestamps and error counts are compared. The gfsk_quiet case follows (section Quiet channels).
      - R5
-   * - +test=oqpsk
-     - Six 802.15.4 packets, including channels 11 and 26, at staggered starts. Each START timestamp rests on the 802.15.4 path's own latency. Two BLE packets on RF channels 17 and 23 are placed so that four of their entries reach the framer in the same core cycle as an entry of 802.15.4 channel 18 or 25, and both entries of each pair must be kept.
+   * - +test=oqpsk +then=oqpsk_drift
+     - Six 802.15.4 packets, including channels 11 and 26, at staggered starts. Each START timestamp rests on the 802.15.4 path's own latency. Two BLE packets on RF channels 17 and 25 are placed so that four of their entries reach the framer in the same core cycle as an entry of 802.15.4 channel 18 or 25, and both entries of each pair must be kept. The oqpsk_drift case follows (section Slow transmitters).
      - R5, C2
    * - +test=core_reset
-     - Entries held behind cap_ready are lost with a core reset in mid-traffic. The reset falls in a burst of five frames sent back to back, in cycle 2 of the first, so that its crossing starts with the core in reset. The read, a write, a coefficient commit and a STATUS read complete with status 0x03, and ID reads normally. A read whose header is in the first ring cycle after the reset ends completes with 0x01 or 0x03. cap_valid stays low after the reset, every register is back at its reset value, the coefficients survive, and the first entry after rx_enable is set again carries the gap mark.
+     - Entries held behind cap_ready are lost with a core reset in mid-traffic. The reset falls in a burst of five frames sent back to back, in cycle 2 of the first, so that its crossing starts with the core in reset. The read, a write, a coefficient commit and a STATUS read complete with status 0x03, and ID reads normally. A read whose header is in the first ring cycle after the reset ends completes with 0x01 or 0x03. cap_valid stays low after the reset, every register is back at its reset value, the coefficients survive, and the first entry after rx_enable is set again carries the gap mark. After the last entry the run places 45 more core resets against single crossings (section Crossings and the full receiver).
      - R4
    * - +test=adc_reset
      - An ADC reset falls while the stream drains and samples flow. STATUS.fifo_in_reset is set and SAMPLE_COUNT holds. After the reset ends, one adc_clk cycle leaves the FIFO in reset and no sample is taken. The held entries all arrive, STATUS.gap is set and the next packet's first entry carries the gap mark.
@@ -107,14 +109,14 @@ Runs
    * - +test=ring_reset
      - Seven ring resets fall during packet reception, each while a write crosses into the core domain, 8 ns apart from 15 ns before the edge that starts the crossing (cycle 8) to 33 ns after it. ring_out stays at zero during each reset. Each cut write is done whole or not at all, a frame sent in the first ring cycle after each reset is ignored, and the configuration and CONTROL keep their values. The packets' entries are unaffected.
      - R4
-   * - +test=backpressure
-     - Forty BLE packets of 256 captured bits with cap_ready held low. STATUS.loss is set, exactly 258 entries are held, every packet arrives as an unbroken prefix of itself, and the first entry stored after the drop carries the loss mark.
+   * - +test=backpressure +then=room
+     - Forty BLE packets of 256 captured bits with cap_ready held low. STATUS.loss is set, exactly 258 entries are held, every packet arrives as an unbroken prefix of itself, and the first entry stored after the drop carries the loss mark. The room case follows in the same run and frees places in a full receiver for 2 to 6 cycles of cap_ready (section Crossings and the full receiver).
      - S2
    * - +test=config
-     - Reset values, status 0x02 for unmapped addresses and read-only registers, frames for later nodes and finished frames passed on, unlisted bits, read-back of every writable register and the wrap of COEF_INDEX. Packets are then received with another access address, no access-address errors allowed, 40 BLE and 20 802.15.4 captured bits, and a packet with the default address must not be captured.
+     - Reset values, status 0x02 for unmapped addresses and read-only registers, frames for later nodes and finished frames passed on, unlisted bits, read-back of every writable register, the wrap of COEF_INDEX and 40 writes and 12 reads for this node cut short, each followed by whole frames (section Crossings and the full receiver). Packets are then received with another access address, no access-address errors allowed, 40 BLE and 20 802.15.4 captured bits, and a packet with the default address must not be captured.
      - none
-   * - +test=bist
-     - BIST started while entries are held: a coefficient commit is refused with 0x04, the run waits while cap_ready is low, and after the drain bist_busy is still set 2,275 cycles later and bist_done 2,775 cycles later with no failure. rx_enable is cleared and no sample is taken until the coefficients are reloaded and rx_enable is set, after which the gap is marked and packets are received again. Once the last packet has drained, BIST runs a third time with a cell of cap1 stuck at one (address 200, bit 21). STATUS must then show bist_done and bist_fail, and BIST_FAIL must read 0x00001000, which names cap1 alone.
+   * - +test=bist +then=bist_traffic
+     - BIST started while entries are held: a coefficient commit is refused with 0x04, the run waits while cap_ready is low, and after the drain bist_busy is still set 2,275 cycles later and bist_done 2,775 cycles later with no failure. rx_enable is cleared and no sample is taken until the coefficients are reloaded and rx_enable is set, after which the gap is marked and packets are received again. Once the last packet has drained, BIST runs a third time with a cell of cap1 stuck at one (address 200, bit 21). STATUS must then show bist_done and bist_fail, and BIST_FAIL must read 0x00001000, which names cap1 alone. The bist_traffic case follows (section BIST amid traffic).
      - R6, S3
    * - +test=shift_mode
      - Four 802.15.4 and two BLE packets. In the middle of the second SFD symbol of channel 46 the bench raises scan_mode with scan_en low and every test clock low, stops adc_clk after the ADC port has taken its sample, and lets core_clk run for 400 cycles. No group may advance in that time, so every entry, the error counts of the START entries included, must match the model as if there had been no pause. With the receiver idle, core_rst_n is then pulsed low in shift. After two edges of each test clock and the fall of scan_mode every register keeps its value, and SAMPLE_COUNT has moved by the two samples that the ADC port took on scan_clk0. After one edge every group is still in reset when scan_mode falls: cap_valid stays low, every register returns to its reset value, and the next segment carries the gap mark.
@@ -126,7 +128,9 @@ Runs
 Reference model and cases
 -------------------------
 
-model/stimulus.py makes the packets and the ADC samples. BLE packets are GFSK at 1 Mb/s (BT 0.5, 250 kHz deviation) with preamble, access address and random payload. 802.15.4 packets are O-QPSK at 2 Mchip/s with half-sine chips, eight preamble symbols, the SFD, the PHR and a random PSDU. Each packet is mixed to its channel's offset from 2440 MHz, and the sum is given noise of 0.4 LSB, rounded and clipped to the 6-bit ADC at 128 MS/s. The coefficients are a 512-tap windowed sinc (Kaiser window, beta 5.65) with its first zero at 2 MHz, scaled to a peak of 2047 and laid out as h[b][t] = p[64t + 63 - b].
+model/stimulus.py makes the packets and the ADC samples. BLE packets are GFSK at 1 Mb/s (BT 0.5, 250 kHz deviation) with preamble, access address and random payload. 802.15.4 packets are O-QPSK at 2 Mchip/s with half-sine chips, eight preamble symbols, the SFD, the PHR and a random PSDU. Each packet is mixed to its channel's offset from 2440 MHz, and the sum is given noise of 0.4 LSB, rounded and clipped to the 6-bit ADC at 128 MS/s. The coefficients are a 384-tap windowed sinc (64 branches of 6 taps, Kaiser window, beta 5.65) with its first zero at 2 MHz, scaled to a peak of 2047 and laid out as h[b][t] = p[64(5 - t) + b].
+
+A packet can be given a carrier offset. An 802.15.4 packet can also come from a chip clock that is off by a number of ppm, and its half-sine chips are then laid out on that clock's time axis.
 
 An 802.15.4 packet can be given chip errors by inverting some of its transmitted chips. An inverted chip k gives discriminator errors at chips k and k + 1, and an inverted last chip gives one error in its own symbol and one at chip 0 of the next. The chip_errors case is checked against the model when it is written: it is run again with limits of 5 and 7 errors, and make_cases.py stops unless channel 43 is captured at 6 and not at 5, channel 52 at 7 and not at 6, and channel 48 with its sent payload.
 
@@ -149,10 +153,52 @@ model/crx_model.py runs the FIR, FFT, dispatch, synthesis and lane models one fr
      - segment count, access address, BLE_CONFIG, OQPSK_CONFIG and the sample of the first segment at which the shift_mode run enters shift (0 in the other runs), then for each segment its first slot, offset, length and marks
    * - NAME_expect.memh
      - entry count, then each entry with its segment number in bits 71 to 64
+   * - NAME_truth.memh
+     - only for a case with segments checked against the sent bits: the packet count, then for each packet its segment, channel and bit count (bits 31 to 24, 23 to 16 and 15 to 0), its first sample in the segment, and its bits, 32 to a word with the first bit in bit 0
 
 The model checks that no entry arises outside a segment. In the workload the 802.15.4 packets come before the BLE packets, because every 802.15.4 channel overlaps two BLE channels. The model then captures the payload of all 56 packets, and make_cases.py prints such a count for every segment.
 
 make_cases.py also notes the slot in which the sample behind each entry reaches its lane (92 + p slots after the frame start for a BLE bin at FFT position p, and the synthesis filter's latency for an 802.15.4 sample). The O-QPSK lane takes one cycle more than the GFSK lane, so an 802.15.4 entry whose sample came one slot before a BLE entry's sample meets it at the framer in the same core cycle, unless a cycle without a slot falls between the two. The count of such pairs is printed for every segment. Only the oqpsk run has them (four), which leaves a margin for the slots the ADC rate skips.
+
+Quiet channels
+--------------
+
+The gfsk_quiet case runs after the ble case, in the same run, because the sign-off command allows twelve runs. BLE_CONFIG captures 32 bits. Each packet has the default access address and an amplitude of 20 LSB, and only one is on the air at a time so that the ADC does not clip. Every channel carries nothing but the ADC noise until its packet starts. Both segments are checked against the sent bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Noise
+     - Channel and carrier offset of each packet, in the order sent
+   * - 0
+     - 0.3 LSB rms, 50 us before the first packet
+     - 3 at 0, 8 at +100 kHz, 13 at +150 kHz, 18 at -150 kHz
+   * - 1
+     - 1 LSB rms, 150 us before the first packet
+     - 23 at +100 kHz, 28 at +120 kHz, 33 at +150 kHz
+
+An idle channel's bins are a few LSB, where the lane's offset estimate of release 1.4 settles near -200 kHz, and with that estimate the packets of channels 3, 13, 23 and 28 are not captured at all. The run then fails with four lines such as "channel 3 packet sent at sample 6400 of segment 0 never captured". Each of the twenty seeds from 14 to 33 loses at least one packet with that estimate, and the case uses seed 31, which loses one at each offset from 0 to +150 kHz. The case adds about 1.06 ms of simulated time and about 2 s of wall time to the run.
+
+Slow transmitters
+-----------------
+
+The oqpsk_drift case runs after the oqpsk case, in the same run. All 16 802.15.4 channels carry a frame at once from a transmitter whose chip clock runs 40 ppm slow, with its carrier 96 kHz low. Each frame has 2.5 LSB, a PHR and a 24-octet PSDU, the ADC adds 1 LSB of noise, and OQPSK_CONFIG allows 6 chip errors and captures all 200 bits, which are checked against the sent bits. The frames start 66 samples apart from sample 14, which puts a lane sample next to a chip edge on channels 43 and 53.
+
+The lane of release 1.4 locks on such a sample and keeps it. It captures channel 53 with bit 6 wrong and misses channel 43, and the run fails with "channel 53 packet sent at sample 872 of segment 0 captured with bit 6 wrong" and "channel 43 packet sent at sample 212 of segment 0 never captured". With the same carrier and an exact chip clock that lane still misses channel 43 but captures channel 53 correctly. With the lane that tracks its timing every frame is captured with its bits, and its reference model moves the locked sample 7 times in the case.
+
+A frame of the longest length (a 127-octet PSDU, 1,024 captured bits) lasts 4.3 ms. The case would then take about 4.4 ms of simulated time, and, at the 450 to 570 us of simulated time per second measured for these runs, 8 to 10 s of wall time against the 40 s that all runs share. The case therefore keeps a bad start phase and shortens the frames. The phase was chosen from a scan of 32 start offsets with 40-octet frames, and at that phase 16 and 24 octets were tried with seeds 1 and 2. 24 octets with seed 2 is the shortest at which the old lane also captures a frame with wrong bits, while at 16 octets it only loses frames. The case adds about 1.16 ms of simulated time and about 2 s of wall time.
+
+BIST amid traffic
+-----------------
+
+The bist_traffic case runs after the bist case, in the same run, and goes through the steps of the stop case. BLE_CONFIG captures 32 bits.
+
+Segments 0 to 2 carry 40 BLE packets of 1.5 LSB. The bench stops adc_clk so that the FIFO has taken exactly the 5,143 samples of segment 0, which ends inside a frame, and checks SAMPLE_COUNT. It then writes CONTROL = 0x2 to start BIST, waits for bist_done, reloads the 64 coefficient words, sets rx_enable and plays zeros until the FIFO runs. Segment 1 continues the same air after the samples missed meanwhile and stops the same way after 12,841 samples, and there rx_enable is cleared by a write of 0 before BIST is started. Segment 2 continues to the end. Twenty packets start so that their access addresses are decided in the first frames after the first run, and the other twenty likewise after the second. The reference model runs BIST between the last two samples taken. It clears the FIR history before the last sample, which then meets the reloaded coefficients, and clears each lane's contexts before its first input from a later slot. Every entry after each run must match the model.
+
+Segments 3 to 5 are trials after a core reset, as in the stop case, with the same stimulus: a START of channel 9 and, a few cycles later, one of channel 33, while five other BLE packets are being captured. Trial 3 measures the judging cycle of the first. Trial 4 executes a CONTROL write of 0x3 in the cycle before the START of channel 9, which must then be stored, while the START of channel 33 is dropped. Trial 5 executes it 8 cycles before that START. A BLE bin reaches its lane in the cycle after its slot and its entry is judged six or seven cycles later (dispatch and GFSK lane documents), so the bin of channel 9 reaches the lane after the write, from the last slot that the FIFO can still give. Its START must be dropped, so neither START appears. In both trials STATUS.loss must read 1 and CONTROL 0 at the end. The model's capture judge takes a BIST start as setting bist_busy from the second cycle after the write.
+
+With the BIST start of release 1.4 the run fails after the first BIST with "channel 1 entry 0180000100003d40 not expected", a START with one access-address error that the arithmetic does not give, and with entries missing, and then ends at its watchdog. A copy of the case with the trials alone fails trial 5 with "loss: register 0008 reads 00000029, expected 00000002 under mask 00000002": the START of channel 9 is lost without a drop. Trial 4 passes on that design as well. In such copies a lead of 9 cycles gave the same results as 8 on both designs, and leads of 5 to 7 cycles passed on both. The case adds about 1.05 ms of simulated time and about 2 s of wall time to the run.
 
 Points the specification leaves open
 ------------------------------------
@@ -237,7 +283,7 @@ The checks were seen to fail on bad inputs: a payload bit flipped in one expecte
 Revision 0x43525802
 -------------------
 
-Revision 0x43525802 is verified by the same testbench with the patch eco/mask_bench.patch, which adds the mask run and mask checks to the config, core_reset and ring_reset runs, extends the reference model with the mask, and regenerates the cases (below). make applies the patch, with the RTL patch and the checks' patch, to a copy of the sources under build/gatehouse_crx_mask/src, and the ECO's sign-off configuration runs the bench there. In run record-1.2 its twelve runs passed on the patched RTL, on the patched synthesis and on the ECO's final netlist (gatesim 24 of 24 items), with 100% of lines and branches covered and mutants at 29 of 30 and 18 of 20; the survivors are 25, 97 and 101 (runs, ECO of revision 0x43525802). The mask run found the ring node's fault that the revision corrects. CI runs the patched bench on every landing.
+Revision 0x43525802 was verified by the same testbench with the patch eco/mask_bench.patch, which adds the mask run and mask checks to the config, core_reset and ring_reset runs, extends the reference model with the mask, and regenerates the cases (below). The Makefile of release 1.2 applied the patch, with the RTL patch and the checks' patch, to a copy of the sources under build/gatehouse_crx_mask/src, and the ECO's sign-off configuration ran the bench there. From release 1.5 on the sources hold the patches of releases 1.2 to 1.4, and this section and the next two describe the bench of the sources. In run record-1.2 its twelve runs passed on the patched RTL, on the patched synthesis and on the ECO's final netlist (gatesim 24 of 24 items), with 100% of lines and branches covered and mutants at 29 of 30 and 18 of 20; the survivors are 25, 97 and 101 (runs, ECO of revision 0x43525802). The mask run found the ring node's fault that the revision corrects.
 
 Revision 0x43525802 is checked by the top-level testbench with one more run, +test=mask, and with additions to four of the existing runs. Every run reads ID as 0x43525802. With the mask at its reset value the workload run plays the stimulus and expects the stream of release 1.1, so it still shows that an all-ones mask changes nothing, and it measures the throughput as before.
 
@@ -346,14 +392,14 @@ Each new check was seen to fail on a fault made in a copy of the RTL or of the e
 Release 1.3
 -----------
 
-Release 1.3 changes no function, so its patch, eco/spare_rtl.patch, changes no bench, model or case. make applies it after release 1.2's three patches to a copy under build/gatehouse_crx_spare/src. It moves the ID value onto the tie cells of crx_revision_tie, and every run that reads ID still expects 0x43525802, so the bench sees a wrong tie at once. In trial spare-3 (runs, ECO of release 1.3) the twelve runs passed on the patched RTL and, from four start states each, on the patched synthesis and the ECO's final netlist (gatesim 24 of 24 items). Coverage was 100% of lines (1,325) and branches (497), and mutants 29 of 30 over all modules and 18 of 20 in control logic. The survivors are 25, 97 and 101, as in release 1.2, and no mutant was drawn in the tie wrapper. The run of trial spare-1, whose change list had reused a wrong net of release 1.2, failed gatesim in every run, on the value read from ID.
+Release 1.3 changes no function, so its patch, eco/spare_rtl.patch, changes no bench, model or case. Its Makefile applied it after release 1.2's three patches to a copy under build/gatehouse_crx_spare/src. It moves the ID value onto the tie cells of crx_revision_tie, and every run that reads ID still expects 0x43525802, so the bench sees a wrong tie at once. In trial spare-3 (runs, ECO of release 1.3) the twelve runs passed on the patched RTL and, from four start states each, on the patched synthesis and the ECO's final netlist (gatesim 24 of 24 items). Coverage was 100% of lines (1,325) and branches (497), and mutants 29 of 30 over all modules and 18 of 20 in control logic. The survivors are 25, 97 and 101, as in release 1.2, and no mutant was drawn in the tie wrapper. The run of trial spare-1, whose change list had reused a wrong net of release 1.2, failed gatesim in every run, on the value read from ID.
 
 The spare flip-flops are in no clock tree, group or chain. The chain, layout, group edge and shift IR checks leave them out by name (spare_x*) and report how many they left out, and the chain and layout checks fail if a spare is found on a chain. The spare reach check (scripts/spare_reach.py) holds every kind of spare within the plan's 150 um of every standard cell, and fails on a copy of the layout without its western islands (runs, ECO of release 1.3).
 
 Release 1.4
 -----------
 
-Revision 0x43525803 is verified by the same testbench with the patch eco/stop_bench.patch, written from the interface specification's section Stop on loss by an author who wrote none of the RTL. make applies it after release 1.3's patches, the RTL patch eco/stop_rtl.patch and eco/stop_checks.patch (the unit and netlist checks' ID) to a copy under build/gatehouse_crx_metal/src. Every run reads ID as 0x43525803, and the config run's width check now expects CONTROL bit 2 to read back, then clears it.
+Revision 0x43525803 is verified by the same testbench with the patch eco/stop_bench.patch, written from the interface specification's section Stop on loss by an author who wrote none of the RTL. Its Makefile applied it after release 1.3's patches, the RTL patch eco/stop_rtl.patch and eco/stop_checks.patch (the unit and netlist checks' ID) to a copy under build/gatehouse_crx_metal/src. Every run read ID as 0x43525803 in release 1.4, and reads 0x43525804 from release 1.5 on, and the config run's width check now expects CONTROL bit 2 to read back, then clears it.
 
 The reference model's capture judge gains stop_on_loss and STATUS.loss, with the loss set at the end of the cycle after a drop and a set winning over a clear. It now counts the 258 places of a held stream and the drops of a dropped packet's tail and of entries during BIST, and gives each stored entry its gap and loss marks. The twelve earlier case sets regenerate byte for byte. The new stop case is judged entry by entry against the model, marks included, and STATUS.loss is compared with the model before every event and CONTROL read back after every write.
 
@@ -390,6 +436,82 @@ Six faults planted by the bench's author in copies of the RTL fail the stop run:
 After a trial's core reset the ADC has been stopped since before the reset, and the input FIFO's reset ends only on adc_clk edges, about eight of them after the clock resumes (interface specification, section Resets). A segment is placed by SAMPLE_COUNT and the sample held at the port, which hold only while the FIFO runs, so after each trial reset the bench plays zeros until STATUS.fifo_in_reset reads 0 and fails the run if it still reads 1 after 100 reads. The first version of this bench placed the segment while the FIFO was still in reset, so the segment's first sample was taken 9 slots early (slot 6135 for 6144) and decisions near a frame boundary fell in the other frame. That version let 200 core cycles of samples run after each reset, which hid the fault before its cause was known. With that wait removed, the first version failed from trial 0 on, and each of the 80 entries that it reported as differing is one that the reference model gives with the segment at slot 6135. The mask case's trials, written for release 1.2, had the same fault and passed because none of their decisions lie near a frame boundary. Release 1.4's bench waits for the FIFO in both cases. The benches of releases 1.2 and 1.3 are left as they were signed off.
 
 These are not covered. A START judged in the other lane in the same cycle as a drop is not tried, and the first cycle in which a START can be discarded after a drop (the cycle after STATUS.loss is set) is not pinned; discarding is shown for STARTs judged well after the loss.
+
+Crossings and the full receiver
+-------------------------------
+
+These checks hold the register ring and the capture buffer to the interface specification's sections Frames, Resets and Capture buffer. The sign-off command allows at most twelve bench runs, so they sit in the config and core_reset runs and in a case that follows the backpressure case.
+
+Cut frames
+~~~~~~~~~~
+
+Before its start-up the config run sends 52 sequences with the core running and no reset. Each starts with a frame for this node cut by one or two idle cycles, which must come back with as many bytes. In 40 sequences it is a write (header 0x40) cut after 1, 2, 3, 4 or 5 bytes, and in 12 a read of BLE_ACCESS_ADDRESS cut after 4, 5 or 6 bytes. Whole frames follow: a read of COEF_DATA0, then a write of BLE_ACCESS_ADDRESS or a COEF_COMMIT, at once or, after a cut write, also after one idle cycle, then a read of that register or of COEF_INDEX, back to back. All three must complete with status 0x01, COEF_DATA0 must read the value written before the sequences, and the read back must show the write or one step of COEF_INDEX. A write or commit answered 0x03 must leave the register unchanged, and the bench reports that case on its own, so a refusal with an effect shows as such. The bytes that a cut frame carries back must have the done bit set and the address as sent, with the write data unchanged or, for a read, 0 in every data byte.
+
+A read cut after its address has its crossing started at ring edge 4, before the cut is seen, and that crossing runs on while the next frame takes the same slot. Its result is dropped, so the whole frames behind it must still complete as above. The 12 cut reads add about 0.02 ms of simulated time to the config run.
+
+Core resets at a crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After its last entry the core_reset run pulses core_rst_n against single accesses. Times are counted in ring cycles from the edge that starts the access's crossing, which is ring edge 4 for a read and 8 for a write, counting the edge that takes the header as 0.
+
+- 17 reads of BLE_ACCESS_ADDRESS, with core_rst_n falling 2.0 to 3.6 cycles after the crossing starts, in steps of 0.1, and rising 4 cycles after it falls. Such a read meets the assertion, so it must complete with 0x01 and 0x8E89BED6 or with 0x03 and 0.
+- 28 bursts of three frames back to back. The first is a write of 0x00005003 to BLE_ACCESS_ADDRESS, a write of 5 to COEF_INDEX, a COEF_COMMIT or a read of BLE_ACCESS_ADDRESS, and a COEF_COMMIT and a read of BLE_ACCESS_ADDRESS follow. core_rst_n falls 1.3, 0.7, 0.4 or 0.1 cycles before the first crossing starts, or 0.1, 0.4 or 0.8 after, and rises 6.2, 6.8 or 7.4 cycles after it starts.
+
+The bench holds each access of a burst to the status that its crossing start allows. An access whose crossing starts while core_rst_n is low must end with 0x03. One that starts at most 5 cycles before the fall, and so may hold the crossing when it comes, or at most 4 cycles after the rise may end with either status, and any other must end with 0x01. After a write the read of the burst starts its crossing 4.6 to 5.8 cycles after the rise and must complete normally. BLE_ACCESS_ADDRESS and COEF_INDEX are read back after each burst. The reset returns both to their reset values, so an access answered 0x03 must not show there, and a commit answered 0x01 after the release must show as one step of COEF_INDEX. A first access answered 0x01 that met the assertion may have been carried out before the reset, which then cleared it, or after it, and both read-back values are accepted for it.
+
+Freed places
+~~~~~~~~~~~~
+
+The room case runs after the backpressure case in the run ``+test=backpressure +then=room``. Its BLE packets capture 32 bits, so each gives a START and an END. Its four trials play the same samples, each after a core reset lined up on the ring clock as in the stop case: 129 packets on all 40 BLE channels, which fill a held receiver to exactly 258 entries and end, and then five sets of three packets, 4 us apart. The channels of a set (35, 3 and 27; 39, 7 and 31; 37, 5 and 29; 9, 33 and 1; 8, 32 and 0) sit at consecutive FFT positions, so their STARTs are judged in consecutive slots. make_cases.py checks this, the count of 258 and that no other entry is judged within two frames of a set.
+
+The first three trials measure the judging cycle of every START of the sets. Each enables one channel of every set through the capture mask, so that its START reaches an idle stream and is presented five edges after the edge that ends the cycle in which it is judged (interface specification, section Capture buffer). In the last trial cap_ready is held low, and high for exactly 2, 3, 4, 5 and 6 core cycles near the five sets in turn. Each window is placed so that, with a word presented at every edge, its last entry to leave would have its last word taken at the edge that ends cycle e, where e + 2 is the judging cycle of the latest START of the set that is judged one cycle after another one. The stream may present no word for a cycle while it refills, and how many entries leave in a window is not specified, so the bench records the edges at which last words are taken and judges the 15 STARTs in order by the specification's rule: a place freed at the edge that ends cycle e can be taken by an entry judged in cycle e + 2 or later, and a START that finds no such place left is dropped. Every freed place must be taken again within its set, and STATUS.loss must read 1 before the stream is released. The bench then requires exactly 258 entries plus the stored STARTs, every START stored or dropped as judged, the loss mark on a stored START exactly when a START was dropped since the entry stored before it, the gap mark on the first entry alone, and every entry as the model gives it, each packet an unbroken prefix of itself.
+
+In the repaired RTL the windows of 2 to 6 cycles let 1, 1, 2, 2 and 2 entries leave, and the stream presented no word for one cycle after the second departure of the last window. With e the cycle of the last departure of a window, the STARTs were judged as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles of cap_ready
+     - Entries left
+     - STARTs judged (cycle from e, result)
+   * - 2
+     - 1
+     - 35 (e - 1, dropped), 3 (e + 1, dropped), 27 (e + 2, stored)
+   * - 3
+     - 1
+     - 39 (e, dropped), 7 (e + 1, dropped), 31 (e + 2, stored)
+   * - 4
+     - 2
+     - 37 (e, stored), 5 (e + 1, dropped), 29 (e + 2, stored)
+   * - 5
+     - 2
+     - 9 (e, stored), 33 (e + 1, dropped), 1 (e + 2, stored)
+   * - 6
+     - 2
+     - 8 (e + 1, stored in the place of the first departure), 32 (e + 3, stored), 0 (e + 4, dropped)
+
+Results
+~~~~~~~
+
+``signoff run signoff/gatehouse_crx.toml --only lock,design,bench`` was run on the RTL of release 1.4 and, with ``--only design,bench``, on a copy that merges the repaired ring node, register file and capture framer. On release 1.4 the config, core_reset and backpressure runs fail and the other nine pass. On the repaired copy all twelve runs pass (17 of 17 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.4 RTL
+     - Repaired RTL
+   * - config
+     - 64 errors. The first: cut after 1 bytes, 1 idle cycles, 0 before the write: frame 2 ended with status 03
+     - pass
+   * - core_reset
+     - 55 errors, of which 17 are the reads: read with core reset 2.00 ring cycles after its crossing: status 01, data 00000000
+     - pass
+   * - backpressure +then=room
+     - 6 errors. The first: START of channel 29 judged at edge 65138 stored 0, expected 1
+     - pass
+
+The checks add about 0.07 ms of simulated time to the config run, 0.12 ms to the core_reset run and 2.4 ms, four trials of about 0.55 ms each, to the run of the backpressure case. The twelve runs took 48 s together against 41 s before, on a loaded machine, so the sign-off command's note about 40 s stands. Coverage and mutants were not run with these checks.
 
 Mutants and coverage
 --------------------
@@ -434,7 +556,7 @@ The release 1.1 column is from the sign-off run record-1.1 (runs, sign-off), on 
 
 The bist run now ends with a BIST in which one cell of cap1 is stuck at one (section Memory model), and mutant 103 is caught by that run, which reads BIST_FAIL as 0 instead of 0x00001000. The last column comes from ``signoff run signoff/gatehouse_crx.toml --only mutants -j 4 --out build/tbfault/mutants`` and ``--only coverage -j 4 --out build/tbfault/coverage`` on the release 1.1 RTL, with the same draw. Mutants 25 and 97 still survive, for the reasons given below.
 
-No coverage exclusion is used. An earlier version of the bench missed three branches, all in the register ring, and each needed a crossing to meet a reset at a particular point. The oqpsk, core_reset and ring_reset runs were extended to reach them:
+No coverage exclusion is used. The branches of the register ring below each need a crossing to meet a reset or a cut frame at a particular point, and one of them is not reached by any run:
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +565,11 @@ No coverage exclusion is used. An earlier version of the bench missed three bran
      - What reaches it
      - Run
    * - crx_ring_node, the older of two ready slots is launched first
-     - Two slots ready at once, which happens when frames follow each other while the core is in reset
-     - core_reset, the burst
+     - Nothing at the ports. Since revision 0x43525802 the node clears the slot of an access that it refuses during a core reset, so every access that keeps its slot is launched or refused by cycle 8 of its frame, before the next header takes the other slot, and two slots are never ready together.
+     - none, not reached
+   * - crx_ring_node, a crossing whose slot is released while it runs has its result dropped
+     - A read cut after 4 to 6 bytes, whose crossing starts before the cut is seen
+     - config, the cut reads
    * - crx_ring_node, status 0x03 at the deadline for a slot whose access did not finish
      - An access launched just before the core domain's reset is seen on the ring side
      - core_reset, the burst
@@ -509,3 +634,10 @@ Proofs that a mutant changes no output run with ``scripts/prove_mutant.sh HARNES
      - 17 min
 
 The equivalence checker was tried first on mutant 25 and gave no answer in 10 minutes (see tools/README.rst). For mutant 97 the merging stops at the registers that follow sfd_low, because the relation between the two versions of the bit depends on the parity and locked phase of each stored context, and the search does not find it.
+
+Release 1.5's draw
+~~~~~~~~~~~~~~~~~~
+
+In run record-1.5 the draw over release 1.5's RTL caught 29 of 30 mutants over all modules and 19 of 20 in control logic, and the bench covered 99.86% of lines and 99.62% of branches. The survivors are mutant 26, the span-8 change of mutant 25 above under its new number, and mutant 104, which leaves the FIR's slot enabled while the FIR reads its last sample's branch again after a BIST run. The FIFO gives its first sample after a run at least two cycles after it leaves reset, and the repeated read comes in the first of those cycles, or one cycle later when a coefficient write holds it back, so no slot meets a repeated read and the mutant changes no output; no proof was run. No mutant of the O-QPSK lane's sfd_low bit survives this draw. The reasoning for mutant 97 above rests on release 1.4's fixed timing phase, which a timing move of release 1.5 changes, and it was not worked again.
+
+In run release-1.5 two branches of the ring node were not reached by the bench: the older of two ready slots launched first, and a slot released while its access is crossing. The config run's cut reads, added after that run, reach the second. The first stays out of reach (section Mutants and coverage, table of branches).

@@ -38,11 +38,19 @@ Ports
    * - slot
      - out
      - 1
-     - sample_valid and no coefficient write in this cycle
+     - sample_valid and neither a coefficient write nor a repeated read in this cycle
    * - slot_count
      - out
      - 32
      - slots since core reset, the count before this slot's increment
+   * - bist_en
+     - in
+     - 1
+     - the macros are in test, so the read data at their pins are lost
+   * - fifo_in_reset
+     - in
+     - 1
+     - the input FIFO is held in reset
    * - coef_wr_req
      - in
      - 1
@@ -151,6 +159,13 @@ Coefficient load
 The ring raises coef_wr_req and holds coef_wr_branch and coef_wr_word until it sees coef_wr_ack. The unit sees the request in cycle c and writes the whole word to coef0 and coef1 in cycle c + 1, which is never a slot. sample_pop stays low in that cycle even with a sample offered. coef_wr_ack is high in cycle c + 2. A new request is taken only after coef_wr_req has been low for a cycle, so the ring drops the request after the acknowledge and may raise the next one from the following cycle.
 
 Because the write takes a whole cycle that is not a slot, each slot reads a branch word either entirely old or entirely new. A read issued in slot k is taken from the pins in slot k + 1 even if a write comes between them, because a write cycle leaves the macro's read data unchanged.
+
+BIST
+^^^^
+
+A BIST run takes the macros between two slots, and its reads replace the read data at the pins, which the last sample taken before the run still needs. While bist_en is high the unit therefore marks that sample's reads as lost, and it issues them again, at that sample's branch, in the first cycle after the run in which fifo_in_reset is low and no coefficient is written. The FIFO offers its first sample at least two cycles after it leaves reset, so the repeated read holds no sample back. The history write-back due in the first slot after the run belongs to the sample before, whose history the run has cleared, and it is dropped.
+
+The run therefore acts as if it came between the last two samples taken before it. The last one is filtered with the coefficients as they stand when the FIFO runs again, which software has reloaded by then, and with zero history. Every earlier one is filtered with the memories as they stood before the run. Every sample in the pipeline leaves in the next slots, as after any FIFO reset.
 
 Verification
 ^^^^^^^^^^^^

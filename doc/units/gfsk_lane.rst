@@ -85,7 +85,7 @@ An input registered in cycle t leaves its entry and context write in cycle t + 6
    * - t
      - input register (sample bits 15 to 2, channel, frame tag)
    * - t + 1
-     - half-plane fold and rotations 0 and 1
+     - half-plane fold and rotations 0 and 1, quiet flag
    * - t + 2
      - rotations 2 and 3, context read presented to the macros
    * - t + 3
@@ -97,7 +97,7 @@ An input registered in cycle t leaves its entry and context write in cycle t + 6
    * - t + 6
      - correlation and match registered, context write presented, entry valid
 
-The read is presented in cycle t + 2 and the write in t + 6, four cycles later. A channel recurs only once per 64 slots, so no read meets a pending write and the lane has no bypass.
+The read is presented in cycle t + 2 and the write in t + 6, four cycles later. A channel recurs only once per 64 slots, so no read meets a pending write and the lane has no bypass. A BIST run takes the macros only after the write of the lane's last input (control units document, section Memory BIST).
 
 The frame start is not carried through the pipeline. The input stage keeps the last two distinct frame starts in two registers and gives each sample a one-bit tag naming its register. A frame start changes once per 64 slots and a sample stays in the lane for 7 cycles, so a register is never overwritten while a sample tagged with it is in flight.
 
@@ -119,8 +119,10 @@ All values are two's complement and every right shift is a floor. The context ho
 
 1. Frequency f = (p - p') taken as a signed 8-bit value. One unit is 7.8125 kHz, and the nominal deviation of 250 kHz is 32 units.
 2. Metric g = f - (w >>> 4), 9 bits. The bit is 1 when g >= 0.
-3. Offset w' = w + ((16 f - w) >>> 5), computed in 13 bits. It cannot leave 12 bits.
+3. Offset w' = w + ((16 u - w) >>> 5), computed in 13 bits, with u = 0 for a quiet sample and u = f otherwise. It cannot leave 12 bits.
 4. The decision is strong when g >= 16 or g <= -16.
+
+A sample is quiet when both in_re and in_im lie in -32 to 31, that is, when x and y of the phase's first step both lie in -8 to 7. The phase of such a sample is set by noise on a coarse grid and says nothing of the carrier. Near zero the grid is four points whose half-turn steps f reads as -128 in both directions, so counting them would pull w far below the carrier. A quiet sample instead draws w toward zero, the nominal carrier, with a time constant of 32 samples. Only the offset uses u. The metric, the decision and the timing score use f for every sample.
 
 Timing phase
 ------------
@@ -224,7 +226,7 @@ A packet is detected exactly when the model detects it. The first sample of an i
    * - 0
      - 20
      - 20
-     - 19
+     - 18
    * - 50 kHz
      - 20
      - 19
@@ -232,7 +234,38 @@ A packet is detected exactly when the model detects it. The first sample of an i
    * - 100 kHz
      - 20
      - 19
-     - 16
+     - 18
+
+Packets that follow quiet time on their channel are measured through the whole receive chain by ``model/quiet_channel.py``, with a fixed seed. The prototype has a peak tap of 2000. Each packet has an amplitude of 20 LSB at the ADC, the default access address and 128 captured bits, on a BLE channel drawn at random, and follows 50 us of ADC noise of 0.3 LSB rms per part, or 150 us of 1 LSB rms. The table gives the packets captured out of 80, with the number received with the sent payload in parentheses. The few wrong payloads come from w following runs of equal bits within the packet, not from the quiet time before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - offset
+     - 0.3 LSB for 50 us
+     - 1 LSB for 150 us
+   * - -150 kHz
+     - 80 (80)
+     - 80 (79)
+   * - -120 kHz
+     - 80 (80)
+     - 80 (80)
+   * - -100 kHz
+     - 80 (78)
+     - 80 (80)
+   * - 0
+     - 80 (80)
+     - 80 (80)
+   * - 100 kHz
+     - 80 (80)
+     - 80 (80)
+   * - 120 kHz
+     - 80 (80)
+     - 80 (80)
+   * - 150 kHz
+     - 80 (80)
+     - 80 (80)
 
 Verification
 ------------
@@ -251,6 +284,8 @@ The testbench (``tests/unit/lanes/gfsk_lane_tb.sv``) drives the lane with three 
      - packets on channels 0, 12 and 39 at amplitudes 2^8, 2^11 and 2^9 with offsets of -40, 0 and 50 kHz, one with an access address error, a packet with three errors on channel 25 that must not be captured, noise on channel 7, two errors allowed, 100 bits
    * - gfsk_random
      - random samples of all sizes on all 40 channels with 13 errors allowed and 5 captured bits, so that matches and captures are frequent
+   * - gfsk_quiet
+     - packets of amplitude 1280 on six channels at offsets from -150 to 150 kHz, each after 120 samples of noise 2.5, one error allowed, 64 bits
    * - gfsk_bad_order
      - one channel twice within three cycles, which must fail the write-back check
    * - gfsk_corrupt
@@ -272,6 +307,9 @@ The testbench (``tests/unit/lanes/gfsk_lane_tb.sv``) drives the lane with three 
    * - gfsk_random
      - pass
      - 960 contexts, 59 entries
+   * - gfsk_quiet
+     - pass
+     - 2400 contexts, 18 entries
    * - gfsk_bad_order
      - fails as required
      - read while the write-back is pending
@@ -279,4 +317,4 @@ The testbench (``tests/unit/lanes/gfsk_lane_tb.sv``) drives the lane with three 
      - fails as required
      - context write 198 differs
 
-The same cases pass in the simulator with four-state values. A synthesis of the lane alone at the slow corner (1.08 V, 125 C) against a 6.0 ns clock gives 3,556 cells, 657 of them flip-flops, and a longest path of 5.74 ns in the second angle stage, by the synthesis estimate of the layout.
+The same cases pass in the simulator with four-state values. A synthesis of the lane alone at the slow corner (1.08 V, 125 C) against a 6.0 ns clock gives 3,469 cells, 661 of them flip-flops, and a longest path of 5.92 ns from the first to the second angle stage, by the synthesis estimate of the layout.
