@@ -1,6 +1,11 @@
 include = "signoff/gatehouse_crx.limits.toml"
 design = "design.json"
 
+# the stop run, the bench's longest, covers 12 ms, and the final netlist simulates at about 7.5 us a
+# second, so each of its seeds needs about 27 minutes against the netlist simulation's 20-minute
+# time-out; this doubles every tool's time-out and changes no bar
+patience = 2
+
 # the scan groups are one tester clock, staggered 2.5 ns a group
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
