@@ -1,18 +1,18 @@
 name,figure,value
 gatehouse_crx,bench_samples_per_140_cycles,127.993
-gatehouse_crx,cell_area_um2,998642
+gatehouse_crx,cell_area_um2,1.07838e+06
 gatehouse_crx,core_area_um2,4.22318e+06
 gatehouse_crx,die_area_um2,4.48228e+06
-gatehouse_crx,excepted_endpoints,20092
+gatehouse_crx,excepted_endpoints,20380
 gatehouse_crx,exceptions,14
-gatehouse_crx,hold_slack_ns,0.054136
+gatehouse_crx,hold_slack_ns,0.09884
 gatehouse_crx,max_delays_ns,7.142
 gatehouse_crx,period_ns,7.142
-gatehouse_crx,power_mw,105.543
-gatehouse_crx,setup_slack_ns,0.47087
-gatehouse_crx,synth_cells,39194
-gatehouse_crx,timed_endpoints,49318
-gatehouse_crx,wire_length_um,2.96994e+06
+gatehouse_crx,power_mw,106.406
+gatehouse_crx,setup_slack_ns,0.533804
+gatehouse_crx,synth_cells,40432
+gatehouse_crx,timed_endpoints,49949
+gatehouse_crx,wire_length_um,3.12469e+06
 gatehouse_crx_mask,bench_samples_per_140_cycles,127.993
 gatehouse_crx_mask,cell_area_um2,1.0147e+06
 gatehouse_crx_mask,core_area_um2,4.22318e+06
