@@ -273,19 +273,24 @@ runs/routed.png: $(BUILD)/routed_picture.stamp
 	PICTURE_DEF=$(BUILD)/9_2_route.def PICTURE_FILE=$@ $(VIEWER) flow/picture.tcl >$(BUILD)/routed_picture.log 2>&1
 
 # continuous integration
-# a step on the stitched layout is counted as failed, without running, when the flow stops short of it
+# the function step runs from the RTL beside the flow and the steps on its stitched layout, since
+# on its own it takes about 18 minutes of CI's 20; a step on the stitched layout is counted as
+# failed, without running, when the flow stops short of it
 CI_BUILD := build/ci
 CI_GROUPS ?= lock,design,bench,mutants,coverage
-CI_STEPS := function flow equivalence early layout chains
+CI_LAYOUT_STEPS := flow equivalence early layout chains
+CI_STEPS := function $(CI_LAYOUT_STEPS)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
 ci:
-	@passed=0; failed=0; placed=yes; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(CI_BUILD); passed=0; failed=0; placed=yes; \
+	begin=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-function >$(CI_BUILD)/function.log 2>&1 & function=$$!; \
+	for step in $(CI_LAYOUT_STEPS); do \
 		echo "== $$step"; \
 		start=$$(date +%s); \
-		if [ $$placed = no ] && [ $$step != function ]; then \
+		if [ $$placed = no ]; then \
 			verdict="FAIL  $$step: no stitched layout"; \
 		elif $(MAKE) --no-print-directory ci-$$step; then \
 			verdict="PASS  $$step"; \
@@ -296,6 +301,11 @@ ci:
 		case $$verdict in PASS*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
 		echo "$$verdict ($$(($$(date +%s) - start)) s)"; \
 	done; \
+	echo "== function"; \
+	if wait $$function; then verdict="PASS  function"; else verdict="FAIL  function"; fi; \
+	cat $(CI_BUILD)/function.log; \
+	case $$verdict in PASS*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
+	echo "$$verdict ($$(($$(date +%s) - begin)) s from the start)"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
