@@ -638,6 +638,6 @@ The equivalence checker was tried first on mutant 25 and gave no answer in 10 mi
 Release 1.5's draw
 ~~~~~~~~~~~~~~~~~~
 
-In run record-1.5 the draw over release 1.5's RTL caught 29 of 30 mutants over all modules and 19 of 20 in control logic, and the bench covered 99.86% of lines and 99.62% of branches. The survivors are mutant 26, the span-8 change of mutant 25 above under its new number, and mutant 104, which leaves the FIR's slot enabled while the FIR reads its last sample's branch again after a BIST run. The FIFO gives its first sample after a run at least two cycles after it leaves reset, and the repeated read comes in the first of those cycles, or one cycle later when a coefficient write holds it back, so no slot meets a repeated read and the mutant changes no output; no proof was run. No mutant of the O-QPSK lane's sfd_low bit survives this draw. The reasoning for mutant 97 above rests on release 1.4's fixed timing phase, which a timing move of release 1.5 changes, and it was not worked again.
+In runs record-1.5b and release-1.5b the draw over release 1.5's RTL caught 29 of 30 mutants over all modules and 19 of 20 in control logic, and the bench covered 100% of lines and 99.81% of branches. The survivors are mutant 26, the span-8 change of mutant 25 above under its new number, and mutant 104, which leaves the FIR's slot enabled while the FIR reads its last sample's branch again after a BIST run. The FIFO gives its first sample after a run at least two cycles after it leaves reset, and the repeated read comes in the first of those cycles, or one cycle later when a coefficient write holds it back, so no slot meets a repeated read and the mutant changes no output; no proof was run. No mutant of the O-QPSK lane's sfd_low bit survives this draw. The reasoning for mutant 97 above rests on release 1.4's fixed timing phase, which a timing move of release 1.5 changes, and it was not worked again.
 
-In run release-1.5 two branches of the ring node were not reached by the bench: the older of two ready slots launched first, and a slot released while its access is crossing. The config run's cut reads, added after that run, reach the second. The first stays out of reach (section Mutants and coverage, table of branches).
+The one branch of the ring node that the bench does not reach is the launch of the older of two ready slots (section Mutants and coverage, table of branches). The config run's cut reads reach the release of a slot while its access is crossing.

@@ -52,3 +52,9 @@ metal-2,as metal-1 with every island searched and the path slack rule (working t
 record-1.4,releases 1.1 to 1.3 and release 1.4's metal ECO on release 1.3 (commit 59d9668),"sign-off PASS with --record for all four configurations; 13 of 14 project checks on release 1.4 passed, the views check had not ended when the machine stopped",56547,9662,1075934,52.9,0.249,0.00,,,0.081,,0,signoff.rst
 release-1.4,as record-1.4 with the release 1.4 bench change (commit 30886ba),"sign-off PASS under the release bars for releases 1.1, 1.2 and 1.3, 11/11 and 12/12 project checks on 1.1 and 1.2 and 12 of 13 on 1.3 (views not ended); stopped with the working session before release 1.4; same DEFs as record-1.4",56547,9661,1075934,52.9,0.392,0.00,,,0.081,,0,signoff.rst
 release-1.4b,as release-1.4 (commit 1ebd308; same design and bench as 30886ba),"sign-off PASS under the release bars for all four configurations and every project check (11/11, 12/12, 13/13, 14/14); release 1.1's lock passed alone; release 1.4's views made side by side by hand in the run's build folder; same DEFs as record-1.4",56547,9662,1075934,52.9,0.249,0.00,,,0.081,,0,signoff.rst
+flow-1.5,"release 1.4's sources with the patches of releases 1.2 to 1.4 in place; revision ties in placement; spare islands, decap and fill after the timing ECO (a working branch whose commits did not land)","sign-off slack, electrical, placement and routing passed; make ci 6 of 6",51804,9662,,53,0.367,0.000,,,0.070,16,0,release_1_5.rst
+integ-1,"flow-1.5 with the ring, framer, BIST and GFSK lane corrections, at 4 threads (a scratch merge of two working branches)","routed; sign-off lock, design, structure, equiv, crossings, exceptions, sdc, constrained and rtl passed",,,,,0.452,0.000,,,0.106,,0,release_1_5.rst
+record-1.5,release 1.5 with all seven corrections and the bench cases of the ring and capture buffer corrections (a commit lost with its build machine before it landed),sign-off PASS with --record (make signoff from a clean checkout); 12 of 12 project checks,56626,9681,1078383,53.0,0.534,0.000,,,0.099,14,0,release_1_5.rst
+release-1.5,release 1.5 with the bench cases of all seven corrections (a commit lost with its build machine before it landed),sign-off PASS under the release bars (make signoff SIGNOFF_FLAGS=--release from a clean checkout); 12 of 12 project checks; same DEF as record-1.5,56626,9681,1078383,53.0,0.534,0.000,,,0.099,14,0,release_1_5.rst
+record-1.5b,release 1.5 as landed (commit 9eab54c; the sources of release-1.5 with the config run's cut reads),"sign-off FAIL with --record: every check but gatesim passed, whose stop run on the final netlist met the 20-minute time-out; 12 of 12 project checks; same DEF as record-1.5",56626,9681,1078383,53.0,0.534,0.000,,,0.099,14,0,release_1_5.rst
+release-1.5b,as record-1.5b with the tools' time-outs doubled (commit e1d7fa7),sign-off PASS under the release bars (make signoff SIGNOFF_FLAGS=--release from a clean checkout); 12 of 12 project checks; same DEF and figures as record-1.5b,56626,9681,1078383,53.0,0.534,0.000,,,0.099,14,0,release_1_5.rst

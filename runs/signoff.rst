@@ -558,3 +558,8 @@ release     build  sign-off command       project checks but views     views che
 Release 1.3's sign-off command spends most of its time in the routing check, which routes its tiles one after another. The views check spends most of its time in the six power runs, which ran one after another at about one core each. Run release-1.4b took 7 hours 11 minutes with release 1.4's views made side by side, and would have taken about 8 hours without, which is a whole working session on this build machine.
 
 Commit 8eefc5b changes only the order of ``make signoff``. One sign-off command still runs at a time, but each release's project checks run beside the next release's build and sign-off command, and the six power runs of a release's views run side by side. On release 1.1 in the working tree the six power runs took 6 minutes side by side in place of 33, and gave the same six tables byte for byte as run release-1.4b's. A stand-in for the sign-off command, with one check per release and release 1.2 set to fail, showed the order, each release's summary and the failed status. From the times above, a whole run should then take about four and a half to five hours here; this is an estimate, and the next whole run measures it.
+
+Release 1.5
+-----------
+
+From release 1.5 on, ``make signoff`` builds and signs off one configuration, release 1.5's, and the order of commit 8eefc5b for four releases is no longer used; it was never run whole. Runs record-1.5 and release-1.5 took 48 and 49 minutes from a clean checkout, the build, the sign-off command and the project checks together. On the build machine of runs record-1.5b and release-1.5b the same work took 93 and 100 minutes. In release-1.5b the netlist simulations ended an hour into the sign-off command, and the views and spare reach checks took the last 27 minutes. Their record is in runs/release_1_5.rst.
