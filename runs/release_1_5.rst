@@ -246,7 +246,7 @@ The four seeds of the stop run took 1,515 to 1,542 s each on the final netlist. 
 The config run's twelve cut reads reach the release of a slot while its read is crossing. The bench took more than twice as long on this machine as on the earlier one.
 
 On the earlier build machine CI (``.ci/run`` with an empty HOME, in a clean clone of the lost checkout, with the equivalence job started from reset and the config run's cut reads) passed 6 of 6 steps in 8 minutes 51 seconds; before the equivalence job named the reset, the same steps passed but equivalence, which stopped undecided (tools/README.rst, section Equivalence from reset).
-On this machine CI of commit 9eab54c, beside run record-1.5b, passed 6 of 6 steps in 28 minutes 37 seconds. CI of commit e1d7fa7 alone passed 6 of 6 steps in 26 minutes, of which the function step took 18 and the flow, equivalence, early, layout and chain steps 8; commit 427970d runs the function step beside the others.
+On this machine CI of commit 9eab54c, beside run record-1.5b, passed 6 of 6 steps in 28 minutes 37 seconds. CI of commit e1d7fa7 alone passed 6 of 6 steps in 26 minutes, of which the function step took 18 and the flow, equivalence, early, layout and chain steps 8; commit 427970d runs the function step beside the others, and CI of commit bdf6e47 (``.ci/run`` with an empty HOME, in a clean clone, alone on the machine) then passed 6 of 6 steps in 13 minutes 3 seconds.
 
 Not run: the kit's extra DRC decks (left out of the release configuration, as before), ``make power-report`` and ``make clock-report``.
 

@@ -12,7 +12,7 @@ The picture shows release 1.5's routed layout: standard cells coloured by unit, 
 Status
 ------
 
-**Release 1.5 is the current hand-off, signed off under the release bars: revision 0x43525804, commit e1d7fa7, run release-1.5b.** Run release-1.5b (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of e1d7fa7) gave SIGNOFF PASS, with the record check holding its figures within 2% of run record-1.5b's, and all twelve project checks passed, in 100 minutes. Run record-1.5b (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 9eab54c) built the same routed DEF (sha256 32da879d...) and passed all twelve project checks and every check of the sign-off command but one: its simulation of the stop run on the final netlist met the tools' 20-minute time-out, so the run gave SIGNOFF FAIL; commit 2b774f0 doubles the time-outs (runs/release_1_5.rst). The commits after e1d7fa7 change documents and run records only, and the README's figures come from run release-1.5b.
+**Release 1.5 is the current hand-off, signed off under the release bars: revision 0x43525804, commit e1d7fa7, run release-1.5b.** Run release-1.5b (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of e1d7fa7) gave SIGNOFF PASS, with the record check holding its figures within 2% of run record-1.5b's, and all twelve project checks passed, in 100 minutes. Run record-1.5b (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 9eab54c) built the same routed DEF (sha256 32da879d...) and passed all twelve project checks and every check of the sign-off command but one: its simulation of the stop run on the final netlist met the tools' 20-minute time-out, so the run gave SIGNOFF FAIL; commit 2b774f0 doubles the time-outs (runs/release_1_5.rst). The commits after e1d7fa7 change documents, run records and the order of CI's steps (commit 427970d, which passed CI in 13 minutes), and the README's figures come from run release-1.5b.
 
 Release 1.5 (revision 0x43525804) corrects seven faults that releases 1.1 to 1.4 share, in the register ring, the capture buffer, the start of BIST and both lanes, and it is laid out anew from synthesis, because the corrections need more logic than release 1.3's spare cells can carry in metal (Gatehouse-CRX specification, section Release 1.5). It keeps the registers and functions of release 1.4, and the flow places release 1.3's revision ties, spare islands and decap cells itself. The sources hold release 1.4's RTL, model, cases and bench with the corrections. The design review of the changed specification gave findings Q1 to Q5 (doc/design_review.rst).
 
