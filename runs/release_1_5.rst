@@ -96,7 +96,7 @@ The flow builds the design from synthesis in the stages of the Gatehouse-CRX spe
      - As record-1.5b, with the tools' time-outs doubled (commit e1d7fa7)
      - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout: SIGNOFF PASS under the release bars, the record check 16 of 16 items, and 12 of 12 project checks, in 100 minutes. The same routed DEF and recorded figures as record-1.5b.
 
-The commits of runs flow-1.5, integ-1, record-1.5 and release-1.5 stood on working branches and in a checkout that were lost with their build machine before they landed. The same sources landed as commits f32b7c2 to 9eab54c, with the config run's cut reads, and runs record-1.5b and release-1.5b repeated the sign-off from them.
+The commits of runs flow-1.5, integ-1, record-1.5 and release-1.5 stood on working branches and in a checkout that were lost with their build machine before they landed. The same sources landed as commits 5bb71cc to 9eab54c, with the config run's cut reads, and runs record-1.5b and release-1.5b repeated the sign-off from them.
 
 The thread count changes the layout: integ-1's routed DEF at 4 threads differs from the 8-thread build that make runs by default, so only runs at 8 threads are compared byte for byte.
 
