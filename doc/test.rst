@@ -206,7 +206,7 @@ The BIST testbench (tests/bist/bist_netlist_tb.sv) uses the ports alone, through
    * - Item
      - Passes when
    * - ID
-     - reads 0x43525801
+     - reads 0x43525804
    * - STATUS before the run
      - bist_busy, bist_done and bist_fail are 0
    * - run
