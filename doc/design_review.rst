@@ -167,7 +167,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - M5
      - A mask write that directly follows a read could wait for the read's crossing, by an amount that the specification did not state, so the write's cycle could not be predicted from the ports.
      - minor
-     - The specification states that an access holds the crossing for 7 or 8 ring cycles, so a write's crossing is never delayed and a read after a write starts its crossing up to 4 cycles late.
+     - The specification states that an access that crosses holds the crossing for 7 or 8 ring cycles, so a write's crossing is never delayed and a read after a write starts its crossing up to 4 cycles late.
      - The patched bench's same-cycle run; the bench's config run.
    * - M6
      - Two STARTs judged in one cycle from the two lanes cannot both appear on the stream 5 edges later, as the timing rule read.

@@ -200,7 +200,7 @@ Every byte leaves on ring_out exactly 16 ring_clk cycles after it was presented 
    * - 0x04
      - coefficient commit refused because BIST is running, with no effect
 
-The ID register is held on ring_clk and can be read at any time. Every other register lives in the core domain on core_clk, and an access to one of them crosses into the core domain and back within the node's fixed delay.
+The ID register is held on ring_clk and can be read at any time. Every other register lives in the core domain on core_clk, and a read of one of them, or a write to one that can be written, crosses into the core domain and back within the node's fixed delay. The node answers an unmapped address and a write to a read-only register itself, without a crossing.
 
 Register map
 ------------
@@ -411,7 +411,7 @@ This section applies from revision 0x43525802 on. Channel c (c = 0 to 55, number
 
 Each entry reaches the capture framer in one core cycle, the cycle in which it is judged. A START entry is judged by the mask as it stands in that cycle. A packet whose START finds its channel disabled is discarded whole: none of its entries is stored, it takes no buffer space, it does not set STATUS.loss, and it puts no loss mark on any entry. Discarding is not a drop for lack of room. A packet whose START finds its channel enabled is handled as in the capture buffer rules above, whatever the mask does before its END. A change of the mask therefore takes effect at the next START of each channel. A discarded packet does not start a drop under those rules, and a gap mark that is waiting goes on the next entry that is stored.
 
-A write to CHANNEL_MASK0 or CHANNEL_MASK1 takes effect at a core_clk rising edge, and is said to be executed in the core cycle that ends at that edge. Counting the ring_clk rising edge that takes the frame's header from ring_in as edge 0, the crossing of the write starts at ring_clk edge 8, and the register holds the new value from the seventh core_clk rising edge at the ports after that ring_clk edge. An access holds the crossing for 7 or 8 ring_clk cycles, so a write's crossing is never delayed by the frame before it, and a read that directly follows a write starts its crossing up to 4 cycles late. A read is executed in the core cycle that ends at the seventh core_clk rising edge after the ring_clk edge at which its own crossing starts. The count of 7 is exact in a simulation without delays in which no core_clk edge coincides with ring_clk edge 8. In silicon the clock trees' latencies (about 1.9 ns for core_clk and 1.1 ns for ring_clk at the slow corner) and the synchronizer can move it by one core cycle either way when a core_clk edge falls within about 2 ns of ring_clk edge 8 at the ports.
+A write to CHANNEL_MASK0 or CHANNEL_MASK1 takes effect at a core_clk rising edge, and is said to be executed in the core cycle that ends at that edge. Counting the ring_clk rising edge that takes the frame's header from ring_in as edge 0, the crossing of the write starts at ring_clk edge 8, and the register holds the new value from the seventh core_clk rising edge at the ports after that ring_clk edge. An access that crosses holds the crossing for 7 or 8 ring_clk cycles, so a write's crossing is never delayed by the frame before it, and a read that directly follows a write starts its crossing up to 4 cycles late. An access whose crossing starts while core_rst_n is low, or less than 4 ring_clk periods after it rises, and that completes with status 0x03 may hold the crossing for no cycle. A read is executed in the core cycle that ends at the seventh core_clk rising edge after the ring_clk edge at which its own crossing starts. The count of 7 is exact in a simulation without delays in which no core_clk edge coincides with ring_clk edge 8. In silicon the clock trees' latencies (about 1.9 ns for core_clk and 1.1 ns for ring_clk at the slow corner) and the synchronizer can move it by one core cycle either way when a core_clk edge falls within about 2 ns of ring_clk edge 8 at the ports.
 
 When the receiver holds no entry and the stream stage is idle, an entry (a START or any other kind) that is judged alone in its cycle and stored is presented on cap_data, with cap_valid high, from the fifth core_clk rising edge after the edge that ends the cycle in which it was judged. Of two entries judged in the same cycle, the second stored follows the first one's last word. The number of core cycles from the slot that delivers a bin to a lane to the cycle in which its entry is judged is fixed for each lane, and not specified.
 

@@ -267,6 +267,8 @@ Packets that follow quiet time on their channel are measured through the whole r
      - 80 (80)
      - 80 (80)
 
+The packets of this table ramp in from the carrier, because the stimulus's Gaussian filter starts from zero deviation ahead of the first preamble bit. Reception at the limits of the offset range is not guaranteed for a packet whose modulation starts at its first preamble bit. The last preamble bits and the first access address bits alternate, and at some sampling instants their frequency f lies within about 2 units of the carrier. The offset w then still holds its value from the quiet time, since it moves with a time constant of 32 samples, so g decides two of those bits wrong and the error count is 2. Such a packet is missed with max_errors 1, and max_errors 0 also loses packets at large offsets.
+
 Verification
 ------------
 
